@@ -1,0 +1,158 @@
+Bergamot-PSW design review
+==========================
+
+The plan was reviewed against the block owner's requirements before design work began, by reviewers who had no
+part in it. A second review of the plan followed while the RTL was started. Each row gives the failing case as
+the review showed it, its severity, the fix now in the specification, and the testbench run (``+test=NAME``) or
+flow run that covers it. The state of each test or run is kept in the README.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Bank 0 holds bin A; A1 at C1 in cycle 0, B evicts A in cycle 2, A2 reopens A in cycle 4. A2 selects its
+       context in cycle 7 while A1's offset is still at C8, and is written over A1's bits.
+     - high
+     - Each stage (C4 values, C8 position, C10 tail) matches the bin against its open-bin register, the records
+       ahead of it in the bank and the eviction buffer, and uses SRAM data only when no older record of the bin
+       is in flight.
+     - ``reopen``
+   * - R2
+     - A grant past the budget stalled the pipeline, so the flush record behind the stalled records could never
+       arrive; bytes granted also missed alignment holes.
+     - high
+     - The budget only raises ``cp_flush_req``; grants go on to a configured heap end, compared on the bump
+       pointer, and records past it are dropped with ``OVERFLOW``.
+     - ``heap_end``
+   * - R3
+     - A reader could not tell a 128-byte from a 256-byte block, the last block's link word was never written at a
+       flush, and unused bins kept stale head entries.
+     - high
+     - The size code sits in every link word and head entry; the flush writes a zero link word in every open
+       block and zero head entries for unopened bins.
+     - ``heap_end`` (stale memory, chains walked by the decoder), every run's final image check
+   * - R4
+     - Beats (0,0) (0,0) (0,4) (4,4) (4,4) (8,8) in bank 0 are inside the throughput condition, but every mixed
+       beat was called a conflict, giving 0.83 records per lane per cycle.
+     - medium
+     - Slot 0 on the open bin and slot 1 on a new bin of the same bank issue together; only two new bins of one
+       bank wait.
+     - ``workload``
+   * - R5
+     - Two lanes at 2:1 need 86.4 of the 89.6 Gbit/s on W; link words, padding and head writes add 3 to 8%, and a
+       registered ``axi_wready`` gave one beat every other cycle.
+     - high
+     - Compression is counted on W beats issued; the AXI writer moves a beat every fclk cycle with AW running
+       ahead; bins near 2:1 get 256-byte blocks.
+     - ``workload`` (``records_per_lane_cycle``)
+   * - R6
+     - With bank 2 idle and its gates closed, ``g_rst_n`` left its open-bin register and eviction valid bits
+       unclocked, and the next bin-6 record was coded against stale state.
+     - high
+     - Every gate enable includes the synchronised reset; the context and tail gates stay open through the
+       sweep.
+     - ``g_reset``; four-state reset simulation (not built yet)
+   * - R7
+     - After ``f_rst_n`` alone the read pointers went to zero while the write pointers held, so old headers were
+       issued, and a later restart was a multi-bit Gray step.
+     - high
+     - Pointers clear only in a full reset; the reset side catches up with the other side's pointer, which is
+       ignored until a handshake says it is stable; the write pointer is published with each header.
+     - ``f_reset``, ``both_resets``
+   * - R8
+     - The binner's records were accepted for up to three cycles after ``g_rst_n`` fell, and the AXI valids stayed
+       high after ``f_rst_n``.
+     - medium
+     - Synchronisers of ``DFFASRHQNx1`` assert at once; ``bin_ready``, ``axi_awvalid``, ``axi_wvalid`` and
+       ``axi_bready`` are ANDed with their output.
+     - ``g_reset``, ``f_reset`` (assertions on every port, access in the first cycle after each reset)
+   * - R9
+     - With every record a new bin at the allowed rate an eviction entry is held from C1 to C11, so two entries
+       allowed 0.4 of the rate.
+     - high
+     - Each part is written back as soon as it is final; three context and two tail entries per bank.
+     - ``new_bins``
+   * - R10
+     - At 2:1 a 64-byte block ends every five same-bin beats; splitting each beat at a block end gave 0.83 to 0.98
+       records per lane per cycle.
+     - high
+     - C10 seals two chunks in a cycle; only a 256-bit window overflow splits a beat.
+     - ``same_bin``, ``workload``
+   * - R11
+     - The insertion budget left out the root clock mux and the 5% derate (334 ps against 275), and a tail SRAM
+       clock pin far from its slice adds a stage.
+     - medium
+     - The mux and the derate are budgeted; design targets 320 ps and 60 ps derated; each SRAM clock pin gets
+       its own branch end.
+     - trunk measurement at SS after clock tree synthesis (not built yet)
+   * - R12
+     - The input arrives at 725 ps, the gate's early clock at 57 ps and the ICG enable setup is 52 ps, leaving
+       about 340 ps for the enable cone.
+     - medium
+     - Only ``cg_in`` takes its enable from the port, through an LVT cone; ``cg_ctx[k]`` takes it from the C0
+       register.
+     - placed timing of the ``cg_in`` gating check at SS (flow run)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - One bank gets new bins A, B, A, C, D, E two cycles apart. The first A's row is final in cycle 8, but D's
+       read wins, so it is written in cycle 9 and its buffer entry is reused in cycle 10. The second A read the
+       SRAM in cycle 4 and at C8 in cycle 11 finds no match, so it uses the stale row. Tail rows have the same gap.
+     - high
+     - A record of a bin that has already read its row picks up every later write-back of that row.
+     - ``reopen``
+   * - S2
+     - Flush-done was set when the flush's writes were issued, while up to 128 beats could still sit in the FIFO
+       and responses were outstanding; with ``axi_wready`` low for 1 us the reader fetched old data.
+     - high
+     - Write responses are counted in fclk and returned to gclk; ``FLUSH_DONE`` is set and ``cp_flush_req``
+       dropped only when every write has its response.
+     - ``backpressure``
+   * - S3
+     - A bin with a fill offset of 127 in a chunk that is not its block's last: the flush pads one zero bit, and
+       the reader's end code takes its second bit from an unwritten chunk of old memory.
+     - medium
+     - At a flush the chunk after a tail chunk with fewer than two free bits is also written as zeros; a reader
+       stops when fewer than two payload bits remain.
+     - ``heap_end`` (stale memory)
+   * - S4
+     - ``g_rst_n`` falls just before a gclk edge while a burst is published: the asynchronously asserted
+       synchroniser output reaches the synchronous resets inside the setup window, and FIFO pointers that must
+       survive the reset can take a mixture of old and new bits.
+     - high
+     - The asynchronous output gates only the port handshakes; internal resets, pointer control and gate
+       enables use a copy whose assertion is synchronised too.
+     - ``g_reset``; static timing of the synchronous reset network (flow runs)
+   * - S5
+     - With the heap full, R2 is dropped at C8 after C4 had saved it as the bin's previous values, so a later
+       R3 that fits is coded against R2, which the reader never saw.
+     - high
+     - A refused grant marks the bin full, and every later record of the bin is dropped until the flush.
+     - ``heap_end``
+   * - S6
+     - Eight bins visited in order at 2.4:1 seal eight chunks in four cycles; a two-entry seal queue stalls the
+       lanes to about 0.86 of the rate, and single-beat bursts of many bins fill a 16-entry header FIFO.
+     - high
+     - The throughput condition counts compression over every 64-cycle window; the seal queue holds 26 entries
+       and the header FIFO 32, derived from the worst pattern that the condition allows.
+     - ``seal_burst``

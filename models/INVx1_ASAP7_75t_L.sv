@@ -1,0 +1,9 @@
+// Simulation model of the kit's INVx1 LVT cell.
+module INVx1_ASAP7_75t_L (
+  input  logic A,
+  output logic Y
+);
+
+  assign Y = ~A;
+
+endmodule
