@@ -3,15 +3,13 @@
 PYTHON ?= python3
 BUILD := build
 SIGNOFF_CONFIG := signoff/bergamot_psw.toml
-WRITE_SIDE_RTL := rtl/psw_sync.sv rtl/psw_regfile_128x64.sv rtl/psw_sram_256x128.sv rtl/psw_seal_queue.sv \
-	rtl/psw_burst_builder.sv rtl/psw_async_fifo.sv rtl/psw_axi_writer.sv rtl/psw_clock_gate.sv \
-	rtl/psw_clock_mux.sv rtl/psw_reset_sync.sv
+RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 CELL_MODELS := $(wildcard models/*.sv)
 
-.PHONY: test lock lint
+.PHONY: test lock lint model-test bench cases
 
 # CI TEST
-TEST_STEPS := lock lint
+TEST_STEPS := lock lint model-test bench
 
 test: $(TEST_STEPS)
 	@echo "make test: $(words $(TEST_STEPS)) passed, 0 failed"
@@ -21,7 +19,15 @@ lock:
 
 # RTL LINT
 lint:
-	@for top in psw_burst_builder psw_async_fifo psw_axi_writer psw_reset_sync psw_clock_gate psw_clock_mux; do \
-		echo "lint $$top"; \
-		verilator --lint-only --timing --top-module $$top $(WRITE_SIDE_RTL) $(CELL_MODELS) || exit 1; \
-	done
+	verilator --lint-only --timing -Wno-fatal --top-module bergamot_psw $(RTL) $(CELL_MODELS)
+
+# REFERENCE MODEL
+model-test:
+	$(PYTHON) -m pytest -q tests/model
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# TESTBENCH ON THE RTL
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_bench

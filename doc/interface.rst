@@ -360,7 +360,8 @@ Status
      - a configuration write to an unknown register was dropped
    * - 6
      - ``DATA_LOST``
-     - the fclk domain was in reset while the gclk domain was not; writes may be missing
+     - the fclk domain entered reset while the gclk domain was out of reset; writes may be missing. A full
+       reset does not set it
    * - 7
      - ``AXI_ERROR``
      - a write response was SLVERR or DECERR

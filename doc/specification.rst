@@ -110,8 +110,8 @@ clock and the wrong ports, so the project keeps its own models of both. Their Li
 timing through them carries a 10% derate and figures that rest on them are estimates.
 
 A context row holds the last X, Y and Z (72 bits), the last index (16), the block pointer in 64-byte units (22),
-the size code (2), the fill offset in bits (11), the running ratio (4) and the open flag (1). The full mark shares
-the encoding of the size code with the open flag (an open flag of 0 with a non-zero size code). A tail row holds
+the size code (2), the fill offset in bits (11), the running ratio (4) and the open flag (1). A bin marked full keeps
+a ratio of 15, which no record can produce (a code's ratio step is at most 11). A tail row holds
 the bits of the bin's open chunk.
 
 Pipeline

@@ -25,16 +25,30 @@ module psw_seal_queue (
   localparam int COUNT_W = 5;
   localparam int ENTRY_W = 1 + 16 + 36 + 128;
 
-  logic [ENTRY_W-1:0] entry [DEPTH];
+  localparam int ROWS = DEPTH / 2;
+
+  // Even entries sit in bank 0 and odd entries in bank 1. The two pushes of a cycle go
+  // to consecutive entries, so each bank takes at most one write a cycle and an entry
+  // needs only a hold select.
+  logic [ENTRY_W-1:0] bank0 [ROWS];
+  logic [ENTRY_W-1:0] bank1 [ROWS];
   logic [INDEX_W-1:0] write_index;
   logic [INDEX_W-1:0] read_index;
   logic [COUNT_W-1:0] count;
 
-  logic [INDEX_W-1:0] slot1_index;
+  logic [INDEX_W-1:0] second_index;
   logic [INDEX_W-1:0] write_index_next;
   logic [COUNT_W-1:0] count_next;
   logic [1:0]         push_count;
   logic               pop_accepted;
+  logic [ENTRY_W-1:0] first_entry;
+  logic [ENTRY_W-1:0] second_entry;
+  logic [ENTRY_W-1:0] bank0_data;
+  logic [ENTRY_W-1:0] bank1_data;
+  logic               bank0_write;
+  logic               bank1_write;
+  logic [3:0]         bank0_row;
+  logic [3:0]         bank1_row;
   logic [ENTRY_W-1:0] head_entry;
 
   function automatic logic [INDEX_W-1:0] advance(input logic [INDEX_W-1:0] index);
@@ -45,10 +59,11 @@ module psw_seal_queue (
   endfunction
 
   // PUSH AND POP
+  // The first valid slot goes to the write index and slot 1 of a pair to the next one.
   assign push_count = {1'b0, push_valid[0]} + {1'b0, push_valid[1]};
   assign pop_accepted = pop && head_valid;
-  assign slot1_index = push_valid[0] ? advance(write_index) : write_index;
-  assign write_index_next = push_valid[1] ? advance(slot1_index) : (push_valid[0] ? advance(write_index) : write_index);
+  assign second_index = advance(write_index);
+  assign write_index_next = (push_count == 2'd2) ? advance(second_index) : ((push_count == 2'd1) ? second_index : write_index);
   assign count_next = count + COUNT_W'(push_count) - COUNT_W'(pop_accepted);
   assign hold_next = (count_next > COUNT_W'(DEPTH - 2));
 
@@ -66,20 +81,30 @@ module psw_seal_queue (
     end
   end
 
+  // BANK WRITE PORTS
+  assign first_entry = push_valid[0] ? {push_last[0], push_strb[0], push_addr[0], push_data[0]} : {push_last[1], push_strb[1], push_addr[1], push_data[1]};
+  assign second_entry = {push_last[1], push_strb[1], push_addr[1], push_data[1]};
+  assign bank0_data = write_index[0] ? second_entry : first_entry;
+  assign bank1_data = write_index[0] ? first_entry : second_entry;
+  assign bank0_write = write_index[0] ? (push_count == 2'd2) : (push_count != 2'd0);
+  assign bank1_write = write_index[0] ? (push_count != 2'd0) : (push_count == 2'd2);
+  assign bank0_row = write_index[0] ? second_index[4:1] : write_index[4:1];
+  assign bank1_row = write_index[0] ? write_index[4:1] : second_index[4:1];
+
   // STORAGE
   // Written only on a push, so it sits behind the gated clock and needs no reset.
   always_ff @(posedge gclk_wr) begin
-    if (push_valid[0]) begin
-      entry[write_index] <= {push_last[0], push_strb[0], push_addr[0], push_data[0]};
+    if (bank0_write) begin
+      bank0[bank0_row] <= bank0_data;
     end
-    if (push_valid[1]) begin
-      entry[slot1_index] <= {push_last[1], push_strb[1], push_addr[1], push_data[1]};
+    if (bank1_write) begin
+      bank1[bank1_row] <= bank1_data;
     end
   end
 
   // HEAD
   assign head_valid = (count != '0);
-  assign head_entry = entry[read_index];
+  assign head_entry = read_index[0] ? bank1[read_index[4:1]] : bank0[read_index[4:1]];
   assign head_data = head_entry[127:0];
   assign head_addr = head_entry[163:128];
   assign head_strb = head_entry[179:164];

@@ -1,0 +1,46 @@
+FLOW_BUILD ?= build/flow
+FLOW_CORES ?= 8
+FLOW_WORK = $(abspath $(FLOW_BUILD))
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/bergamot_psw/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/bergamot_psw/base
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
+FLOW_PYTHON ?= python3
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on make's command line.
+# DFFHQx4 has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(FLOW_WORK) \
+	FLOORPLAN_SIZE_MK=$(FLOW_WORK)/floorplan.mk \
+	NUM_CORES=$(FLOW_CORES) \
+	'DONT_USE_CELLS=$(FLOW_DONT_USE)'
+
+CHECK_FLOORPLAN = openroad -no_init -no_splash -exit -python scripts/check_floorplan.py
+
+.PHONY: synth floorplan place ci-place flow-report
+
+synth:
+	$(ORFS) synth
+
+floorplan: synth
+	$(FLOW_PYTHON) flow/size_floorplan.py $(FLOW_REPORTS)/synth_stat.txt \
+		--macro fakeram_256x128 $(FLOW_PLATFORM)/lef/fakeram_256x128.lef $(FLOW_PLATFORM)/lib/NLDM/fakeram_256x128.lib \
+		--macro fakeregfile_128x64 $(FLOW_PLATFORM)/lef/fakeregfile_128x64.lef $(FLOW_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib \
+		> $(FLOW_WORK)/floorplan.mk.new
+	cmp -s $(FLOW_WORK)/floorplan.mk.new $(FLOW_WORK)/floorplan.mk || mv $(FLOW_WORK)/floorplan.mk.new $(FLOW_WORK)/floorplan.mk
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+	cp $(FLOW_RESULTS)/3_place.odb $(FLOW_WORK)/placed.odb
+
+# Constraints, macros and supplies of the placed design, then its floorplan and scan targets
+ci-place: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks
+	$(CHECK_FLOORPLAN) $(FLOW_WORK)/placed.odb $(FLOW_WORK)/floorplan.mk flow/config.mk
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=report_timing
+
+flow-report:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=report_timing

@@ -1,0 +1,350 @@
+// Context bank: one SRAM of context rows, the open-bin registers at C4 and C8, and the eviction buffer.
+module psw_context_bank
+  import psw_pkg::*;
+#(
+  parameter int LANES = 2,
+  parameter int BANK = 0
+) (
+  input  logic                             clk_bank,        // behind cg_ctx[BANK], also the SRAM clock
+  input  logic                             rst_n,
+  input  logic                             hold,
+  input  logic                             bank_hint,       // C0 holds a record of this bank
+
+  // SLOT STATE
+  input  logic [LANES-1:0][STAGES:1]       stage_valid,
+  // verilator lint_off UNUSEDSIGNAL
+  input  slot_ctrl_t [LANES-1:0][STAGES:1] stage_ctrl,
+  // verilator lint_on UNUSEDSIGNAL
+
+  // C4 VALUES
+  input  values_t [LANES-1:0]              after_values,
+  output values_t                          open_values,
+  output values_t                          source_values,
+
+  // C8 POSITION
+  input  position_t [LANES-1:0]            result_position,
+  output position_t                        open_position,
+  output position_t                        source_position,
+
+  // MAINTENANCE
+  input  maint_op_t                        maint_op,
+  input  logic [7:0]                       maint_row,
+  input  logic                             maint_active,
+  input  logic                             flush_forget,
+  output position_t                        scan_position,
+  output logic                             buffer_empty,
+
+  output logic                             cg_ctx_enable
+);
+
+  localparam int ENTRIES = 3;
+  localparam int QUEUE = 2;
+
+  // RECORDS OF THIS BANK PER STAGE
+  logic [STAGES:1] present;                 // a record of this bank
+  logic [STAGES:1] present_new;             // a new-bin record of this bank
+  logic [STAGES:1] present_evict;           // a new-bin record that displaces an open bin
+  logic [STAGES:1] slot1_last;              // the last record of this bank is in slot 1
+  logic [STAGES:1] slot1_evicts_after0;     // slot 1 displaces the bin that slot 0 just used
+  logic [7:0]      new_row [STAGES:1];
+
+  for (genvar s = 1; s <= STAGES; s++) begin : g_stage
+    logic [LANES-1:0] here;
+    logic [LANES-1:0] here_new;
+
+    for (genvar i = 0; i < LANES; i++) begin : g_slot
+      assign here[i] = stage_valid[i][s] && (stage_ctrl[i][s].bank == 2'(BANK));
+      assign here_new[i] = here[i] && stage_ctrl[i][s].new_bin;
+    end
+
+    assign present[s] = |here;
+    assign present_new[s] = |here_new;
+
+    if (LANES > 1) begin : g_two
+      assign present_evict[s] = (here_new[0] && stage_ctrl[0][s].evict) || (here_new[1] && stage_ctrl[1][s].evict);
+      assign slot1_last[s] = here[1];
+      assign slot1_evicts_after0[s] = here_new[1] && stage_ctrl[1][s].evict && here[0];
+      assign new_row[s] = here_new[1] ? stage_ctrl[1][s].row : stage_ctrl[0][s].row;
+    end else begin : g_one
+      assign present_evict[s] = here_new[0] && stage_ctrl[0][s].evict;
+      assign slot1_last[s] = 1'b0;
+      assign slot1_evicts_after0[s] = 1'b0;
+      assign new_row[s] = stage_ctrl[0][s].row;
+    end
+  end
+
+  // EVICTION BUFFER
+  // Entries are taken at C4 with the values, completed at C8 with the position and
+  // written back in the same order.
+  logic [ENTRIES-1:0] entry_valid;
+  logic [ENTRIES-1:0] entry_complete;
+  logic [7:0]         entry_row [ENTRIES];
+  values_t            entry_values [ENTRIES];
+  position_t          entry_position [ENTRIES];
+  logic [1:0]         alloc_pointer;
+  logic [1:0]         fill_pointer;
+  logic [1:0]         free_pointer;
+
+  function automatic logic [1:0] step(input logic [1:0] pointer);
+    return (pointer == 2'(ENTRIES - 1)) ? 2'd0 : pointer + 2'd1;
+  endfunction
+
+  function automatic logic [1:0] back(input logic [1:0] pointer);
+    return (pointer == 2'd0) ? 2'(ENTRIES - 1) : pointer - 2'd1;
+  endfunction
+
+  // Youngest matching entry first, because a bin can sit in the buffer more than once.
+  logic [1:0] age_order [ENTRIES];
+
+  assign age_order[0] = back(alloc_pointer);
+  assign age_order[1] = back(age_order[0]);
+  assign age_order[2] = back(age_order[1]);
+
+  logic       values_hit;
+  logic [1:0] values_entry;
+  logic       position_hit;
+  logic [1:0] position_entry;
+
+  always_comb begin
+    values_hit = 1'b0;
+    values_entry = 2'd0;
+    position_hit = 1'b0;
+    position_entry = 2'd0;
+    for (int a = ENTRIES - 1; a >= 0; a--) begin
+      if (entry_valid[age_order[a]] && entry_row[age_order[a]] == new_row[3]) begin
+        values_hit = 1'b1;
+        values_entry = age_order[a];
+      end
+      if (entry_valid[age_order[a]] && entry_complete[age_order[a]] && entry_row[age_order[a]] == new_row[7]) begin
+        position_hit = 1'b1;
+        position_entry = age_order[a];
+      end
+    end
+  end
+
+  // SRAM PORT
+  // A read at C2 wins over a write-back. While the pipeline holds, the row of the C3
+  // record is read again every cycle, because the macro keeps its data for one cycle only.
+  logic         open_valid;
+  logic [7:0]   open_row;
+  logic         sram_ce;
+  logic         sram_we;
+  logic [7:0]   sram_addr;
+  logic [127:0] sram_wdata;
+  logic [127:0] sram_rdata;
+  logic         writeback;
+  logic [7:0]   writeback_row;
+  values_t      writeback_values;
+  position_t    writeback_position;
+
+  assign writeback_row = entry_row[free_pointer];
+  assign writeback_values = entry_values[free_pointer];
+  assign writeback_position = entry_position[free_pointer];
+
+  always_comb begin
+    sram_ce = 1'b0;
+    sram_we = 1'b0;
+    sram_addr = 8'd0;
+    sram_wdata = '0;
+    writeback = 1'b0;
+    case (maint_op)
+      MAINT_CLEAR: begin
+        sram_ce = 1'b1;
+        sram_we = 1'b1;
+        sram_addr = maint_row;
+      end
+      MAINT_EVICT: begin
+        sram_ce = open_valid;
+        sram_we = 1'b1;
+        sram_addr = open_row;
+        sram_wdata = {open_values, open_position};
+      end
+      MAINT_READ: begin
+        sram_ce = 1'b1;
+        sram_addr = maint_row;
+      end
+      default: begin
+        if (hold && present_new[3]) begin
+          sram_ce = 1'b1;
+          sram_addr = new_row[3];
+        end else if (!hold && present_new[2]) begin
+          sram_ce = 1'b1;
+          sram_addr = new_row[2];
+        end else if (entry_valid[free_pointer] && entry_complete[free_pointer]) begin
+          sram_ce = 1'b1;
+          sram_we = 1'b1;
+          sram_addr = writeback_row;
+          sram_wdata = {writeback_values, writeback_position};
+          writeback = 1'b1;
+        end
+      end
+    endcase
+  end
+
+  psw_sram_256x128 u_sram (
+    .clk   (clk_bank),
+    .ce    (sram_ce),
+    .we    (sram_we),
+    .addr  (sram_addr),
+    .wdata (sram_wdata),
+    .rdata (sram_rdata)
+  );
+
+  // C3 READ DATA CAPTURE
+  // A write-back of the same row in the capture cycle is copied in, since the read
+  // data left the macro before the write.
+  logic      scan_capture;
+  logic      capture;
+  logic      snoop3;
+  values_t   read_values;
+  position_t read_position;
+  values_t   captured_values;
+  position_t captured_position;
+
+  assign capture = !hold && present_new[3];
+  assign snoop3 = writeback && (writeback_row == new_row[3]);
+  assign read_values = sram_rdata[127:POSITION_W];
+  assign read_position = sram_rdata[POSITION_W-1:0];
+
+  always_ff @(posedge clk_bank) begin
+    if (!rst_n) begin
+      scan_capture <= 1'b0;
+    end else begin
+      scan_capture <= (maint_op == MAINT_READ);
+    end
+  end
+
+  always_ff @(posedge clk_bank) begin
+    if (scan_capture) begin
+      captured_values <= read_values;
+      captured_position <= read_position;
+    end else if (capture) begin
+      if (values_hit) begin
+        captured_values <= entry_values[values_entry];
+      end else if (snoop3) begin
+        captured_values <= writeback_values;
+      end else begin
+        captured_values <= read_values;
+      end
+      captured_position <= snoop3 ? writeback_position : read_position;
+    end
+  end
+
+  assign source_values = captured_values;
+  assign scan_position = captured_position;
+
+  // C4 OPEN VALUES
+  always_ff @(posedge clk_bank) begin
+    if (!hold && present[4]) begin
+      open_values <= slot1_last[4] ? after_values[LANES-1] : after_values[0];
+      open_row <= slot1_last[4] ? stage_ctrl[LANES-1][4].row : stage_ctrl[0][4].row;
+    end
+  end
+
+  always_ff @(posedge clk_bank) begin
+    if (!rst_n || flush_forget) begin
+      open_valid <= 1'b0;
+    end else if (!hold && present[4]) begin
+      open_valid <= 1'b1;
+    end
+  end
+
+  // C8 OPEN POSITION
+  always_ff @(posedge clk_bank) begin
+    if (!hold && present[8]) begin
+      open_position <= slot1_last[8] ? result_position[LANES-1] : result_position[0];
+    end
+  end
+
+  // EVICTION BUFFER UPDATE
+  always_ff @(posedge clk_bank) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      entry_complete <= '0;
+      alloc_pointer <= 2'd0;
+      fill_pointer <= 2'd0;
+      free_pointer <= 2'd0;
+    end else begin
+      if (writeback) begin
+        entry_valid[free_pointer] <= 1'b0;
+        free_pointer <= step(free_pointer);
+      end
+      if (!hold && present_evict[4]) begin
+        entry_valid[alloc_pointer] <= 1'b1;
+        entry_complete[alloc_pointer] <= 1'b0;
+        alloc_pointer <= step(alloc_pointer);
+      end
+      if (!hold && present_evict[8]) begin
+        entry_complete[fill_pointer] <= 1'b1;
+        fill_pointer <= step(fill_pointer);
+      end
+    end
+  end
+
+  always_ff @(posedge clk_bank) begin
+    if (!hold && present_evict[4]) begin
+      entry_row[alloc_pointer] <= open_row;
+      entry_values[alloc_pointer] <= slot1_evicts_after0[4] ? after_values[0] : open_values;
+    end
+    if (!hold && present_evict[8]) begin
+      entry_position[fill_pointer] <= slot1_evicts_after0[8] ? result_position[0] : open_position;
+    end
+  end
+
+  assign buffer_empty = (entry_valid == '0);
+
+  // POSITION QUEUE, C4 TO C7
+  // The position read with the row waits here for C8, and every write-back of the same
+  // row replaces it.
+  logic [QUEUE-1:0] queue_valid;
+  logic [7:0]       queue_row [QUEUE];
+  position_t        queue_position [QUEUE];
+  logic             queue_head;
+  logic             queue_tail;
+  logic             push;
+  logic             pop;
+  logic             snoop4;
+
+  assign push = !hold && present_new[4];
+  assign pop = !hold && present_new[7];
+  assign snoop4 = writeback && (writeback_row == new_row[4]);
+
+  always_ff @(posedge clk_bank) begin
+    if (!rst_n) begin
+      queue_valid <= '0;
+      queue_head <= 1'b0;
+      queue_tail <= 1'b0;
+    end else begin
+      if (pop) begin
+        queue_valid[queue_head] <= 1'b0;
+        queue_head <= !queue_head;
+      end
+      if (push) begin
+        queue_valid[queue_tail] <= 1'b1;
+        queue_tail <= !queue_tail;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_bank) begin
+    for (int e = 0; e < QUEUE; e++) begin
+      if (push && queue_tail == 1'(e)) begin
+        queue_row[e] <= new_row[4];
+        queue_position[e] <= snoop4 ? writeback_position : captured_position;
+      end else if (writeback && queue_valid[e] && queue_row[e] == writeback_row) begin
+        queue_position[e] <= writeback_position;
+      end
+    end
+  end
+
+  // C7 POSITION SOURCE FOR C8
+  always_ff @(posedge clk_bank) begin
+    if (pop) begin
+      source_position <= position_hit ? entry_position[position_entry] : queue_position[queue_head];
+    end
+  end
+
+  // GATE ENABLE
+  assign cg_ctx_enable = !rst_n || bank_hint || maint_active || (present[8:1] != '0) || !buffer_empty || (queue_valid != '0);
+
+endmodule

@@ -1,0 +1,264 @@
+// Bit packer: fill-offset recurrence at C8, funnel at C9, tail merge and chunk seal at C10.
+module psw_packer
+  import psw_pkg::*;
+#(
+  parameter int LANES = 2
+) (
+  input  logic [LANES-1:0]                 clk_slot,        // behind cg_lane[i], one per slot
+  input  logic                             hold,
+
+  // SLOT STATE
+  input  logic [LANES-1:0][STAGES:1]       stage_valid,
+  // verilator lint_off UNUSEDSIGNAL
+  input  slot_ctrl_t [LANES-1:0][STAGES:1] stage_ctrl,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic [LANES-1:0][CODE_W-1:0]     code,
+  input  logic [LANES-1:0][6:0]            code_length,
+  input  logic [LANES-1:0][3:0]            ratio_step,
+
+  // C8 POSITION
+  input  position_t [BANKS-1:0]            open_position,
+  input  position_t [BANKS-1:0]            source_position,
+  output position_t [LANES-1:0]            result_position,
+
+  // C10 TAIL
+  input  logic [BANKS-1:0][127:0]          open_tail,
+  input  logic [BANKS-1:0][127:0]          source_tail,
+  output logic [LANES-1:0][127:0]          tail_out,
+
+  // CONFIGURATION
+  input  logic [31:0]                      heap_base,
+  input  logic [27:0]                      head_base,
+  input  logic [3:0]                       small_limit,
+  input  logic [3:0]                       large_limit,
+
+  // GRANTS
+  output logic [LANES-1:0]                 grant_request,
+  output logic [LANES-1:0]                 grant_first,
+  output logic [LANES-1:0][1:0]            grant_size,
+  input  logic [LANES-1:0]                 grant_ok,
+  input  logic [LANES-1:0][21:0]           grant_pointer,
+
+  // WRITE REQUESTS
+  output logic [LANES-1:0]                 write_valid,
+  output logic [LANES-1:0][35:0]           write_addr,
+  output logic [LANES-1:0][127:0]          write_data,
+  output logic [LANES-1:0][15:0]           write_strb,
+  output logic [LANES-1:0]                 write_block_last
+);
+
+  function automatic logic [11:0] payload_bits(input logic [1:0] size);
+    case (size)
+      2'd1:    return 12'd480;
+      2'd2:    return 12'd992;
+      default: return 12'd2016;
+    endcase
+  endfunction
+
+  function automatic logic [3:0] last_chunk(input logic [1:0] size);
+    case (size)
+      2'd1:    return 4'd3;
+      2'd2:    return 4'd7;
+      default: return 4'd15;
+    endcase
+  endfunction
+
+  logic [LANES-1:0]        dropped8;
+  logic [LANES-1:0]        fit8;
+  position_t [LANES-1:0]   state8;
+
+  for (genvar i = 0; i < LANES; i++) begin : g_slot
+
+    // C8 STATE SELECT
+    slot_ctrl_t ctrl8;
+    logic       valid8;
+    position_t  state;
+    logic       forward;
+
+    assign ctrl8 = stage_ctrl[i][8];
+    assign valid8 = stage_valid[i][8];
+    assign forward = (i > 0) && ctrl8.forward;
+
+    always_comb begin
+      if (forward) begin
+        state = result_position[0];
+      end else if (ctrl8.new_bin) begin
+        state = source_position[ctrl8.bank];
+      end else begin
+        state = open_position[ctrl8.bank];
+      end
+    end
+
+    assign state8[i] = state;
+
+    // C8 RECURRENCE
+    logic       full;
+    logic       first_record;
+    logic [4:0] ratio_sum;
+    logic [3:0] ratio_new;
+    logic [1:0] size_request;
+    logic [11:0] end_sum;
+    logic       fit;
+    logic       need;
+    logic       dropped;
+
+    assign ratio_sum = 5'(state.ratio) + 5'(ratio_step[i]) + 5'd1;
+    assign ratio_new = first_record ? ratio_step[i] : ratio_sum[4:1];
+    assign size_request = (ratio_new < small_limit) ? 2'd1 : (ratio_new < large_limit) ? 2'd2 : 2'd3;
+
+    if (i == 0) begin : g_lead
+      assign full = state.ratio == RATIO_FULL;
+      assign first_record = !state.open && !full;
+      assign end_sum = 12'(state.fill) + 12'(code_length[0]);
+      assign fit = state.open && (end_sum <= payload_bits(state.size));
+    end else begin : g_follow
+      // Slot 1 on the bin of slot 0 takes its offset from slot 0's inputs through a
+      // three-operand sum, so it does not wait for slot 0's result.
+      logic [11:0] triple_sum;
+      logic [11:0] pair_sum;
+      logic [11:0] own_sum;
+
+      assign triple_sum = 12'(state8[0].fill) + 12'(code_length[0]) + 12'(code_length[i]);
+      assign pair_sum = 12'(code_length[0]) + 12'(code_length[i]);
+      assign own_sum = 12'(state.fill) + 12'(code_length[i]);
+
+      assign full = forward ? dropped8[0] : (state.ratio == RATIO_FULL);
+      assign first_record = forward ? 1'b0 : (!state.open && !full);
+      assign end_sum = forward ? (fit8[0] ? triple_sum : pair_sum) : own_sum;
+      assign fit = forward ? (!fit8[0] || (triple_sum <= payload_bits(state8[0].size)))
+                           : (state.open && (own_sum <= payload_bits(state.size)));
+    end
+
+    assign need = valid8 && !full && !fit;
+    assign dropped = full || (need && !grant_ok[i]);
+
+    assign dropped8[i] = dropped;
+    assign fit8[i] = fit;
+
+    assign grant_request[i] = need;
+    assign grant_first[i] = !state.open;
+    assign grant_size[i] = size_request;
+
+    always_comb begin
+      result_position[i] = state;
+      if (!full) begin
+        if (fit) begin
+          result_position[i].fill = end_sum[10:0];
+          result_position[i].ratio = ratio_new;
+        end else if (grant_ok[i]) begin
+          result_position[i].pointer = grant_pointer[i];
+          result_position[i].size = size_request;
+          result_position[i].fill = 11'(code_length[i]);
+          result_position[i].ratio = ratio_new;
+          result_position[i].open = 1'b1;
+        end else begin
+          result_position[i].ratio = RATIO_FULL;
+        end
+      end
+    end
+
+    // C9 REGISTERS
+    logic [CODE_W-1:0] code9;
+    logic [10:0]       start9;
+    logic              placed9;
+    logic              block_end9;
+    logic              first_block9;
+    logic              seal_fill9;
+    logic [21:0]       pointer_old9;
+    logic [1:0]        size_old9;
+    logic [21:0]       pointer_new9;
+    logic [1:0]        size_new9;
+
+    always_ff @(posedge clk_slot[i]) begin
+      code9 <= code[i];
+      start9 <= fit ? state.fill : 11'd0;
+      placed9 <= valid8 && !dropped;
+      block_end9 <= need && grant_ok[i] && state.open;
+      first_block9 <= need && grant_ok[i] && !state.open;
+      seal_fill9 <= fit && (end_sum[11:7] != {1'b0, state.fill[10:7]});
+      pointer_old9 <= state.pointer;
+      size_old9 <= state.size;
+      pointer_new9 <= grant_pointer[i];
+      size_new9 <= size_request;
+    end
+
+    // C9 FUNNEL AND ADDRESS
+    logic [WINDOW_W-1:0] window;
+    logic [3:0]          chunk;
+    logic [23:0]         heap_offset;
+    logic [35:0]         address;
+
+    assign window = {{(WINDOW_W - CODE_W){1'b0}}, code9} << start9[6:0];
+    assign chunk = block_end9 ? last_chunk(size_old9) : start9[10:7];
+    assign heap_offset = {pointer_old9, 2'b00} + {20'd0, chunk};
+    assign address = first_block9 ? {head_base, stage_ctrl[i][9].row} : ({heap_base, 4'b0000} + {12'd0, heap_offset});
+
+    // C10 REGISTERS
+    logic [WINDOW_W-1:0] window10;
+    logic [35:0]         address10;
+    logic [23:0]         link10;
+    logic                placed10;
+    logic                block_end10;
+    logic                first_block10;
+    logic                seal_fill10;
+
+    always_ff @(posedge clk_slot[i]) begin
+      window10 <= window;
+      address10 <= address;
+      link10 <= {pointer_new9, size_new9};
+      placed10 <= placed9;
+      block_end10 <= block_end9;
+      first_block10 <= first_block9;
+      seal_fill10 <= seal_fill9;
+    end
+
+    // C10 TAIL MERGE AND SEAL
+    slot_ctrl_t          ctrl10;
+    logic [127:0]        tail_in;
+    logic [127:0]        base;
+    logic [WINDOW_W-1:0] merged;
+    logic [31:0]         link_word;
+
+    assign ctrl10 = stage_ctrl[i][10];
+    assign link_word = {8'd0, link10};
+
+    always_comb begin
+      if ((i > 0) && ctrl10.forward) begin
+        tail_in = tail_out[0];
+      end else if (ctrl10.new_bin) begin
+        tail_in = source_tail[ctrl10.bank];
+      end else begin
+        tail_in = open_tail[ctrl10.bank];
+      end
+    end
+
+    assign base = (block_end10 || first_block10) ? 128'd0 : tail_in;
+    assign merged = {128'd0, base} | window10;
+
+    always_comb begin
+      if (!placed10) begin
+        tail_out[i] = tail_in;
+      end else if (seal_fill10) begin
+        tail_out[i] = merged[255:128];
+      end else begin
+        tail_out[i] = merged[127:0];
+      end
+    end
+
+    assign write_valid[i] = stage_valid[i][10] && !hold && placed10 && (block_end10 || first_block10 || seal_fill10);
+    assign write_addr[i] = address10;
+    assign write_strb[i] = first_block10 ? (16'h000F << {ctrl10.bank, 2'b00}) : 16'hFFFF;
+    assign write_block_last[i] = block_end10 || first_block10;
+
+    always_comb begin
+      if (block_end10) begin
+        write_data[i] = {link_word, tail_in[95:0]};
+      end else if (first_block10) begin
+        write_data[i] = {4{link_word}};
+      end else begin
+        write_data[i] = merged[127:0];
+      end
+    end
+  end
+
+endmodule

@@ -23,7 +23,7 @@ The design is not signed off, and no flow run has produced a figure yet.
 | SLVT share of cells | at most 35% | not run | |
 | starting utilisation | 54% | not run | |
 | static IR drop per rail | 3% | not run | |
-| `records_per_lane_cycle` | at least 1.0 | not run | |
+| `records_per_lane_cycle` | at least 1.0 | 1.0000 (memory image and decoded records match the model; the run still fails on a status bit) | `make bench`, workload run, commit of this README |
 
 Done:
 - specification (`doc/specification.rst`), interface (`doc/interface.rst`), integration notes and the review
@@ -32,9 +32,14 @@ Done:
 - the write side RTL: seal queue, burst builder, two-clock FIFO, AXI writer, and the wrappers of the clock gates,
   clock muxes, reset and data synchronisers and both macros, with the project's own models of the two macros.
 
-Open:
 - the gclk pipeline RTL (parser, context banks, encoder lanes, packer, tail banks, allocator) and the top;
-- the reference model's tests, the generated test cases and the self-checking testbench;
+- the Python reference model with its pytest tests (44 pass), the generated test cases, and the self-checking
+  testbench, whose workload run matches the model's memory image and decoded records at full rate.
+
+Open:
+- the workload run fails on `DATA_LOST` after the power-up reset (listed in `signoff/pending`); the other eleven
+  runs of the testbench are not in `design.json` yet;
+- mutants and coverage;
 - constraints, the flow through placement, the LANES cell counts and every figure in the table above;
 - clock trunk, scan stitching, routing, GDS and a whole sign-off run;
 - coverage and mutants.
@@ -51,7 +56,8 @@ Verilog, Python 3.11 with pytest, and KLayout.
 make test
 ```
 
-runs the lock comparison of the sign-off limits and a lint of the RTL that exists. CI runs `.ci/run`, which
+runs the lock comparison of the sign-off limits, a lint of the RTL, the reference model's tests and
+`signoff run --only lock,design,bench`. CI runs `.ci/run`, which
 installs pytest and calls `make test`.
 
 ## Layout of the repository
@@ -61,6 +67,9 @@ installs pytest and calls `make test`.
 | `doc/` | specification, interface, integration notes, review table |
 | `rtl/` | SystemVerilog, one module per file |
 | `models/` | simulation models of the two kit macros and of the kit cells that the RTL instantiates |
-| `model/` | the Python reference model |
+| `model/` | the Python reference model and the generator of the test cases |
+| `tb/` | the self-checking testbench |
+| `tests/` | model tests, generated cases, unit benches |
+| `constraints/` | SDC by mode |
 | `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | run table and run records |
