@@ -22,27 +22,82 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "gclk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "fclk", "period_ns": 1.428, "target_ns": 1.428},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "gclk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "fclk",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "g_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "f_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "g_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "f_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "bergamot_psw_tb",
-    "files": ["tb/bergamot_psw_tb.sv"],
+    "files": [
+      "tb/bergamot_psw_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "defines": ["LANES=2"],
+    "defines": [
+      "LANES=2"
+    ],
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=same_bin",
+      "+test=reopen",
+      "+test=new_bins",
+      "+test=heap_end",
+      "+test=config",
+      "+test=g_reset",
+      "+test=f_reset",
+      "+test=both_resets",
+      "+test=backpressure",
+      "+test=seal_burst",
+      "+test=random"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/psw_model.py",
-  "macros": ["fakeram_256x128", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/bergamot_psw.sdc"]},
-  "goal": {"figure": "records_per_lane_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/bergamot_psw.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "records_per_lane_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -327,7 +327,8 @@ AXI writes
 Every output is a register. A burst holds consecutive chunks of one block, so it never crosses a block or a 4 KiB
 boundary. There are no ID signals: the block uses one ID and expects in-order responses. An AW is issued only
 when all the beats of its burst are in the block, and the next AW can be issued while the beats of the current
-one are still going, so W beats leave in consecutive fclk cycles while ``axi_wready`` is high. A response other
+one are still going, so W beats leave in consecutive fclk cycles while ``axi_wready`` is high. W beats of a
+burst may be issued before its AW is accepted, as AXI4 allows, and they always follow the order of the AWs. A response other
 than OKAY sets ``AXI_ERROR``; the write is not repeated.
 
 Status

@@ -7,7 +7,7 @@ export PLATFORM = asap7
 
 # SOURCES
 ifeq ($(origin VERILOG_FILES), undefined)
-export VERILOG_FILES := $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON_EXE) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/design.json))
+export VERILOG_FILES := $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/design.json))
 endif
 export SDC_FILE = $(PROJECT_ROOT)/constraints/bergamot_psw.sdc
 export FLOW_SDC_FILE = $(SDC_FILE)
@@ -36,6 +36,7 @@ export SYNTH_HIERARCHICAL = 0
 # Die, core and notch come from the synthesised area (flow/size_floorplan.py).
 FLOORPLAN_SIZE_MK ?= $(WORK_HOME)/floorplan.mk
 -include $(FLOORPLAN_SIZE_MK)
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl

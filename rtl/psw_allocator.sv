@@ -457,6 +457,7 @@ module psw_allocator
   logic [22:0] projected;
   logic        flush_state_next;
   logic        sweep_state_next;
+  logic        fclk_down_last;                  // fclk_down one cycle ago, 1 through a reset
 
   assign projected = {1'b0, bump} + {10'd0, open_count, 2'b00};
   assign flush_state_next = (state_next != S_IDLE) && (state_next != S_SWEEP);
@@ -467,7 +468,10 @@ module psw_allocator
     if (!rst_n) begin
       cp_status <= 8'h00;
       cp_flush_req <= 1'b0;
+      fclk_down_last <= 1'b1;
     end else begin
+      fclk_down_last <= fclk_down;
+
       cp_status[FLUSH_BUSY] <= flush_state_next;
       cp_status[SWEEP] <= sweep_state_next;
 
@@ -495,7 +499,9 @@ module psw_allocator
         cp_status[REG_ERROR] <= 1'b0;
       end
 
-      if (fclk_down) begin
+      // Only an fclk reset that starts while gclk runs loses data; a full reset keeps fclk_down high from the
+      // start, so its release does not count.
+      if (fclk_down && !fclk_down_last) begin
         cp_status[DATA_LOST] <= 1'b1;
       end else if (write_status_clear && cfg_data[DATA_LOST]) begin
         cp_status[DATA_LOST] <= 1'b0;

@@ -196,6 +196,7 @@ module psw_context_bank
   logic      scan_capture;
   logic      capture;
   logic      snoop3;
+  logic      snoop4;                        // the record at C4 still waits to queue its position
   values_t   read_values;
   position_t read_position;
   values_t   captured_values;
@@ -203,6 +204,7 @@ module psw_context_bank
 
   assign capture = !hold && present_new[3];
   assign snoop3 = writeback && (writeback_row == new_row[3]);
+  assign snoop4 = writeback && present_new[4] && (writeback_row == new_row[4]);
   assign read_values = sram_rdata[127:POSITION_W];
   assign read_position = sram_rdata[POSITION_W-1:0];
 
@@ -227,6 +229,8 @@ module psw_context_bank
         captured_values <= read_values;
       end
       captured_position <= snoop3 ? writeback_position : read_position;
+    end else if (snoop4) begin
+      captured_position <= writeback_position;
     end
   end
 
@@ -303,11 +307,9 @@ module psw_context_bank
   logic             queue_tail;
   logic             push;
   logic             pop;
-  logic             snoop4;
 
   assign push = !hold && present_new[4];
   assign pop = !hold && present_new[7];
-  assign snoop4 = writeback && (writeback_row == new_row[4]);
 
   always_ff @(posedge clk_bank) begin
     if (!rst_n) begin

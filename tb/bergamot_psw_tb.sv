@@ -147,6 +147,10 @@ module bergamot_psw_tb;
   logic [1:0] response_code [$];
   int outstanding = 0;
   int f_release_cycles = 0;
+  logic [127:0] early_data [$];
+  logic [15:0] early_strobe [$];
+  logic early_last [$];
+  int early_beats = 0;
 
   // counters
   longint beats_taken = 0;
@@ -171,6 +175,8 @@ module bergamot_psw_tb;
 
   // ERRORS AND END
   task automatic finish_bench();
+    if (early_beats > 0)
+      $display("%0d W beats came before their AW", early_beats);
     $display("summary: test %s beats %0d records %0d aw %0d w %0d flushes %0d decoded %0d errors %0d",
              test_name, beats_taken, records_taken, aw_count, w_beats, flushes_checked, decoded_total, errors);
     if (errors == 0)
@@ -655,16 +661,29 @@ module bergamot_psw_tb;
     burst_address.push_back(address);
     burst_length.push_back(int'(length));
     outstanding++;
+    while (early_data.size() > 0 && burst_address.size() > 0)
+      place_w(early_data.pop_front(), early_strobe.pop_front(), early_last.pop_front());
   endtask
 
+  // A W beat that comes before its AW is a failure, but it is kept and matched to the next AW, so that one
+  // such beat does not throw every later beat onto the wrong address.
   task automatic accept_w(logic [127:0] data, logic [15:0] strobe, logic last);
-    logic [39:0] address;
-    bit final_beat;
     w_beats++;
     if (burst_address.size() == 0) begin
-      report($sformatf("W beat without an accepted AW: data %032h strobe %04h", data, strobe));
+      early_beats++;
+      if (early_beats == 1)
+        report($sformatf("W beat before its AW: data %032h strobe %04h", data, strobe));
+      early_data.push_back(data);
+      early_strobe.push_back(strobe);
+      early_last.push_back(last);
       return;
     end
+    place_w(data, strobe, last);
+  endtask
+
+  task automatic place_w(logic [127:0] data, logic [15:0] strobe, logic last);
+    logic [39:0] address;
+    bit final_beat;
     address = burst_address[0] + 40'(16 * beat_index);
     final_beat = beat_index == burst_length[0];
     if (last != final_beat)
@@ -689,6 +708,9 @@ module bergamot_psw_tb;
   endtask
 
   task automatic abandon_bursts();
+    early_data.delete();
+    early_strobe.delete();
+    early_last.delete();
     burst_address.delete();
     burst_length.delete();
     response_due.delete();
@@ -855,8 +877,9 @@ module bergamot_psw_tb;
       report("FLUSH_BUSY never seen during the flush");
     if (cp_flush_req)
       report("cp_flush_req still high when FLUSH_DONE rose");
-    if (outstanding != 0 || burst_address.size() != 0)
-      report($sformatf("FLUSH_DONE with %0d writes unanswered and %0d bursts open", outstanding, burst_address.size()));
+    if (outstanding != 0 || burst_address.size() != 0 || early_data.size() != 0)
+      report($sformatf("FLUSH_DONE with %0d writes unanswered, %0d bursts open and %0d beats without AW", outstanding,
+                       burst_address.size(), early_data.size()));
     if (flags[0])
       check_image(epoch);
     if (flags[1])

@@ -1,9 +1,8 @@
 #!/usr/bin/env bash
-# Builds and runs the write-side unit testbench. RTL_DIR selects another RTL copy.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-rtl_dir=${RTL_DIR:-$root/rtl}
+rtl_dir=${RTL_DIR:-$root/rtl}            # another copy of the RTL, for a deliberately broken run
 build_dir=${BUILD_DIR:-$root/build/unit_write}
 seed=${SEED:-1}
 

@@ -1,4 +1,3 @@
-// Unit testbench of the write side: burst builder, two-clock FIFO and AXI writer.
 `timescale 1ps/1ps
 
 module write_side_tb;
@@ -866,6 +865,7 @@ module write_side_tb;
   // gclk side holds while fclk is down, and resumes after
   task automatic check_fclk_hold(input string phase);
     int limit;
+    longint release_time;
     limit = 0;
     while (f_rst_pin_n == 1'b0) begin
       @(negedge gclk);
@@ -876,6 +876,7 @@ module write_side_tb;
       end
     end
     limit = 0;
+    release_time = $time;
     while (fclk_down) begin
       @(negedge gclk);
       limit++;
@@ -884,6 +885,7 @@ module write_side_tb;
         return;
       end
     end
+    $display("%s: fclk_down falls %0d ps after the pin is released", phase, $time - release_time);
   endtask
 
   task automatic wait_open_burst();
