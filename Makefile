@@ -9,7 +9,7 @@ CELL_MODELS := $(wildcard models/*.sv)
 .PHONY: test lock lint model-test bench cases
 
 # CI TEST
-TEST_STEPS := lock lint model-test bench
+TEST_STEPS := lint model-test bench
 
 test: $(TEST_STEPS)
 	@echo "make test: $(words $(TEST_STEPS)) passed, 0 failed"

@@ -1,17 +1,17 @@
 source [file join [file dirname [info script]] plan.tcl]
 set block [ord::get_db_block]
 
-# The ten macros are found by master and by the instance names the RTL fixes, and are
-# placed at the positions of the plan, then fixed.
-proc place_macro_at {pattern place} {
+# The netlist reader may keep the escapes of bus brackets in names, so they are dropped
+# before the comparison.
+proc place_macro_at {name place} {
   set block [ord::get_db_block]
   set found {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    if {[string match $pattern [$inst getName]]} { lappend found $inst }
+    if {[string map {\\ ""} [$inst getName]] eq $name} { lappend found $inst }
   }
   if {[llength $found] != 1} {
-    utl::error FLW 903 "macro pattern $pattern matches [llength $found] instances"
+    utl::error FLW 903 "macro $name matches [llength $found] instances"
   }
   set inst [lindex $found 0]
   lassign $place x y orient
@@ -19,17 +19,17 @@ proc place_macro_at {pattern place} {
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
-  utl::info FLW 904 "[$inst getName] [$orient] at [expr {[$box xMin] / double($::plan(dbu))}] [expr {[$box yMin] / double($::plan(dbu))}]"
+  utl::info FLW 904 "[$inst getName] $orient at [expr {[$box xMin] / double($::plan(dbu))}] [expr {[$box yMin] / double($::plan(dbu))}]"
 }
 
 # CONTEXT BANKS, north edge of the west arm
 for {set k 0} {$k < 4} {incr k} {
-  place_macro_at "g_bank\\\[$k\\\].u_context.u_sram.u_ram" $::plan(context,$k)
+  place_macro_at "g_bank\[$k\].u_context.u_sram.u_ram" $::plan(context,$k)
 }
 
 # TAIL BANKS, under the notch
 for {set k 0} {$k < 4} {incr k} {
-  place_macro_at "g_bank\\\[$k\\\].u_tail.u_sram.u_ram" $::plan(tail,$k)
+  place_macro_at "g_bank\[$k\].u_tail.u_sram.u_ram" $::plan(tail,$k)
 }
 
 # FIFO REGISTER FILES, south centre

@@ -107,6 +107,7 @@ module bergamot_psw_tb;
   int unsigned seed = 1;
   longint unsigned random_state = 64'h0;
   int errors = 0;
+  bit finished = 1'b0;
   bit checks_on = 1'b0;
   bit slave_on = 1'b0;
   longint gcycle = 0;
@@ -174,7 +175,12 @@ module bergamot_psw_tb;
   int sweep_low_cycles = 0;
 
   // ERRORS AND END
+  // $finish ends the run only when the calling process waits, so the caller is parked here until then.
   task automatic finish_bench();
+    if (finished) begin
+      forever #1000.0;
+    end
+    finished = 1'b1;
     if (early_beats > 0)
       $display("%0d W beats came before their AW", early_beats);
     $display("summary: test %s beats %0d records %0d aw %0d w %0d flushes %0d decoded %0d errors %0d",
@@ -184,6 +190,7 @@ module bergamot_psw_tb;
     else
       $display("BENCH FAIL: %0d errors", errors);
     $finish;
+    forever #1000.0;
   endtask
 
   function automatic void report(string text);
