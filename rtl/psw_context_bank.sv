@@ -41,12 +41,15 @@ module psw_context_bank
   localparam int QUEUE = 2;
 
   // RECORDS OF THIS BANK PER STAGE
+  // Every stage gets the same flags, and each bank uses only some of them.
+  // verilator lint_off UNUSEDSIGNAL
   logic [STAGES:1] present;                 // a record of this bank
   logic [STAGES:1] present_new;             // a new-bin record of this bank
   logic [STAGES:1] present_evict;           // a new-bin record that displaces an open bin
   logic [STAGES:1] slot1_last;              // the last record of this bank is in slot 1
   logic [STAGES:1] slot1_evicts_after0;     // slot 1 displaces the bin that slot 0 just used
   logic [7:0]      new_row [STAGES:1];
+  // verilator lint_on UNUSEDSIGNAL
 
   for (genvar s = 1; s <= STAGES; s++) begin : g_stage
     logic [LANES-1:0] here;
@@ -94,11 +97,15 @@ module psw_context_bank
   endfunction
 
   // Youngest matching entry first, because a bin can sit in the buffer more than once.
+  logic [1:0] youngest;
+  logic [1:0] middle;
+  logic [1:0] oldest;
   logic [1:0] age_order [ENTRIES];
 
-  assign age_order[0] = back(alloc_pointer);
-  assign age_order[1] = back(age_order[0]);
-  assign age_order[2] = back(age_order[1]);
+  assign youngest = back(alloc_pointer);
+  assign middle = back(youngest);
+  assign oldest = back(middle);
+  assign age_order = '{youngest, middle, oldest};
 
   logic       values_hit;
   logic [1:0] values_entry;

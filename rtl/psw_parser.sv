@@ -197,7 +197,7 @@ module psw_parser
   end
 
   for (genvar k = 0; k < BANKS; k++) begin : g_bank_hint
-    assign bank_hint[k] = c0_valid && ((c0_pending[0] && slot_bank[0] == k) || (c0_pending[1] && slot_bank[1] == k));
+    assign bank_hint[k] = c0_valid && ((c0_pending[0] && slot_bank[0] == 2'(k)) || (c0_pending[1] && slot_bank[1] == 2'(k)));
   end
 
   assign cfg_valid = config_issue;
@@ -212,10 +212,10 @@ module psw_parser
       new_last <= '0;
     end else if (!hold) begin
       for (int k = 0; k < BANKS; k++) begin
-        new_last[k] <= (dispatched[0] && new0 && slot_bank[0] == k) || (dispatched[1] && new1 && slot_bank[1] == k);
-        if (dispatched[1] && slot_bank[1] == k) begin
+        new_last[k] <= (dispatched[0] && new0 && slot_bank[0] == 2'(k)) || (dispatched[1] && new1 && slot_bank[1] == 2'(k));
+        if (dispatched[1] && slot_bank[1] == 2'(k)) begin
           last_valid[k] <= 1'b1;
-        end else if (dispatched[0] && slot_bank[0] == k) begin
+        end else if (dispatched[0] && slot_bank[0] == 2'(k)) begin
           last_valid[k] <= 1'b1;
         end
       end
@@ -225,9 +225,9 @@ module psw_parser
   always_ff @(posedge clk) begin
     if (!hold) begin
       for (int k = 0; k < BANKS; k++) begin
-        if (dispatched[1] && slot_bank[1] == k) begin
+        if (dispatched[1] && slot_bank[1] == 2'(k)) begin
           last_row[k] <= slot_row[1];
-        end else if (dispatched[0] && slot_bank[0] == k) begin
+        end else if (dispatched[0] && slot_bank[0] == 2'(k)) begin
           last_row[k] <= slot_row[0];
         end
       end

@@ -42,7 +42,6 @@ package psw_pkg;
     MAINT_READ  = 2'd3
   } maint_op_t;
 
-  localparam int VALUES_W = $bits(values_t);
   localparam int POSITION_W = $bits(position_t);
 
 endpackage

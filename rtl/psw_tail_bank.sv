@@ -34,12 +34,15 @@ module psw_tail_bank
   localparam int FIRST = 7;                 // first stage that concerns the tail bank
 
   // RECORDS OF THIS BANK PER STAGE
+  // Every stage gets the same flags, and each bank uses only some of them.
+  // verilator lint_off UNUSEDSIGNAL
   logic [STAGES:FIRST] present;
   logic [STAGES:FIRST] present_new;
   logic [STAGES:FIRST] present_evict;
   logic [STAGES:FIRST] slot1_last;
   logic [STAGES:FIRST] slot1_evicts_after0;
   logic [7:0]          new_row [STAGES:FIRST];
+  // verilator lint_on UNUSEDSIGNAL
 
   for (genvar s = FIRST; s <= STAGES; s++) begin : g_stage
     logic [LANES-1:0] here;

@@ -949,7 +949,9 @@ module bergamot_psw_tb;
     // just ahead of a gclk edge, where the asserted synchroniser output is closest to the edge
     if (word[242]) begin
       @(posedge gclk);
+      /* verilator lint_off ZERODLY */
       #(gclk_period - 0.01);
+      /* verilator lint_on ZERODLY */
     end
     if (word[241])
       offer_during_reset(pc);

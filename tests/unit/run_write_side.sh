@@ -11,7 +11,7 @@ mkdir -p "$build_dir"
 verilator --binary --timing -j 4 \
   --top-module write_side_tb \
   --x-assign unique --x-initial unique \
-  -Wno-fatal \
+  --timescale 1ps/1ps \
   -Mdir "$build_dir/obj" \
   "$rtl_dir"/psw_sync.sv \
   "$rtl_dir"/psw_reset_sync.sv \

@@ -660,8 +660,10 @@ module write_side_tb;
   // A fresh region of beats, aligned to 16 beats, with a gap after it
   function automatic logic [35:0] allocate(input int beats);
     logic [35:0] base;
+    int span;
     base = next_region;
-    next_region = next_region + 36'(((beats + 15) / 16) * 16 + 16 * $urandom_range(3));
+    span = ((beats + 15) / 16) * 16 + 16 * int'($urandom_range(3));
+    next_region = next_region + 36'(span);
     return base;
   endfunction
 

@@ -23,7 +23,7 @@ The design is not signed off, and no flow run has produced a figure yet.
 | SLVT share of cells | at most 35% | not run | |
 | starting utilisation | 54% | not run | |
 | static IR drop per rail | 3% | not run | |
-| `records_per_lane_cycle` | at least 1.0 | 1.0000 (memory image and decoded records match the model; the run still fails on a status bit) | `make bench`, workload run, commit of this README |
+| `records_per_lane_cycle` | at least 1.0 | 1.0000 | `make bench`, workload run, commit 1e4ee90 |
 
 Done:
 - specification (`doc/specification.rst`), interface (`doc/interface.rst`), integration notes and the review
@@ -34,11 +34,15 @@ Done:
 
 - the gclk pipeline RTL (parser, context banks, encoder lanes, packer, tail banks, allocator) and the top;
 - the Python reference model with its pytest tests (44 pass), the generated test cases, and the self-checking
-  testbench, whose workload run matches the model's memory image and decoded records at full rate.
+  testbench of twelve runs; at commit 1e4ee90 ten runs pass on the RTL (workload, same_bin, reopen, new_bins,
+  heap_end, config, g_reset, f_reset, both_resets, seal_burst), each checking the memory image and the decoded
+  chains against the model.
 
 Open:
-- the workload run fails on `DATA_LOST` after the power-up reset (listed in `signoff/pending`); the other eleven
-  runs of the testbench are not in `design.json` yet;
+- the backpressure and random runs fail in the bench's AXI slave, which rejects W beats issued before their AW
+  although AXI4 allows them (listed in `signoff/pending`);
+- the unit bench of the write side (`tests/unit/`) is committed but not run by `make test`;
+- the flow files under `flow/` and the SDC under `constraints/` are first drafts that no run has used yet;
 - mutants and coverage;
 - constraints, the flow through placement, the LANES cell counts and every figure in the table above;
 - clock trunk, scan stitching, routing, GDS and a whole sign-off run;
@@ -56,8 +60,8 @@ Verilog, Python 3.11 with pytest, and KLayout.
 make test
 ```
 
-runs the lock comparison of the sign-off limits, a lint of the RTL, the reference model's tests and
-`signoff run --only lock,design,bench`. CI runs `.ci/run`, which
+runs a lint of the RTL, the reference model's tests and `signoff run --only lock,design,bench`, which
+also compares the sign-off limits with their locked copy. CI runs `.ci/run`, which
 installs pytest and calls `make test`.
 
 ## Layout of the repository
