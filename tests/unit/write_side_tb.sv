@@ -616,6 +616,7 @@ module write_side_tb;
       bit           last;
       int           id;
       logic [127:0] mask;
+      logic [35:0]  beat_addr;
       data = w_data_queue.pop_front();
       strb = w_strb_queue.pop_front();
       last = w_last_queue.pop_front();
@@ -634,10 +635,11 @@ module write_side_tb;
         fail($sformatf("request %0d written twice", id));
       end
       req_written[id]++;
-      if (!slave_mem.exists(aw.addr + 36'(i))) begin
-        slave_mem[aw.addr + 36'(i)] = '0;
+      beat_addr = aw.addr + 36'(i);
+      if (slave_mem.exists(beat_addr) == 0) begin
+        slave_mem[beat_addr] = '0;
       end
-      slave_mem[aw.addr + 36'(i)] = (slave_mem[aw.addr + 36'(i)] & ~mask) | (data & mask);
+      slave_mem[beat_addr] = (slave_mem[beat_addr] & ~mask) | (data & mask);
     end
 
     begin
@@ -764,7 +766,9 @@ module write_side_tb;
 
   function automatic void add_mix(input int rounds);
     for (int i = 0; i < rounds; i++) begin
-      case ($urandom_range(6))
+      int choice;
+      choice = int'($urandom_range(6));
+      case (choice)
         0: add_blocks(3);
         1: add_runs(3, 40);
         2: add_head_words(6);
@@ -842,7 +846,7 @@ module write_side_tb;
       if (req_written[id] != 0) begin
         logic [127:0] mask;
         mask = strobe_mask(req_log[id].strb);
-        if (!expected.exists(req_log[id].addr)) begin
+        if (expected.exists(req_log[id].addr) == 0) begin
           expected[req_log[id].addr] = '0;
         end
         expected[req_log[id].addr] = (expected[req_log[id].addr] & ~mask) | (req_log[id].data & mask);
@@ -850,12 +854,12 @@ module write_side_tb;
     end
     mismatches = 0;
     foreach (slave_mem[addr]) begin
-      if (!expected.exists(addr) || expected[addr] != slave_mem[addr]) begin
+      if (expected.exists(addr) == 0 || expected[addr] != slave_mem[addr]) begin
         mismatches++;
       end
     end
     foreach (expected[addr]) begin
-      if (!slave_mem.exists(addr)) begin
+      if (slave_mem.exists(addr) == 0) begin
         mismatches++;
       end
     end

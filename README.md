@@ -41,7 +41,11 @@ Done:
 Open:
 - the backpressure and random runs fail in the bench's AXI slave, which rejects W beats issued before their AW
   although AXI4 allows them (listed in `signoff/pending`);
-- the unit bench of the write side (`tests/unit/`) is committed but not run by `make test`;
+- the unit bench of the write side (`tests/unit/run_write_side.sh`, passing on seeds 1 to 40) is not run by
+  `make test` yet;
+- size: a yosys mapping of the write side alone gives 34,854 cells, of which the 26-entry seal queue is 12,834
+  (4,721 flops), so the whole block may exceed the planned 50,000 instances; the first synthesis with
+  LANES = 2 and 1 will tell, and the seal queue's size is listed against the area estimate of the plan;
 - the flow files under `flow/` and the SDC under `constraints/` are first drafts that no run has used yet;
 - mutants and coverage;
 - constraints, the flow through placement, the LANES cell counts and every figure in the table above;
