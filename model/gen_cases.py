@@ -36,6 +36,7 @@ FLUSH_DECODE = 2
 RESET_MID_BURST = 1
 RESET_OFFER_NEXT = 2
 RESET_BEFORE_EDGE = 4
+RESET_INSIDE_BURST = 8
 WINDOW_START = 1
 WINDOW_END = 2
 WINDOW_FIGURE = 4
@@ -532,6 +533,7 @@ def gen_reopen():
     settle(case, 32)
     events = 0
     case.start_stretch()
+    case.window(WINDOW_START, 3)
     for round_index in range(24):
         bank = round_index % 4
         a, b = case.random.sample([x for x in range(bank, 1024, 4) if x not in others], 2)
@@ -575,6 +577,7 @@ def gen_reopen():
         for position, bin_index in enumerate(order):
             case.push([(bin_index, m.VERTEX, case.random.randint(30, 70)), filler_slot(case, {bank})])
             case.push([filler_slot(case, {bank}), filler_slot(case, {bank})])
+    case.window(WINDOW_END, 3)
     case.end_stretch()
     case.flush()
     case.finish()
@@ -783,8 +786,10 @@ def gen_f_reset():
     bins = [8, 9, 10, 11, 200, 201, 202, 203, 600, 601]
     traffic(case, bins, 150)
     case.axi(awready=100, wready=40, b_min=0, b_max=3)
-    traffic(case, bins, 60)
-    case.f_reset(fclk_cycles=6)
+    traffic(case, bins, 30)
+    for _ in range(40):
+        case.push([slot(case, 600, 70, m.VERTEX), slot(case, 600, 70, m.VERTEX)])
+    case.f_reset(fclk_cycles=6, flags=RESET_MID_BURST | RESET_INSIDE_BURST)
     traffic(case, bins, 120)
     case.axi()
     case.check(idle=CHECK_IDLE_BACKPRESSURE)

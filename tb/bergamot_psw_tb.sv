@@ -672,14 +672,12 @@ module bergamot_psw_tb;
       place_w(early_data.pop_front(), early_strobe.pop_front(), early_last.pop_front());
   endtask
 
-  // A W beat that comes before its AW is a failure, but it is kept and matched to the next AW, so that one
-  // such beat does not throw every later beat onto the wrong address.
+  // AXI4 lets a W beat come before its AW. It is kept and matched to the next AW in order; a beat that no AW
+  // ever claims fails the end-of-test check.
   task automatic accept_w(logic [127:0] data, logic [15:0] strobe, logic last);
     w_beats++;
     if (burst_address.size() == 0) begin
       early_beats++;
-      if (early_beats == 1)
-        report($sformatf("W beat before its AW: data %032h strobe %04h", data, strobe));
       early_data.push_back(data);
       early_strobe.push_back(strobe);
       early_last.push_back(last);
@@ -904,7 +902,7 @@ module bergamot_psw_tb;
 
   // RESETS
   // Waits for a burst whose beats have started, or else one whose AW is taken and whose beats wait.
-  task automatic wait_mid_burst();
+  task automatic wait_mid_burst(int patience);
     int waited = 0;
     forever begin
       @(negedge fclk);
@@ -914,7 +912,8 @@ module bergamot_psw_tb;
                  burst_length[0] + 1);
         break;
       end
-      if (burst_address.size() > 0 && waited >= 24) begin
+      // the last pending burst is taken as it is rather than letting the traffic drain
+      if (burst_address.size() > 0 && (waited >= patience || waited >= 24 && burst_address.size() == 1)) begin
         $display("reset at %0.3f ns with %0d AW taken and their beats pending", $realtime, burst_address.size());
         break;
       end
@@ -945,7 +944,7 @@ module bergamot_psw_tb;
 
   task automatic g_reset(logic [255:0] word, int pc);
     if (word[240])
-      wait_mid_burst();
+      wait_mid_burst(word[243] ? 1500 : 24);
     // just ahead of a gclk edge, where the asserted synchroniser output is closest to the edge
     if (word[242]) begin
       @(posedge gclk);
@@ -966,7 +965,7 @@ module bergamot_psw_tb;
 
   task automatic both_reset(logic [255:0] word, int pc);
     if (word[240])
-      wait_mid_burst();
+      wait_mid_burst(word[243] ? 1500 : 24);
     if (word[241])
       offer_during_reset(pc);
     g_rst_n = 1'b0;
@@ -982,7 +981,7 @@ module bergamot_psw_tb;
   task automatic f_reset(logic [255:0] word);
     int cycles = int'(word[239:208]);
     if (word[240])
-      wait_mid_burst();
+      wait_mid_burst(word[243] ? 1500 : 24);
     else begin
       @(posedge fclk);
       #(drive_delay);
