@@ -1,5 +1,5 @@
 # Floorplan geometry shared by the pin, macro and region scripts, in database units.
-# Die, core and notch come from flow/size_floorplan.py through the environment.
+# The notch comes from flow/size_floorplan.py through the environment.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -9,8 +9,10 @@ proc to_dbu {microns} {
   return [expr {round($microns * $::plan(dbu))}]
 }
 
-lassign [lmap value $::env(CORE_AREA) {to_dbu $value}] ::plan(core_x0) ::plan(core_y0) ::plan(core_x1) ::plan(core_y1)
-lassign [lmap value $::env(DIE_AREA) {to_dbu $value}] ::plan(die_x0) ::plan(die_y0) ::plan(die_x1) ::plan(die_y1)
+set core [$block getCoreArea]
+lassign [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] ::plan(core_x0) ::plan(core_y0) ::plan(core_x1) ::plan(core_y1)
+set die [$block getDieArea]
+lassign [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] ::plan(die_x0) ::plan(die_y0) ::plan(die_x1) ::plan(die_y1)
 lassign [lmap value $::env(NOTCH_AREA) {to_dbu $value}] ::plan(notch_x0) ::plan(notch_y0)
 
 set site [[lindex [$block getRows] 0] getSite]
@@ -41,12 +43,17 @@ proc grid_y {y} {
 # CONTEXT BANKS
 # A row along the north edge of the west arm, bank 0 westmost. Each macro is mirrored so
 # that its pins face east, towards the lanes, across its own channel. The row ends one
-# channel short of the notch.
+# channel short of the notch. A gap to the west edge too narrow for taps is closed by
+# moving the row flush with that edge.
 set ram_w $::plan(ram_w)
 set step [expr {$ram_w + $::plan(channel)}]
 set top_y [grid_y [expr {$::plan(core_y1) - $::plan(ram_h)}]]
+set west [expr {$::plan(notch_x0) - 4 * $step}]
+if {$west - $::plan(core_x0) < $::plan(channel)} {
+  set west $::plan(core_x0)
+}
 for {set k 0} {$k < 4} {incr k} {
-  set x [grid_x [expr {$::plan(notch_x0) - (4 - $k) * $step}]]
+  set x [grid_x [expr {$west + $k * $step}]]
   set ::plan(context,$k) [list $x $top_y MY]
 }
 set ::plan(context_bottom) $top_y

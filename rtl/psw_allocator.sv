@@ -139,10 +139,12 @@ module psw_allocator
     return {2'b00, (2'b00 - low) & mask};
   endfunction
 
-  logic [3:0]  offset [2];
+  logic [3:0]  offset0;
+  logic [3:0]  offset1;
   logic [3:0]  used;
   logic [3:0]  used0;
-  logic [1:0]  granted;
+  logic        granted0;
+  logic        granted1;
   logic [1:0]  refused;
   logic [1:0]  opened;
 
@@ -157,31 +159,34 @@ module psw_allocator
     logic [3:0] need1;
     logic [1:0] low1;
 
-    need0 = padding(bump[1:0], grant_size[0]) + {1'b0, units(grant_size[0])};
-    granted[0] = grant_request[0] && (need0 <= room);
-    offset[0] = padding(bump[1:0], grant_size[0]);
-    used0 = granted[0] ? need0 : 4'd0;
+    offset0 = padding(bump[1:0], grant_size[0]);
+    need0 = offset0 + {1'b0, units(grant_size[0])};
+    granted0 = grant_request[0] && (need0 <= room);
+    used0 = granted0 ? need0 : 4'd0;
     used = used0;
-    granted[1] = 1'b0;
-    offset[1] = 4'd0;
+    granted1 = 1'b0;
+    offset1 = 4'd0;
     need1 = 4'd0;
     low1 = 2'd0;
     if (LANES > 1) begin
       low1 = bump[1:0] + used0[1:0];
-      offset[1] = used0 + padding(low1, grant_size[LANES-1]);
-      need1 = offset[1] + {1'b0, units(grant_size[LANES-1])};
-      granted[1] = grant_request[LANES-1] && (need1 <= room);
-      if (granted[1]) begin
+      offset1 = used0 + padding(low1, grant_size[LANES-1]);
+      need1 = offset1 + {1'b0, units(grant_size[LANES-1])};
+      granted1 = grant_request[LANES-1] && (need1 <= room);
+      if (granted1) begin
         used = need1;
       end
     end
-    refused = {(LANES > 1) && grant_request[LANES-1] && !granted[1], grant_request[0] && !granted[0]};
-    opened = {(LANES > 1) && granted[1] && grant_first[LANES-1], granted[0] && grant_first[0]};
+    refused = {(LANES > 1) && grant_request[LANES-1] && !granted1, grant_request[0] && !granted0};
+    opened = {(LANES > 1) && granted1 && grant_first[LANES-1], granted0 && grant_first[0]};
   end
 
-  for (genvar i = 0; i < LANES; i++) begin : g_grant
-    assign grant_ok[i] = granted[i];
-    assign grant_pointer[i] = bump_plus(offset[i], bump_upper, bump[1:0]);
+  assign grant_ok[0] = granted0;
+  assign grant_pointer[0] = bump_plus(offset0, bump_upper, bump[1:0]);
+
+  if (LANES > 1) begin : g_second_grant
+    assign grant_ok[1] = granted1;
+    assign grant_pointer[1] = bump_plus(offset1, bump_upper, bump[1:0]);
   end
 
   // FLUSH AND SWEEP SEQUENCE
@@ -212,14 +217,18 @@ module psw_allocator
   logic [3:0]  final_chunk [BANKS];
 
   for (genvar k = 0; k < BANKS; k++) begin : g_scan
-    position_t position;
+    logic [10:0] fill;
+    logic [1:0]  size;
+    logic        open;
 
-    assign position = scan_position[k];
-    assign open_chunk[k] = position.fill[10:7];
-    assign final_chunk[k] = (position.size == 2'd1) ? 4'd3 : (position.size == 2'd2) ? 4'd7 : 4'd15;
-    assign scan_mask[3*k] = position.open;
-    assign scan_mask[3*k+1] = position.open && (position.fill[6:0] == 7'd127) && ((open_chunk[k] + 4'd1) < final_chunk[k]);
-    assign scan_mask[3*k+2] = position.open && (open_chunk[k] < final_chunk[k]);
+    assign fill = scan_position[k].fill;
+    assign size = scan_position[k].size;
+    assign open = scan_position[k].open;
+    assign open_chunk[k] = fill[10:7];
+    assign final_chunk[k] = (size == 2'd1) ? 4'd3 : (size == 2'd2) ? 4'd7 : 4'd15;
+    assign scan_mask[3*k] = open;
+    assign scan_mask[3*k+1] = open && (fill[6:0] == 7'd127) && ((open_chunk[k] + 4'd1) < final_chunk[k]);
+    assign scan_mask[3*k+2] = open && (open_chunk[k] < final_chunk[k]);
   end
 
   always_comb begin
@@ -268,12 +277,12 @@ module psw_allocator
     logic [1:0]  bank;
     logic [1:0]  kind;
     logic [3:0]  chunk;
-    position_t   position;
+    logic [21:0] pointer;
     logic [23:0] offset_in_heap;
 
     assign bank = 2'(pick[r] / 4'd3);
     assign kind = 2'(pick[r] % 4'd3);
-    assign position = scan_position[bank];
+    assign pointer = scan_position[bank].pointer;
 
     always_comb begin
       case (kind)
@@ -283,7 +292,7 @@ module psw_allocator
       endcase
     end
 
-    assign offset_in_heap = {position.pointer, 2'b00} + {20'd0, chunk};
+    assign offset_in_heap = {pointer, 2'b00} + {20'd0, chunk};
     assign flush_valid[r] = (state == S_EMIT) && pick_valid[r] && !req_hold;
 
     always_comb begin

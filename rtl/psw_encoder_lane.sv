@@ -59,26 +59,26 @@ module psw_encoder_lane
   end
 
   // C4 CONTEXT SELECT
-  slot_ctrl_t  ctrl4;
+  logic        vertex4;
   values_t     state_in;
   logic [71:0] raw;
   logic [23:0] previous [3];
   logic [23:0] current [3];
 
-  assign ctrl4 = stage_ctrl[4];
+  assign vertex4 = stage_ctrl[4].vertex;
   assign raw = fields[4];
 
   always_comb begin
-    if (LANE > 0 && ctrl4.forward) begin
+    if (LANE > 0 && stage_ctrl[4].forward) begin
       state_in = forward_values;
-    end else if (ctrl4.new_bin) begin
-      state_in = source_values[ctrl4.bank];
+    end else if (stage_ctrl[4].new_bin) begin
+      state_in = source_values[stage_ctrl[4].bank];
     end else begin
-      state_in = open_values[ctrl4.bank];
+      state_in = open_values[stage_ctrl[4].bank];
     end
 
     after_values = state_in;
-    if (ctrl4.vertex) begin
+    if (vertex4) begin
       after_values.x = raw[71:48];
       after_values.y = raw[47:24];
       after_values.z = raw[23:0];
@@ -107,7 +107,7 @@ module psw_encoder_lane
   always_ff @(posedge clk_lane) begin
     previous5 <= previous;
     current5 <= current;
-    vertex5 <= ctrl4.vertex;
+    vertex5 <= vertex4;
   end
 
   logic [23:0] zigzag [3];

@@ -63,80 +63,89 @@ module psw_packer
     endcase
   endfunction
 
+  // Slot 0 terms that slot 1 uses on a shared bin
+  // verilator lint_off UNUSEDSIGNAL
+  logic [LANES-1:0]        full8;
   logic [LANES-1:0]        dropped8;
   logic [LANES-1:0]        fit8;
+  logic [LANES-1:0][3:0]   ratio8;
   position_t [LANES-1:0]   state8;
+  // verilator lint_on UNUSEDSIGNAL
 
   for (genvar i = 0; i < LANES; i++) begin : g_slot
 
     // C8 STATE SELECT
-    slot_ctrl_t ctrl8;
     logic       valid8;
-    position_t  state;
+    logic [1:0] bank8;
+    logic       new8;
     logic       forward;
+    position_t  bank_state;
+    position_t  state;
 
-    assign ctrl8 = stage_ctrl[i][8];
     assign valid8 = stage_valid[i][8];
-    assign forward = (i > 0) && ctrl8.forward;
+    assign bank8 = stage_ctrl[i][8].bank;
+    assign new8 = stage_ctrl[i][8].new_bin;
+    assign forward = (i > 0) && stage_ctrl[i][8].forward;
 
-    always_comb begin
-      if (forward) begin
-        state = result_position[0];
-      end else if (ctrl8.new_bin) begin
-        state = source_position[ctrl8.bank];
-      end else begin
-        state = open_position[ctrl8.bank];
-      end
-    end
-
-    assign state8[i] = state;
+    assign bank_state = new8 ? source_position[bank8] : open_position[bank8];
+    assign state = forward ? result_position[0] : bank_state;
+    assign state8[i] = bank_state;
 
     // C8 RECURRENCE
-    logic       full;
-    logic       first_record;
-    logic [4:0] ratio_sum;
-    logic [3:0] ratio_new;
-    logic [1:0] size_request;
+    logic        state_full;
+    logic        full;
+    logic        first_record;
+    logic [3:0]  ratio_in;
+    logic [3:0]  ratio_average;
+    logic [3:0]  ratio_new;
+    logic [1:0]  size_request;
     logic [11:0] end_sum;
-    logic       fit;
-    logic       need;
-    logic       dropped;
+    logic        fit;
+    logic        need;
+    logic        dropped;
 
-    assign ratio_sum = 5'(state.ratio) + 5'(ratio_step[i]) + 5'd1;
-    assign ratio_new = first_record ? ratio_step[i] : ratio_sum[4:1];
+    assign ratio_average = 4'((5'(ratio_in) + 5'(ratio_step[i]) + 5'd1) >> 1);
+    assign ratio_new = first_record ? ratio_step[i] : ratio_average;
     assign size_request = (ratio_new < small_limit) ? 2'd1 : (ratio_new < large_limit) ? 2'd2 : 2'd3;
 
     if (i == 0) begin : g_lead
-      assign full = state.ratio == RATIO_FULL;
+      assign state_full = state.ratio == RATIO_FULL;
+      assign full = state_full;
       assign first_record = !state.open && !full;
+      assign ratio_in = state.ratio;
       assign end_sum = 12'(state.fill) + 12'(code_length[0]);
       assign fit = state.open && (end_sum <= payload_bits(state.size));
     end else begin : g_follow
-      // Slot 1 on the bin of slot 0 takes its offset from slot 0's inputs through a
-      // three-operand sum, so it does not wait for slot 0's result.
+      // Slot 1 on the bin of slot 0 takes its offset, ratio and full mark from slot 0's
+      // inputs, with the offset through a three-operand sum, so that its grant request
+      // does not wait for slot 0's grant. Slot 1 can only need a grant when slot 0 fits.
       logic [11:0] triple_sum;
       logic [11:0] pair_sum;
       logic [11:0] own_sum;
 
       assign triple_sum = 12'(state8[0].fill) + 12'(code_length[0]) + 12'(code_length[i]);
       assign pair_sum = 12'(code_length[0]) + 12'(code_length[i]);
-      assign own_sum = 12'(state.fill) + 12'(code_length[i]);
+      assign own_sum = 12'(bank_state.fill) + 12'(code_length[i]);
 
-      assign full = forward ? dropped8[0] : (state.ratio == RATIO_FULL);
-      assign first_record = forward ? 1'b0 : (!state.open && !full);
+      assign state_full = forward ? full8[0] : (bank_state.ratio == RATIO_FULL);
+      assign full = forward ? dropped8[0] : state_full;
+      assign first_record = !forward && !bank_state.open && !state_full;
+      assign ratio_in = forward ? ratio8[0] : bank_state.ratio;
       assign end_sum = forward ? (fit8[0] ? triple_sum : pair_sum) : own_sum;
       assign fit = forward ? (!fit8[0] || (triple_sum <= payload_bits(state8[0].size)))
-                           : (state.open && (own_sum <= payload_bits(state.size)));
+                           : (bank_state.open && (own_sum <= payload_bits(bank_state.size)));
     end
 
-    assign need = valid8 && !full && !fit;
+    assign need = valid8 && !state_full && !fit;
     assign dropped = full || (need && !grant_ok[i]);
 
+    assign full8[i] = state_full;
     assign dropped8[i] = dropped;
     assign fit8[i] = fit;
+    assign ratio8[i] = ratio_new;
 
     assign grant_request[i] = need;
-    assign grant_first[i] = !state.open;
+    assign grant_first[i] = !forward && !bank_state.open;
     assign grant_size[i] = size_request;
 
     always_comb begin
@@ -213,22 +222,22 @@ module psw_packer
     end
 
     // C10 TAIL MERGE AND SEAL
-    slot_ctrl_t          ctrl10;
+    logic [1:0]          bank10;
     logic [127:0]        tail_in;
     logic [127:0]        base;
     logic [WINDOW_W-1:0] merged;
     logic [31:0]         link_word;
 
-    assign ctrl10 = stage_ctrl[i][10];
+    assign bank10 = stage_ctrl[i][10].bank;
     assign link_word = {8'd0, link10};
 
     always_comb begin
-      if ((i > 0) && ctrl10.forward) begin
+      if ((i > 0) && stage_ctrl[i][10].forward) begin
         tail_in = tail_out[0];
-      end else if (ctrl10.new_bin) begin
-        tail_in = source_tail[ctrl10.bank];
+      end else if (stage_ctrl[i][10].new_bin) begin
+        tail_in = source_tail[bank10];
       end else begin
-        tail_in = open_tail[ctrl10.bank];
+        tail_in = open_tail[bank10];
       end
     end
 
@@ -247,7 +256,7 @@ module psw_packer
 
     assign write_valid[i] = stage_valid[i][10] && !hold && placed10 && (block_end10 || first_block10 || seal_fill10);
     assign write_addr[i] = address10;
-    assign write_strb[i] = first_block10 ? (16'h000F << {ctrl10.bank, 2'b00}) : 16'hFFFF;
+    assign write_strb[i] = first_block10 ? (16'h000F << {bank10, 2'b00}) : 16'hFFFF;
     assign write_block_last[i] = block_end10 || first_block10;
 
     always_comb begin

@@ -23,7 +23,7 @@ The design is not signed off, and no flow run has produced a figure yet.
 | SLVT share of cells | at most 35% | not run | |
 | starting utilisation | 54% | not run | |
 | static IR drop per rail | 3% | not run | |
-| `records_per_lane_cycle` | at least 1.0 | 1.0000 | `make bench`, workload run, commit 1e4ee90 |
+| `records_per_lane_cycle` | at least 1.0 | 1.0000 | `make bench`, workload run, commits 1e4ee90 and later |
 
 Done:
 - specification (`doc/specification.rst`), interface (`doc/interface.rst`), integration notes and the review
@@ -34,13 +34,11 @@ Done:
 
 - the gclk pipeline RTL (parser, context banks, encoder lanes, packer, tail banks, allocator) and the top;
 - the Python reference model with its pytest tests (44 pass), the generated test cases, and the self-checking
-  testbench of twelve runs; at commit 1e4ee90 ten runs pass on the RTL (workload, same_bin, reopen, new_bins,
-  heap_end, config, g_reset, f_reset, both_resets, seal_burst), each checking the memory image and the decoded
-  chains against the model.
+  testbench of twelve runs, all of which pass on the RTL (`signoff run --only lock,design,bench`, 17 of 17
+  items), each checking the memory image and the decoded chains against the model.
 
 Open:
-- the backpressure and random runs fail in the bench's AXI slave, which rejects W beats issued before their AW
-  although AXI4 allows them (listed in `signoff/pending`);
+- mutants are not yet in `make test`: their first run had not finished when this README was written;
 - the unit bench of the write side (`tests/unit/run_write_side.sh`, passing on seeds 1 to 40) is not run by
   `make test` yet;
 - size: a yosys mapping of the write side alone gives 34,854 cells, of which the 26-entry seal queue is 12,834
