@@ -84,13 +84,15 @@ that pin access and hold buffers need and long enough that its rows get taps.
 fakeram pins all sit on the macro's left edge, so R0 faces west and MY faces east. The macros block M1 to M4
 only, so M5 and above cross them.
 
-The packer's funnels and bank muxes get an exclusive region at the inner corner of the L, bounded by the
-context row above, the tail banks to the east and the FIFO below. Flat synthesis keeps the packer's name only
-on its registers, so its cells are taken as the fan-in cones of those registers back to the next register,
-macro or port, and the region is 1.4 times their area. The global placer of this OpenROAD release diverges on
-a region (GPL-0305, with a negative utilisation reported for it), so the region is applied after global
-placement: the packer's cells are mapped into the box with their relative places kept, and the detailed placer
-legalises them there.
+The packer is placed without a region. The plan gave its funnels and bank muxes an exclusive region at the
+inner corner, 1.4 times their cell area, and that region was built in the first placed runs (after global
+placement, because the global placer of this OpenROAD release diverges on a region, GPL-0305). A global route
+of run place-5 showed that it was the main cause of congestion. The 3,729 cells at 71% local density overflowed
+inside the box, and the funnel outputs and the tail traffic were pulled into one corner, from where they crossed
+tail bank 0 on M6. Without the region, global placement spreads the packer between the lanes and the tail
+channels by its own timing and routability weights. In run place-7 the overflow after three router iterations
+fell from 11,741 to 1,081 (all on M6 over the macros), the routed wire length from 933 mm to 717 mm, and the
+placed gclk slack rose from +2.8 ps to +42.7 ps.
 
 Pins
 ----
@@ -138,10 +140,6 @@ Power grid
      - vertical straps, crossing the macros' M4 supply pins
      - 0.12 um
      - 8.1 um
-   * - M6
-     - horizontal straps
-     - 0.288 um
-     - 8.1 um
    * - M8
      - horizontal straps
      - 1.6 um
@@ -151,8 +149,10 @@ Power grid
      - 1.6 um
      - 6.48 um
 
-M7 carries signals only, so M5 meets M8 through stacked vias, with a cut pitch of 0.078 um; M8 meets M9 with
-a cut pitch of 0.114 um. The M5 pitch is the coarsest at which the 8.36 um register file still has a VDD and
+M6 and M7 carry signals only, so M5 meets M8 through stacked vias, with a cut pitch of 0.078 um; M8 meets M9
+with a cut pitch of 0.114 um. Over a macro, M6 is the only horizontal layer left to signals, and the tail
+banks' open and source tails cross tail bank 0 on it. The first grid also had M6 straps (0.288 um at 8.1 um),
+which took a tenth of those tracks and carried nothing that M8 does not, so they were removed. The M5 pitch is the coarsest at which the 8.36 um register file still has a VDD and
 a VSS strap across its M4 pins (8.1 + 0.12 < 8.36). Macros connect M4 to M5 through a macro grid.
 
 The static drop is designed for 3% of 0.63 V (18.9 mV). Sign-off feeds each net over its M9 pins, which run

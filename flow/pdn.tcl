@@ -5,23 +5,22 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2 along the rows, coarse straps on M5 and M6, dense straps on M8 and
-# M9, and M9 as the block's supply pins. M7 carries signals only, so M5 and M8 meet
-# through stacked vias. Each M5 pitch is short enough that a VDD and a VSS strap cross
-# the M4 supply pins of the narrowest macro (the 8.36 um register file). The notch is
-# obstructed on every layer, so no strap enters it.
+# Rails on M1 and M2 along the rows, coarse straps on M5, dense straps on M8 and M9,
+# and M9 as the block's supply pins. M6 and M7 carry signals only, so M5 and M8 meet
+# through stacked vias. M6 is the only horizontal signal layer over the macros, and the
+# tail banks' traffic crosses them on it, so it has no straps. Each M5 pitch is short
+# enough that a VDD and a VSS strap cross the M4 supply pins of the narrowest macro (the
+# 8.36 um register file). The notch is obstructed on every layer, so no strap enters it.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 3.93 -pitch 8.1 -offset 2.0
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 3.762 -pitch 8.1 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.64 -pitch 6.48 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.64 -pitch 6.48 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
 
-# The stock via arrays above M6 break the cut spacing of V6 and V8, so both connections
+# The stock via arrays above M5 break the cut spacing of V6 and V8, so both connections
 # take a wider cut pitch.
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
