@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/bergamot_psw.toml
 RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 CELL_MODELS := $(wildcard models/*.sv)
 
-.PHONY: test lock lint model-test bench mutants coverage fourstate early cases
+.PHONY: test lock lint model-test bench mutants coverage fourstate scan scan-case early cases
 
 # CI TEST
 # The flow through placement runs beside the simulation checks.
@@ -48,6 +48,24 @@ early: place
 # FOUR-STATE RESET SIMULATION (Icarus)
 fourstate:
 	OUT=$(BUILD)/fourstate sh tests/fourstate/run.sh
+
+# SCAN SHIFT SIMULATION (Icarus)
+# SCAN_DB may also be a Verilog netlist.
+SCAN_DB ?= $(FLOW_WORK)/results/asap7/bergamot_psw/base/6_final.odb
+
+scan:
+	$(PYTHON) tests/scan/run.py $(SCAN_DB) --out $(BUILD)/scan
+
+# The shift simulation must fail on each netlist that it breaks itself, with its own
+# summary and status 1.
+scan-case:
+	mkdir -p $(BUILD)/scan_case
+	for fault in cut scan-enable; do \
+		$(PYTHON) tests/scan/run.py $(SCAN_DB) --out $(BUILD)/scan_case/$$fault --fault $$fault \
+			> $(BUILD)/scan_case/$$fault.log 2>&1; status=$$?; \
+		cat $(BUILD)/scan_case/$$fault.log; \
+		grep -qE '^scan: [0-9]+ passed, [1-9][0-9]* failed' $(BUILD)/scan_case/$$fault.log && test $$status -eq 1 || exit 1; \
+	done
 
 # PHYSICAL FLOW
 include flow/flow.mk
