@@ -7,4 +7,6 @@ place-3,65632ff,1,detailed placement,83862,14279,11843,56.5,6.0,-13.2,-391,88.8,
 cts-1,f26667c,1,clock tree,,14279,,,,-27.7,,56.5,,,0.9,,,designed trunk and branch trim then setup and hold repair; SS gclk insertion 323.0 ps skew 71.7 ps; fclk 163.0 ps 34.1 ps; gate spread 8.7 ps; 97.7% gated; placement parasitics
 route-1,f26667c,1,global route (not finished),,,,,,,,,,,,not cleared after 30 extra iterations,,router still iterating after 70 min when the session ended; NDR removed from six clock nets near the tail banks
 place-4,4228c9e,1,detailed placement,84136,,12064,56.6,5.0,5.3,0,127.9,0,5339.9,30.6,,,C8 tests prepared at C7; CI run on a clean clone (make test 33 min); synthesis 87544 cells; signoff --early passes
-place-5,eec89e9,1,detailed placement,83905,14848,12039,56.5,5.2,2.8,0,116.4,0,5328.4,30.6,,,gate row and root muxes fixed after the tap cells; CI run on a clean clone (make test 28 min); signoff --early passes
+place-5,eec89e9,1,detailed placement,83905,14848,12039,56.5,5.2,2.8,0,116.4,0,5328.4,30.6,11741 (3 iterations),,gate row and root muxes fixed after the tap cells; CI run on a clean clone (make test 28 min); signoff --early passes
+place-6,scratch,1,detailed placement,83859,,12029,56.5,5.0,1.7,0,116.6,0,5328.6,30.6,7415 (3 iterations),,scratch variant: packer region at twice its cell area and no M6 straps; not committed
+place-7,6708f07,1,detailed placement,83526,,11981,56.4,5.0,42.7,0,120.2,0,5332.2,30.6,1081 (3 iterations),,no packer region and no M6 straps; wire length 717 mm against 933 mm for place-5
