@@ -4,10 +4,11 @@ patience = 3
 
 [vars]
 flow = "build/flow"                  # the flow's work folder; -D flow=... for another run
+database = "6_final"                 # -D database=4_cts for the logic checks before routing
 
 [files]
 synth = "$flow/results/asap7/bergamot_psw/base/1_2_yosys.v"
-odb = "$flow/results/asap7/bergamot_psw/base/6_final.odb"
+odb = "$flow/results/asap7/bergamot_psw/base/$database.odb"
 gds = "$flow/results/asap7/bergamot_psw/base/6_final.gds"
 
 # MODES
@@ -70,10 +71,10 @@ reason = "each domain's reset state, passed to the other domain through a two-st
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_async_fifo.data_rptr_gray", "u_async_fifo.data_wptr_gray", "u_async_fifo.data_wptr_pub[7]",
-        "u_async_fifo.error_toggle", "u_async_fifo.f_state", "u_async_fifo.g_ack", "u_async_fifo.hdr_rptr_gray",
-        "u_async_fifo.hdr_wptr[5]", "u_async_fifo.hdr_wptr_gray", "u_async_fifo.resp_count_gray"]
-reason = "Gray-coded FIFO pointers and the write-response count, and single-bit toggles and handshake states, each through two stages; the top bits of a binary pointer and its Gray copy are one register after synthesis"
+from = ["u_async_fifo.data_rptr_gray", "u_async_fifo.data_wptr_gray", "u_async_fifo.error_toggle",
+        "u_async_fifo.f_state", "u_async_fifo.g_ack", "u_async_fifo.hdr_rptr_gray", "u_async_fifo.hdr_wptr_gray",
+        "u_async_fifo.resp_count_gray"]
+reason = "Gray-coded FIFO pointers and the write-response count, and single-bit toggles and handshake states, each through two stages"
 
 [[crossing]]
 scheme = "qualified"
