@@ -211,12 +211,13 @@ if {![[[lindex $free_registers 0] getInst] isPlaced]} {
 }
 
 # TRUNK CELLS
-# A buffer is put between a net and some of its loads, and the buffer and its output net
-# take one name. Cells stand where they are put until the legaliser has seen them.
+# A buffer is put between a net and some of its loads, and its output net takes the
+# buffer's name with _out. A net named exactly like an instance loses its parasitics in a
+# SPEF reader, which takes the net's NAME:PIN nodes as that instance's pins (STA-1652). Cells stand where they are put until the legaliser has seen them.
 proc add_buffer {name master loads x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm A] connect [[lindex $loads 0] getNet]
   [$inst findITerm Y] connect $net

@@ -1,11 +1,13 @@
-# loads_of, driver_of, add_buffer and center_of come from flow/clock_trunk.tcl, which ran
+# loads_of, add_buffer and center_of come from flow/clock_trunk.tcl, which ran
 # in this session before the tree was built.
 set block [ord::get_db_block]
 
 # BRANCH TRIM
 # The tree builder balances the tree below each branch end but not the ends against one
-# another, and a macro branch has no tree at all. Every branch is trimmed at SS at its
-# head or macro end buffer. The trim runs in functional mode, so that scan_clk's arrivals
+# another, and a macro branch has no tree at all. Every branch is trimmed at SS after its
+# head or macro end buffer, beside the loads that buffer drives. Trims beside the heads
+# stacked over a hundred clock cells at the gate row, and the global router could not
+# climb from their pins to the clock layers there (run route-2). The trim runs in functional mode, so that scan_clk's arrivals
 # through the root muxes do not count.
 set_case_analysis 0 [get_ports scan_mode]
 set_propagated_clock [all_clocks]
@@ -78,7 +80,7 @@ foreach inst [$block getInsts] {
 
 # Each branch aims at the middle of the latest branch as built, but no branch's latest pin
 # may pass the latest pin of the clock as built, so that the trim costs no insertion
-# delay. A stage goes in ahead of the head or macro end where more than half a stage is
+# delay. A stage goes in after the head or macro end where more than half a stage is
 # missing, and then the stage next to it and the buffer itself are sized for the best
 # match either way.
 set trims 0
@@ -98,8 +100,9 @@ dict for {clock trimmed} $branches {
     set added {}
     dict for {inst arrival} $arrivals {
       if {[dict get $targets $inst] - $arrival < $step / 2} continue
-      lassign [center_of [list $inst]] x y
-      lappend added [add_buffer [$inst getName]_trim_$round $trim_buffer [list [$inst findITerm A]] $x $y]
+      set loads [loads_of [[$inst findITerm Y] getNet]]
+      lassign [center_of $loads] x y
+      lappend added [add_buffer [$inst getName]_trim_$round $trim_buffer $loads $x $y]
     }
     if {![llength $added]} break
     incr trims [llength $added]
@@ -112,7 +115,7 @@ dict for {clock trimmed} $branches {
 
   dict for {inst pins} $trimmed {
     set target [dict get $targets $inst]
-    set trim [driver_of [[$inst findITerm A] getNet]]
+    set trim [[lindex [loads_of [[$inst findITerm Y] getNet]] 0] getInst]
     if {[string match *_trim_* [$trim getName]]} {
       best_size $trim $trim_sizes $pins $target
     }
