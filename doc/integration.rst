@@ -69,5 +69,57 @@ Physical
 Hand-off views
 --------------
 
-``make views`` writes the GDS, the LEF abstract, the Liberty view for each corner, the scan-inserted netlist, the
-SPEF and the SDC of both modes into ``build/views/``.
+``make views`` writes the hand-off views of the final database (``6_final.odb`` and the flow's ``6_final.gds``)
+into ``build/views/``. Each Liberty view and SPEF comes from an OpenROAD session of its own with only that corner's
+libraries loaded, and each mode's SDC from one more session. The target fails if any file below is missing or empty.
+The sessions log to ``views_*.log`` beside the flow's own logs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - file
+     - contents
+     - made by
+   * - ``bergamot_psw.gds``
+     - layout, with the SRAM and register-file cells empty as in the kit
+     - copy of the flow's merged GDS
+   * - ``bergamot_psw.lef``
+     - abstract: outline, pins, and every used layer blocked over the whole outline
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - ``bergamot_psw_slow.lib``
+     - functional-mode timing model at SS, 0.63 V, 100 C
+     - ``write_timing_model``
+   * - ``bergamot_psw_fast.lib``
+     - the same at FF, 0.77 V, 0 C
+     - ``write_timing_model``
+   * - ``bergamot_psw_typical.lib``
+     - the same at TT, 0.70 V, 25 C
+     - ``write_timing_model``
+   * - ``bergamot_psw.v``
+     - scan-inserted netlist without physical-only cells (taps, fillers, decaps)
+     - ``write_verilog -remove_cells``
+   * - ``bergamot_psw_physical.v``
+     - every cell with its supply pins, for LVS-style use
+     - ``write_verilog -include_pwr_gnd``
+   * - ``bergamot_psw_slow.spef``, ``_fast.spef``, ``_typical.spef``
+     - parasitics of the routed block
+     - ``extract_parasitics`` with the kit's OpenRCX rules, then ``write_spef``
+   * - ``bergamot_psw_func.sdc``, ``bergamot_psw_shift.sdc``
+     - constraints of each mode, with every port budget tied to its reference register pin
+     - ``write_sdc`` after the mode's constraints are read on the database
+
+Notes on the views:
+
+- The Liberty views are written from the functional constraints without their driving cells, because
+  ``write_timing_model`` would count the clock port's driver into every arc. ``gclk`` and ``fclk`` carry their
+  insertion delay as clock-tree-path arcs. ``scan_clk``, ``scan_mode`` and ``scan_en`` have no arcs in functional
+  mode, and shift is timed with the shift SDC.
+- The SRAM and register-file models are typical only and are used at every corner, so figures that rest on them
+  are estimates.
+- The kit's extraction rules hold one process corner, so the three SPEF files carry the same RC.
+- The abstract is the bounding rectangle of the L, and the notch is blocked on every layer as it is in the
+  database. The top reaches the block at its pins only: signals on M4 and M5 at the west and south edges, supplies
+  on M9.
+- ``VIEWS_ODB`` and ``VIEWS_GDS`` select another database. On one that is not routed, the parasitics are estimated
+  from placement and the logs say so.

@@ -74,3 +74,66 @@ flow-report: place
 
 flow-image:
 	IMAGE_ODB=$(FLOW_WORK)/placed.odb IMAGE_PNG=$(FLOW_WORK)/placed.png $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/image.tcl RUN_LOG_NAME_STEM=image
+
+# SIGN-OFF
+# The flow from synthesis to GDS, the sign-off command over every check, then the
+# project's own measurements of what the command does not judge. Every step runs even
+# when an earlier one fails, and make signoff fails if any did.
+SIGNOFF_STEPS := signoff-run signoff-clocks signoff-targets scan fourstate views
+
+.PHONY: signoff $(SIGNOFF_STEPS)
+
+signoff: finish
+	$(MAKE) --no-print-directory -k $(SIGNOFF_STEPS)
+
+signoff-run: finish
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD)
+
+# Insertion delay, skew, gate spread and gated share at SS, TT and FF
+signoff-clocks: finish
+	MEASURE_ODB=$(FLOW_RESULTS)/6_final.odb $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/measure_clocks.tcl \
+		RUN_LOG_NAME_STEM=measure_clocks
+
+# Utilisation of the L and the SLVT share of the routed design, with its SS timing
+signoff-targets: finish
+	for mode in func shift; do \
+		REPORT_STAGE=final REPORT_MODE=$$mode $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl \
+			RUN_LOG_NAME_STEM=final_timing_$$mode || exit 1; \
+	done
+
+# HAND-OFF VIEWS
+# One session for each corner's timing model and SPEF, then one for each mode's
+# constraints. The model's constraints leave out the drivers, because write_timing_model
+# counts the clock port's driving cell into every arc.
+VIEWS_ODB ?= $(FLOW_RESULTS)/6_final.odb
+VIEWS_GDS ?= $(FLOW_RESULTS)/6_final.gds
+VIEWS_DIR ?= build/views
+VIEWS_CORES ?= 4
+VIEWS_CORNERS = slow fast typical
+VIEWS_MODEL_SDC = $(FLOW_WORK)/views_model.sdc
+VIEWS_FILES = bergamot_psw.gds bergamot_psw.lef bergamot_psw.v bergamot_psw_physical.v \
+	bergamot_psw_func.sdc bergamot_psw_shift.sdc \
+	$(foreach corner,$(VIEWS_CORNERS),bergamot_psw_$(corner).lib bergamot_psw_$(corner).spef)
+# The paths go on the flow's command line, made absolute, because a path set on make's
+# own command line reaches the flow as well and would override one in the environment.
+VIEWS_RUN = $(ORFS) NUM_CORES=$(VIEWS_CORES) VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+	run RUN_SCRIPT=$(CURDIR)/flow/views.tcl
+
+.PHONY: views
+
+views:
+	rm -f $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES))
+	mkdir -p $(VIEWS_DIR) $(FLOW_WORK)
+	grep -v '^set_driving_cell' constraints/bergamot_psw.sdc > $(VIEWS_MODEL_SDC)
+	for corner in $(VIEWS_CORNERS); do \
+		VIEWS_CORNER=$$corner VIEWS_MODE=model VIEWS_SDC=$(VIEWS_MODEL_SDC) $(VIEWS_RUN) \
+			RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+	VIEWS_CORNER=slow VIEWS_MODE=func VIEWS_SDC=$(CURDIR)/constraints/bergamot_psw.sdc $(VIEWS_RUN) \
+		RUN_LOG_NAME_STEM=views_func
+	VIEWS_CORNER=slow VIEWS_MODE=shift VIEWS_SDC=$(CURDIR)/constraints/shift.sdc $(VIEWS_RUN) \
+		RUN_LOG_NAME_STEM=views_shift
+	cp $(VIEWS_GDS) $(VIEWS_DIR)/bergamot_psw.gds
+	cd $(VIEWS_DIR) && for file in $(VIEWS_FILES); do \
+		if test -s $$file; then ls -l $$file; else echo "views: $$file is missing or empty"; missing=1; fi; \
+	done; test -z "$$missing"

@@ -1,16 +1,27 @@
-# Placed timing at the slow corner alone, one mode a session (REPORT_MODE = func or shift):
+# Timing at the slow corner alone, one mode a session (REPORT_MODE = func or shift):
 # worst and total negative slack for each clock, worst hold, the worst paths, and the
-# cell count, utilisation and SLVT share of the placed design.
+# cell count, utilisation and SLVT share. REPORT_STAGE = place reads the placed database
+# with placement parasitics, final the routed one with extracted parasitics.
 foreach lib $::env(SLOW_LIB_FILES) { read_liberty $lib }
-read_db $::env(RESULTS_DIR)/3_place.odb
+set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "place"}]
+read_db $::env(RESULTS_DIR)/[dict get {place 3_place.odb final 6_final.odb} $stage]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set mode $::env(REPORT_MODE)
 set ::SIGNOFF_MODE $mode
+if {$stage eq "final"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(PROJECT_ROOT)/constraints/[expr {$mode eq "func" ? "bergamot_psw" : "shift"}].sdc
-estimate_parasitics -placement
+if {$stage eq "final"} {
+  source [file join [file dirname [info script]] final_setup.tcl]
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
 
-set report $::env(REPORTS_DIR)/place_timing_$mode.txt
+set report $::env(REPORTS_DIR)/${stage}_timing_$mode.txt
 set out [open $report w]
 
 # SLACK BY CLOCK
@@ -56,8 +67,9 @@ set micron [$block getDbUnitsPerMicron]
 set l_area [expr {double([$core dx]) * [$core dy] / $micron / $micron - ($notch_x1 - $notch_x0) * ($notch_y1 - $notch_y0)}]
 set cell_area [expr {$cell_area / $micron / $micron}]
 set macro_area [expr {$macro_area / $micron / $micron}]
+set slvt_pct [expr {100.0 * $slvt / $cells}]
 puts $out [format "SUMMARY cells %d cell_area_um2 %.0f macro_area_um2 %.0f l_area_um2 %.0f util_pct %.1f slvt_pct %.1f" \
-  $cells $cell_area $macro_area $l_area [expr {100 * ($cell_area + $macro_area) / $l_area}] [expr {100.0 * $slvt / $cells}]]
+  $cells $cell_area $macro_area $l_area [expr {100 * ($cell_area + $macro_area) / $l_area}] $slvt_pct]
 close $out
 
 # WORST PATHS
@@ -68,3 +80,10 @@ foreach clock $clocks {
     -digits 1 >> $report
 }
 puts [exec grep SUMMARY $report]
+
+# SLVT LIMIT
+set slvt_limit 35.0
+if {$slvt_pct > $slvt_limit} {
+  puts [format "MISS SLVT share %.1f%% over the limit of %.0f%%" $slvt_pct $slvt_limit]
+  exit 1
+}
