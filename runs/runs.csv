@@ -10,3 +10,6 @@ place-4,4228c9e,1,detailed placement,84136,,12064,56.6,5.0,5.3,0,127.9,0,5339.9,
 place-5,eec89e9,1,detailed placement,83905,14848,12039,56.5,5.2,2.8,0,116.4,0,5328.4,30.6,11741 (3 iterations),,gate row and root muxes fixed after the tap cells; CI run on a clean clone (make test 28 min); signoff --early passes
 place-6,scratch,1,detailed placement,83859,,12029,56.5,5.0,1.7,0,116.6,0,5328.6,30.6,7415 (3 iterations),,scratch variant: packer region at twice its cell area and no M6 straps; not committed
 place-7,6708f07,1,detailed placement,83526,,11981,56.4,5.0,42.7,0,120.2,0,5332.2,30.6,1081 (3 iterations),,no packer region and no M6 straps; wire length 717 mm against 933 mm for place-5
+cts-2,6708f07,1,clock tree,,,,,,,,,,,,,,on place-7; SS gclk insertion 347.1 ps skew 81.3 ps; fclk 162.6/34.2 ps; gate spread 7.2 ps; 97.5% gated; 111 trims; 5045 hold buffers; placement parasitics
+route-2,6708f07,1,global route (stopped),,,,,,,,,,,,35017 / 8964 / 1303 / 809 after 5 / 10 / 15 / 20 iterations,,hot spot at the gate row (111 trims stacked at the heads); stopped after 45 min
+cts-3,f3e485d,1,clock tree,,,,,,,,,,,,82 (3 iterations),,trims after the heads; SS gclk 349.0 ps skew 82.3 ps; fclk 165.3/35.6 ps; gate spread 11.7 ps; 97.5% gated; 68 trims; 5055 hold buffers; placement parasitics

@@ -1,0 +1,44 @@
+Second global route (runs cts-2, route-2 and cts-3)
+===================================================
+
+Run cts-2 built the clock tree on the place-7 database (commit 6708f07) in 15 minutes on 8 threads. The trunk
+script trimmed the branches with 111 stages and the repair added 5,045 hold buffers, most of them on scan
+links (4,333 endpoints below the 15 ps margin at FF). Measured with placement parasitics::
+
+    corner clock  sinks  insertion_ps  skew_ps  spread_ps  gated_pct
+    SS     gclk   14288         347.1     81.3        7.2       97.5
+    SS     fclk     579         162.6     34.2          -          -
+    FF     gclk   14288         247.7     70.8        3.8       97.5
+
+Run route-2 then took that database into the flow's global route. Overflow fell from 35,017 after five
+iterations to 8,964, 1,303 and 809 after ten, fifteen and twenty, and the router then took the wire rule off
+``clock_cg_tail_3_head_1`` (GRT-0273) and started thirty more iterations. The rest lay in a few cells of the
+routing grid beside the gate row, each with a usage of 200 to 400 against a capacity of 11 to 23::
+
+    (384, 16, 400, 103.74, 89.49) net:clock_gclk_free_head_1_trim_1 net:clock_gclk_free_head_1_trim_4
+    (188, 19, 207, 103.17, 90.06) net:clock_gclk_driver net:clock_cg_tail_1_head_1 ...
+    (overflow, capacity, usage, x, y) and the nets, from the congestion report after ten iterations
+
+The trim stages were the cause. ``flow/cts_post.tcl`` put each branch's trims ahead of its head buffer, at the
+head, so the 111 trims, the 25 heads and the 11 gates stood within 3 um of one another, and every one of their
+nets had to climb from its M1 pins to the clock layers (M4 and up) inside the same grid cells. The run was
+stopped after 45 minutes.
+
+In commit f3e485d the trims go after the head, beside the loads that the head drives (the root buffer of its
+local tree, or the macro clock pin), so they spread over the branch ends. The same commit names each trunk net
+apart from its buffer (``_out``), because a SPEF reader takes the nodes of a net named like an instance as
+that instance's pins (STA-1652) and leaves the net without parasitics. Run cts-3 rebuilt the tree on the same
+placement (the placement stages of the commit are unchanged), with 68 trims and 5,055 hold buffers::
+
+    SS     gclk   14288         349.0     82.3       11.7       97.5
+    SS     fclk     579         165.3     35.6          -          -
+    TT     gclk   14288         283.1     76.8        8.2       97.5
+    FF     gclk   14288         249.1     79.1        6.3       97.5
+
+A global route of cts-3 with three iterations left an overflow of 82, against 35,017 after five iterations
+of cts-2. The price is balance: the branch middles spread from 304.8 to 338.0 ps after the trim, against
+306.5 to 323.4 ps before, because a trim after the head drives the root buffer's wire and can only be sized in
+the five steps of the trim list. SS skew is 82.3 ps against the limit of 80 ps, with placement parasitics.
+
+Not checked: the hold buffers were not sorted by mode; the scan-link share is read from the names of the
+worst endpoints only.
