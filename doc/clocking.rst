@@ -68,8 +68,10 @@ The tool balances each local tree, but not the trees against one another, and a 
 the tree, ``cts_post.tcl`` brings every branch to the middle of the latest branch of its clock at SS, in
 functional mode, where a branch's arrival is the middle of the late arrivals at its clock pins. No branch may
 pass the latest pin of the clock as built, so the trim costs no insertion delay. LVT BUFx2 stages (about 21 ps
-each) go in ahead of a head or a macro end buffer where more than half a stage is missing, and then the stage next
-to the head and the head itself are sized for the best match. The trim then holds the trunk again, gives the
+each) go in after a head or a macro end buffer, beside the loads it drives, where more than half a stage is
+missing, and then the stage next to the head and the head itself are sized for the best match. The first trims
+stood ahead of the heads, in the gate row, and over a hundred clock cells in 3 um kept the global router from
+reaching the clock layers there (run route-2), so the trims now stand at the branch ends. The trim then holds the trunk again, gives the
 head-to-root nets the trunk's wire rule, reads the SDC again with the tree built, and repairs timing.
 
 Wires and layers

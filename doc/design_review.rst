@@ -157,3 +157,32 @@ Second review
      - The throughput condition counts compression over every 64-cycle window; the seal queue holds 26 entries
        and the header FIFO 32, derived from the worst pattern that the condition allows.
      - ``seal_burst``
+
+Findings from the layout runs
+-----------------------------
+
+The plan's floorplan and trunk were changed where layout runs showed a failing case. These rows record them in
+the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The packer region of the plan (3,729 cells at 1.4 times their area) left 11,741 units of overflow after
+       three global-route iterations of run place-5, 4,990 of them inside the region and 4,058 over tail bank 0,
+       where the tail traffic crossed on M6.
+     - high
+     - No packer region, and no M6 straps in the grid; overflow 1,081 and placed gclk slack +42.7 ps.
+     - runs place-6 and place-7
+   * - L2
+     - Branch trims ahead of the heads stacked 111 trims, 25 heads and 11 gates within 3 um of the gate row; the
+       global route of run cts-2 still had 809 units of overflow there after twenty iterations.
+     - high
+     - Trims stand after the head, beside the loads it drives.
+     - runs route-2 and cts-3

@@ -28,7 +28,7 @@ In commit f3e485d the trims go after the head, beside the loads that the head dr
 local tree, or the macro clock pin), so they spread over the branch ends. The same commit names each trunk net
 apart from its buffer (``_out``), because a SPEF reader takes the nodes of a net named like an instance as
 that instance's pins (STA-1652) and leaves the net without parasitics. Run cts-3 rebuilt the tree on the same
-placement (the placement stages of the commit are unchanged), with 68 trims and 5,055 hold buffers::
+placement on 6 threads (the placement stages of the commit are unchanged), with 68 trims and 5,055 hold buffers::
 
     SS     gclk   14288         349.0     82.3       11.7       97.5
     SS     fclk     579         165.3     35.6          -          -
