@@ -42,3 +42,23 @@ the five steps of the trim list. SS skew is 82.3 ps against the limit of 80 ps, 
 
 Not checked: the hold buffers were not sorted by mode; the scan-link share is read from the names of the
 worst endpoints only.
+
+Run route-3
+-----------
+
+The flow's global route of cts-3 (commit f3e485d) went from 28,875 units of overflow after five iterations to
+5,050, 1,278, 653 and 838 after ten to twenty-five. Of the 1,278 left after fifteen, 735 sat in four grid
+cells, each charged about 200 by a single trunk net under the double width and spacing rule, in the open
+logic area and not at the gate row::
+
+    (186, 17, 203, 201.21, 95.76) clock_cg_tail_3_head_0_out and three signal nets
+    (183, 17, 200, 116.28, 53.01) clock_cg_tail_2_head_0_out
+    (183, 17, 200, 152.76, 50.16) clock_cg_tail_2_head_0_out
+    (183, 17, 200, 168.72, 83.22) clock_cg_tail_3_head_1_out
+
+After thirty iterations the router took the rule off ``clock_cg_tail_3_head_0_out`` alone (GRT-0273) and
+started thirty more, as in route-1 and route-2. With three such nets or more that would take another hour and
+a half, so the run was stopped after 50 minutes. From commit a53eee7 a hook before global routing
+(``flow/route_setup.tcl``) takes the rule off every trunk net. The clock wire estimate of placement and of the
+tree's own timing already used the default width on M5 and M6, so the measured tree above stands for wires of
+that width.

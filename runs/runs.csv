@@ -13,3 +13,4 @@ place-7,6708f07,1,detailed placement,83526,,11981,56.4,5.0,42.7,0,120.2,0,5332.2
 cts-2,6708f07,1,clock tree,,,,,,,,,,,,,,on place-7; SS gclk insertion 347.1 ps skew 81.3 ps; fclk 162.6/34.2 ps; gate spread 7.2 ps; 97.5% gated; 111 trims; 5045 hold buffers; placement parasitics
 route-2,6708f07,1,global route (stopped),,,,,,,,,,,,35017 / 8964 / 1303 / 809 after 5 / 10 / 15 / 20 iterations,,hot spot at the gate row (111 trims stacked at the heads); stopped after 45 min
 cts-3,f3e485d,1,clock tree,,,,,,,,,,,,82 (3 iterations),,trims after the heads; SS gclk 349.0 ps skew 82.3 ps; fclk 165.3/35.6 ps; gate spread 11.7 ps; 97.5% gated; 68 trims; 5055 hold buffers; placement parasitics
+route-3,f3e485d,1,global route (stopped),,,,,,,,,,,,28875 / 5050 / 1278 / 653 / 838 after 5 to 25 iterations,,four cells charged about 200 by single trunk nets under the wire rule; the router freed one net per 30 iterations; stopped after 50 min
