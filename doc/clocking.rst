@@ -77,15 +77,14 @@ head-to-root nets the trunk's wire rule, reads the SDC again with the tree built
 Wires and layers
 ----------------
 
-Every trunk and branch net has the rule ``clock_trunk``: twice the minimum width and spacing on M5 to M7
-(0.048 um on M5, 0.064 um on M6 and M7). The clock layer range is set to M5 to M7, so the global router takes
-every clock net above the leaves onto those layers. Before routing, the flow and the measurement estimate those
-nets with the M5 and M6 resistance at the minimum width, which overstates the trunk's delay.
-
-The kit's deck wants a via exactly as wide as the wire it lands on (V4.M5.AUX.2), so a double-width wire adds
-results of that class where it changes layer. On the ORFS test block, routed with and without the rule, the class
-rose from 2 to 10 results and no other class appeared. A stock block already shows the class, but the count will
-rise on this block too.
+During the tree step every trunk and branch net has the rule ``clock_trunk``: twice the minimum width and
+spacing on M5 to M7 (0.048 um on M5, 0.064 um on M6 and M7). The global router of this release could not route
+the block with the rule (runs route-1 to route-3): it charged single grid cells about 200 for one rule net and
+took the rule off one net per thirty iterations. ``flow/route_setup.tcl`` therefore takes the rule off every
+net before global routing, and the trunk is routed at the default width and spacing. The flow and the
+measurement estimate clock nets with the M5 and M6 resistance at the minimum width before routing, so the
+figures measured on the tree already stand for such wires. The clock layers for global routing are the
+platform's, M4 to M7.
 
 Place in the flow
 -----------------
