@@ -83,8 +83,8 @@ the block with the rule (runs route-1 to route-3): it charged single grid cells 
 took the rule off one net per thirty iterations. ``flow/route_setup.tcl`` therefore takes the rule off every
 net before global routing, and the trunk is routed at the default width and spacing. The flow and the
 measurement estimate clock nets with the M5 and M6 resistance at the minimum width before routing, so the
-figures measured on the tree already stand for such wires. The clock layers for global routing are the
-platform's, M4 to M7.
+figures measured on the tree already stand for such wires. Clock nets above the leaves stay on M5 to M7, the
+clock layer range that the tree step sets.
 
 Place in the flow
 -----------------
