@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] plan.tcl]
+source [file join [file dirname [info script]] macro_tracks.tcl]
 set block [ord::get_db_block]
 
 # The netlist reader may keep the escapes of bus brackets in names, so they are dropped
@@ -17,6 +18,7 @@ proc place_macro_at {name place} {
   lassign $place x y orient
   $inst setOrient $orient
   $inst setLocation $x $y
+  $inst setLocation $x [expr {$y + [track_rise $inst]}]
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
   utl::info FLW 904 "[$inst getName] $orient at [expr {[$box xMin] / double($::plan(dbu))}] [expr {[$box yMin] / double($::plan(dbu))}]"

@@ -75,6 +75,8 @@ def main():
     rows = list(block.getRows())
     row_h = rows[0].getSite().getHeight()
     site_w = rows[0].getSite().getWidth()
+    # A macro may stand up to one M4 pitch above its grid place, so that its pins lie on M4 tracks
+    track_rise = round(0.048 * micron)
 
     # OUTLINE AND UTILISATION
     core_w, core_h = core[2] - core[0], core[3] - core[1]
@@ -161,7 +163,8 @@ def main():
         if inst is None:
             problems.append(f"{name} missing")
             continue
-        if box[1] != core[1] or box[0] < notch[0] or box[3] > notch[1] or inst.getOrient() != ("MY" if k % 2 == 0 else "R0"):
+        if not 0 <= box[1] - core[1] < track_rise or box[0] < notch[0] or box[3] > notch[1] \
+                or inst.getOrient() != ("MY" if k % 2 == 0 else "R0"):
             problems.append(f"{name} not under the notch on the south edge, facing its pair ({inst.getOrient()})")
     for half in ("lo", "hi"):
         name = f"u_async_fifo.u_data_{half}.u_rf"
@@ -170,12 +173,13 @@ def main():
             problems.append(f"{name} missing")
             continue
         centre = (box[0] + box[2]) / 2
-        if box[1] != core[1] or abs(centre - (core[0] + core[2]) / 2) > core_w / 4 or inst.getOrient() != "R0":
+        if not 0 <= box[1] - core[1] < track_rise or abs(centre - (core[0] + core[2]) / 2) > core_w / 4 \
+                or inst.getOrient() != "R0":
             problems.append(f"{name} not south-centre with pins west ({inst.getOrient()})")
     for name, box in placed_boxes.items():
         if box[0] < core[0] or box[1] < core[1] or box[2] > core[2] or box[3] > core[3]:
             problems.append(f"{name} outside the core")
-        if (box[0] - core[0]) % site_w or (box[1] - core[1]) % row_h:
+        if (box[0] - core[0]) % site_w or (box[1] - core[1]) % row_h >= track_rise:
             problems.append(f"{name} off the placement grid")
         for other, second in placed_boxes.items():
             if other > name and overlaps(box, second):
