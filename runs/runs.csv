@@ -14,3 +14,4 @@ cts-2,6708f07,1,clock tree,,,,,,,,,,,,,,on place-7; SS gclk insertion 347.1 ps s
 route-2,6708f07,1,global route (stopped),,,,,,,,,,,,35017 / 8964 / 1303 / 809 after 5 / 10 / 15 / 20 iterations,,hot spot at the gate row (111 trims stacked at the heads); stopped after 45 min
 cts-3,f3e485d,1,clock tree,,,,,,,,,,,,82 (3 iterations),,trims after the heads; SS gclk 349.0 ps skew 82.3 ps; fclk 165.3/35.6 ps; gate spread 11.7 ps; 97.5% gated; 68 trims; 5055 hold buffers; placement parasitics
 route-3,f3e485d,1,global route (stopped),,,,,,,,,,,,28875 / 5050 / 1278 / 653 / 838 after 5 to 25 iterations,,four cells charged about 200 by single trunk nets under the wire rule; the router freed one net per 30 iterations; stopped after 50 min
+route-4,a53eee7,1,detailed route (failed),,,,,,0.3,,,,,-24.7 against a 15 ps margin (global route parasitics),77 / 2 / 0 after 5 / 10 / 30 iterations,,clock wire rule off; 787 mm; DRT-0255 on SRAM pins halfway between M4 tracks after 15 min of detailed routing
