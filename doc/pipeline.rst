@@ -85,3 +85,7 @@ The table above is from place-3 and was not made again for place-4. Before the f
 placement of the new RTL still missed by about 134 ps, on the context bank to the packer's C7 tests (from the
 north-west banks to the inner corner) and on the slot 0 block size into the allocator's next state. Repair
 closes both.
+
+Without the packer region (run place-7, commit 6708f07) the placed gclk slack rose to +42.7 ps, because the
+funnels are no longer squeezed into a corner box away from the lanes and tail channels. After the tree and the
+repair at global route (run route-4), the worst setup endpoint at SS was +0.3 ps with global-route parasitics.
