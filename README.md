@@ -7,73 +7,94 @@ writes them to memory over a 128-bit AXI4 write port on `fclk` (700 MHz) behind 
 block in ASAP7, taken from SystemVerilog to GDS with OpenROAD-flow-scripts and the project's own floorplan, power
 grid, clock and repair scripts.
 
-![Placed layout, run place-2](doc/images/placed.png)
+![Placed layout, run place-7](doc/images/placed.png)
 
-The picture is the placed design of run place-2: the L with the notch to the north-east, the four context
-SRAMs along the north edge of the west arm, the four tail SRAMs under the notch, the two FIFO register files
-south-centre and the packer region at the inner corner.
+The picture is the placed design of run place-7 (commit 6708f07): the L with the notch to the north-east, the
+four context SRAMs along the north edge of the west arm, the four tail SRAMs under the notch and the two FIFO
+register files south-centre.
 
 ## State
 
-The design is not signed off. The RTL, the testbench, the constraints and the flow through placement are in,
-with `LANES` = 1. The clock trunk has been built on the placed design; global routing has not converged, and
-GDS and a whole `signoff run` have not been made. Figures below name the run that made them; runs/runs.csv lists every
-run with its commit.
+The design is not signed off. The RTL is frozen (below). The flow reaches global routing with no overflow
+(run route-4); detailed routing of this session's database is run route-5, and its state is given in the table.
+Figures name the run that made them; runs/runs.csv lists every run with its commit. The figures in this
+README were last brought up to date at the commit that adds this sentence.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| placed setup slack at SS, gclk, func (ideal clocks) | about -55 ps or better | +2.8 ps (+5.3 ps in place-4, -13.2 ps before the C8 change) | place-5, commit eec89e9 |
-| placed setup slack at SS, fclk, func (ideal clocks) | about -70 ps or better | +116.4 ps | place-5 |
-| placed setup slack at SS, scan_clk, shift | about -500 ps or better | +5328.4 ps | place-5 |
-| placed hold slack at SS (ideal clocks) | no negative slack | +30.6 ps | place-5 |
-| setup and hold after routing, func and shift, SS and FF | no negative slack | not run | |
-| gclk insertion delay / skew at SS (placement parasitics) | 350 ps / 80 ps | 323.0 ps / 71.7 ps | pass3 clock tree, commit f26667c |
-| fclk insertion delay / skew at SS (placement parasitics) | 350 ps / 80 ps | 163.0 ps / 34.1 ps | pass3 clock tree |
-| regional gate output spread at SS | 30 ps | 8.7 ps | pass3 clock tree |
-| gclk flops behind regional gates | at least 85% | 97.7% | pass3 clock tree |
-| SLVT share of cells | at most 35% | 5.2% placed, 11.1% synthesised | place-5, synth-lanes1 |
-| starting utilisation of the L | 54% | 53.9% synthesised, 56.5% placed | place-5 |
-| static IR drop per rail | 3% | not run | |
-| `records_per_lane_cycle` | at least 1.0 | 1.0003 | `make test`, workload run, commit eec89e9 |
-| cells (synthesised) | 1.5 x 100,000 at most | 87,544 | place-4 and place-5 |
+| placed setup slack at SS, gclk, func (ideal clocks) | no negative slack after the tree | +42.7 ps | place-7, commit 6708f07 (also the CI run of 0a02a83) |
+| placed setup slack at SS, fclk, func (ideal clocks) | the same | +120.2 ps | place-7 |
+| placed setup slack at SS, scan_clk, shift | the same | +5332.2 ps | place-7 |
+| setup slack at SS after global-route repair, func | no negative slack | +0.3 ps (global-route parasitics) | route-4, commit a53eee7 |
+| hold slack at FF after global-route repair | no negative slack | 24.7 ps inside the 15 ps repair margin, on a scan input | route-4 |
+| setup and hold on the routed design, func and shift, SS and FF | no negative slack | not measured yet | route-5 in detailed routing |
+| gclk insertion delay / skew at SS | 350 ps / 80 ps | 349.0 ps / 82.3 ps (placement parasitics) | cts-3, commit f3e485d |
+| gclk insertion delay / skew at TT and FF | 350 ps / 80 ps | 283.1 / 76.8 ps and 249.1 / 79.1 ps | cts-3 |
+| fclk insertion delay / skew at SS | 350 ps / 80 ps | 165.3 ps / 35.6 ps | cts-3 |
+| regional gate output spread at SS | 30 ps | 11.7 ps | cts-3 |
+| gclk flops behind regional gates | at least 85% | 97.5% | cts-3 |
+| SLVT share of cells | at most 35% | 5.0% placed | place-7 |
+| starting utilisation of the L | 54% | 53.9% synthesised, 56.4% placed | place-7 |
+| static IR drop per rail | 3% | not measured yet | needs the routed design |
+| `records_per_lane_cycle` | at least 1.0 | 1.0003 | `make test`, workload run, CI run of 0a02a83 |
+| cells (synthesised) | 1.5 x 100,000 at most | 87,534 | sign-off `size` on place-7 |
 
-The clock figures are measured by `scripts/measure_clocks.tcl` on the clock tree database with placement
-parasitics, before routing; they are to be measured again on the routed design.
+The clock figures come from `scripts/measure_clocks.tcl` on the clock tree database, with placement
+parasitics; the routed figures are to replace them.
+
+RTL freeze: the RTL is frozen at commit 4228c9e, the last commit that changed `rtl/`. Later RTL changes need a
+reason from a report, a review or a failing test. The outline that 54% starting utilisation gives, from
+`flow/size_floorplan.py` on that RTL (run place-7 and the CI runs since), is:
+
+| item | value |
+|---|---|
+| die | 0 0 289.062 181.440 um |
+| core bounding box | 1.080 1.080 287.982 180.360 um (286.902 x 179.280 um, 1.60:1) |
+| notch (north-east, no rows, obstructed) | 173.232 99.630 287.982 180.360 um (114.750 x 80.730 um) |
+| `die_area_um2` (bounding box of the die) | 52,447.4 |
+| area of the L inside the core | 42,172.0 um2 |
 
 Closed:
 - specification, interface, integration notes, floorplan, clocking and pipeline notes, and the review table
-  with every finding of both reviews (`doc/`);
+  with every finding of both reviews and of the layout runs (`doc/`);
 - RTL of every unit at full size, the Python reference model (44 tests), the twelve-run self-checking bench
   (17 of 17 items), mutants (26 of 30 and 18 of 20 caught, both bars met) and coverage (98.4% of lines, 98.2%
-  of branches), all in `make test`;
+  of branches), all in `make test`, coverage included from the freeze on;
 - the four-state reset simulation in Icarus (`make fourstate`), which found `axi_wlast` without a reset (fixed);
+- the scan shift simulation through all eight chains of the scan-inserted netlist (`make scan`, 14,851 flops,
+  runs/scan-shift.rst, on the place-5 database), and its two failing netlists (`make scan-case`);
 - first synthesis with both lane counts (104,189 cells with two lanes, 87,222 with one; `LANES` = 1);
 - constraints for `func` and `shift`, with port budgets from the mean clock arrival and a reason on every
-  exception; sign-off's `structure` and `crossings` checks pass on the placed netlist;
-- the flow through placement: L floorplan with the notch obstructed, macros and pins placed by query, the
-  power grid, scan swap and eight chains, the packer region, setup repair after placement, and CI checks of
-  the placed design (`ci_checks.tcl`, `scripts/check_floorplan.py`, `signoff --early`), each seen to fail on a
-  bad input (runs/ci-checks-failing-cases.rst);
-- the gclk trunk, gate row and branch trim (`flow/clock_trunk.tcl`, `flow/cts_post.tcl`) and the clock
-  measurement (`scripts/measure_clocks.tcl`).
+  exception; sign-off's `size`, `structure`, `equiv`, `rtl`, `crossings` and `gatesim` pass on the place-7
+  netlist;
+- the flow through placement with its CI checks, and global routing with no overflow (runs place-7 and
+  route-4): the plan's packer region and the grid's M6 straps were removed after a global-route study of
+  place-5 (runs/place-7.rst), the trims moved to the branch ends (runs/route-2.rst), the clock wire rule taken
+  off before routing (route-3) and the macros moved onto the M4 tracks (runs/route-4.rst);
+- the gclk trunk, gate row and branch trim, and the clock measurement; R11 and R12 have their runs in the
+  review table;
+- `make views` (hand-off views; run on a clock-tree database only) and `make signoff`.
 
 Open:
-- routing: the first global route (run route-1) had not cleared its overflow after 70 minutes, so there is
-  no detailed route yet; GDS and the whole `signoff run` in both modes at every corner, with runs/signoff.csv and
-  signoff/pending; static IR drop; hand-off views (`make views` does not exist yet);
-- the C8 recurrence is still the critical path, with 2.8 ps of placed margin and no routed figure yet
-  (doc/pipeline.rst);
-- the size: 87,544 synthesised cells against the planned 50,000, mostly registers (14,283 flops, of which
-  the 26-entry seal queue holds about 4,700);
-- CI (`make test`) takes 33 minutes on 15 cores (28 to 33 minutes in runs place-3 to place-5) against the 20-minute aim, most of it global placement
-  (12.6 min) and detailed placement with setup repair (6 min);
-- the scan shift simulation through every chain on the scan-inserted netlist, and R11 and R12's runs;
-- `make signoff`, coverage as a gate from the RTL freeze, the freeze itself and the outline for the limits;
+- detailed routing, GDS and the whole `signoff run` in both modes at every corner, with runs/signoff.csv and
+  signoff/pending; static IR drop; the hand-off views and the clock measurement on the routed design;
+- the gclk skew at SS is 82.3 ps against 80 ps in run cts-3 with placement parasitics (71.7 ps in cts-1, 81.3
+  ps in cts-2), and the insertion delay is 349.0 ps against 350 ps; the trim after the head is coarser than the
+  trim ahead of it was;
+- about 5,000 hold buffers go in at the tree, mostly on scan links between clock regions, and the hold repair at
+  global route left scan inputs inside its margin; chains ordered by clock region would need fewer;
+- the database of route-5 carries a one-off move of the macros (`flow/eco_macro_rise.tcl`); the flow from the
+  new macro placement (commit 8a66012) has been run in CI through placement only;
+- the LEF abstract blocks the notch, because the database obstructs it; the top needs the notch free for the
+  binner's vertex cache;
+- the size: 87,534 synthesised cells against the planned 50,000, mostly registers;
+- CI (`make test`) takes 30 to 31 minutes (runs of 0a02a83 and 8a66012) against the 20-minute aim, most of it
+  global placement and detailed placement with setup repair;
 - the unit bench of the write side (`tests/unit/run_write_side.sh`) is not in `make test`;
-- the RTL's own assertions (eviction buffer and position queue overflow, allocator and packer agreement)
-  run only in Verilator with `--assert`, which the sign-off bench does not set;
-- the four-state simulation runs on a rewritten copy of the RTL, because Icarus 13 cannot read some of it
-  (listed in tb/README.rst).
+- the RTL's own assertions run only in Verilator with `--assert`, which the sign-off bench does not set;
+- the four-state simulation runs on a rewritten copy of the RTL, because Icarus 13 cannot read some of it;
+- the packer's two slot paths (`rtl/psw_packer.sv`) and the net walks of `flow/clock_trunk.tcl` and
+  `scripts/measure_clocks.tcl` repeat each other.
 
 ## Tools
 
@@ -91,9 +112,15 @@ make test
 runs, three jobs at a time: the flow through placement with its checks (`make ci-place`), `signoff run
 --early` on the placed database, a lint of the RTL, the reference model's tests, `signoff run --only
 lock,design,bench` (which also compares the sign-off limits with their locked copy), the four-state
-simulation, mutants and coverage. It takes about 33 minutes. CI runs `.ci/run`, which installs pytest and
+simulation, mutants and coverage. It takes about 31 minutes. CI runs `.ci/run`, which installs pytest and
 calls `make test`. `make place`, `make cts`, `make route` and `make finish` run the flow to each stage in
 `build/flow`; `make flow-report` prints the placed timing summary.
+
+`make signoff` runs the flow from synthesis to GDS, then `signoff run` over every check, and the project's
+own measurements: the clock figures at SS, TT and FF (`scripts/measure_clocks.tcl`), the utilisation of the L
+and the SLVT share with the routed timing at SS (`flow/report_timing.tcl`), the scan shift simulation, the
+four-state simulation and the hand-off views (`make views`, into `build/views/`). It takes several hours and
+runs outside CI.
 
 ## Layout of the repository
 
@@ -104,7 +131,7 @@ calls `make test`. `make place`, `make cts`, `make route` and `make finish` run 
 | `models/` | simulation models of the two kit macros and of the kit cells that the RTL instantiates |
 | `model/` | the Python reference model and the generator of the test cases |
 | `tb/` | the self-checking testbench |
-| `tests/` | model tests, generated cases, unit benches, the four-state simulation |
+| `tests/` | model tests, generated cases, unit benches, the four-state and scan shift simulations |
 | `constraints/` | SDC by mode |
 | `flow/` | flow settings and hooks: floorplan, pins, macros, power grid, scan, placement, clock trunk, repair |
 | `scripts/` | the floorplan check and the clock measurement |
