@@ -61,6 +61,8 @@ if {$mode eq "flow"} {
   set row_h [$site getHeight]
 
   # MACROS
+  # A macro may stand up to one M4 pitch above its grid place, so that its pins lie on M4 tracks
+  lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] origin count track_rise
   set macros {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macros $inst }
@@ -72,7 +74,7 @@ if {$mode eq "flow"} {
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
       flag macros "$name lies outside the core"
     }
-    if {([$box xMin] - [$core xMin]) % $site_w || ([$box yMin] - [$core yMin]) % $row_h} {
+    if {([$box xMin] - [$core xMin]) % $site_w || ([$box yMin] - [$core yMin]) % $row_h >= $track_rise} {
       flag macros "$name is off the placement grid"
     }
     if {![$inst isFixed]} { flag macros "$name is not fixed" }
