@@ -24,3 +24,19 @@ port to its limits.
 ``scripts/check_floorplan.py`` fails on its own bad case in every CI run (``ci-floorplan-case``): 13 of 13
 items fail on ``tests/cases/floorplan_bad.def``. The illegal-macro and supply checks of ``ci_checks.tcl``
 were not run on a bad database.
+
+SLVT limit of the timing report
+-------------------------------
+
+``flow/report_timing.tcl`` fails when the SLVT share of the cells is over 35%. We gave it a copy of the placed
+database of the CI run of commit 167e544 in which every second core cell with an LVT or RVT master was swapped
+to its SLVT twin (39,775 of 83,642 cells), and it failed with exit status 2::
+
+    SUMMARY cells 83642 cell_area_um2 11989 macro_area_um2 11798 l_area_um2 42172 util_pct 56.4 slvt_pct 52.6
+    MISS SLVT share 52.6% over the limit of 35%
+
+The swap was done by a throw-away script in a scratch folder, which is not part of the project.
+
+The macro grid rule of ``ci_checks.tcl`` failed in the CI run of commit 8a66012 on a real database: the ten
+macros stood 0.024 um above the row grid after the M4 track rise, and the check flagged each of them as off
+the grid. The rule now allows a rise below one M4 pitch (commit 167e544).

@@ -15,3 +15,5 @@ route-2,6708f07,1,global route (stopped),,,,,,,,,,,,35017 / 8964 / 1303 / 809 af
 cts-3,f3e485d,1,clock tree,,,,,,,,,,,,82 (3 iterations),,trims after the heads; SS gclk 349.0 ps skew 82.3 ps; fclk 165.3/35.6 ps; gate spread 11.7 ps; 97.5% gated; 68 trims; 5055 hold buffers; placement parasitics
 route-3,f3e485d,1,global route (stopped),,,,,,,,,,,,28875 / 5050 / 1278 / 653 / 838 after 5 to 25 iterations,,four cells charged about 200 by single trunk nets under the wire rule; the router freed one net per 30 iterations; stopped after 50 min
 route-4,a53eee7,1,detailed route (failed),,,,,,0.3,,,,,-24.7 against a 15 ps margin (global route parasitics),77 / 2 / 0 after 5 / 10 / 30 iterations,,clock wire rule off; 787 mm; DRT-0255 on SRAM pins halfway between M4 tracks after 15 min of detailed routing
+place-8,167e544,1,detailed placement,83642,,11989,56.4,5.0,48.3,0,139.5,0,5351.5,30.6,,,macros on the M4 tracks; CI run on a clean clone (make test 29 min)
+route-5,8a66012,1,detailed route (stopped),,,,,,,,,,,,0 after the macro move,26996 after the first pass,route-4 database with the macros moved onto the M4 tracks; about 30 min a repair iteration; stopped with the session
