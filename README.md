@@ -16,18 +16,19 @@ register files south-centre.
 ## State
 
 The design is not signed off. The RTL is frozen (below). The flow reaches global routing with no overflow
-(run route-4); detailed routing of this session's database is run route-5, and its state is given in the table.
-Figures name the run that made them; runs/runs.csv lists every run with its commit. The figures in this
-README were last brought up to date at the commit that adds this sentence.
+(run route-4). Detailed routing (run route-5) got past the macro pins once the macros stood on the M4 tracks,
+but left 26,996 violations after its first pass and needed about half an hour for each repair iteration, so
+there is no routed database, GDS or whole `signoff run` yet. Each figure below names the run that made it,
+from commits 6708f07 to 167e544, and runs/runs.csv lists every run with its commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| placed setup slack at SS, gclk, func (ideal clocks) | no negative slack after the tree | +42.7 ps | place-7, commit 6708f07 (also the CI run of 0a02a83) |
+| placed setup slack at SS, gclk, func (ideal clocks) | no negative slack after the tree | +42.7 ps (+48.3 ps with the macros on the M4 tracks, place-8) | place-7, commit 6708f07 (also the CI run of 0a02a83); place-8, CI run of 167e544 |
 | placed setup slack at SS, fclk, func (ideal clocks) | the same | +120.2 ps | place-7 |
 | placed setup slack at SS, scan_clk, shift | the same | +5332.2 ps | place-7 |
 | setup slack at SS after global-route repair, func | no negative slack | +0.3 ps (global-route parasitics) | route-4, commit a53eee7 |
 | hold slack at FF after global-route repair | no negative slack | 24.7 ps inside the 15 ps repair margin, on a scan input | route-4 |
-| setup and hold on the routed design, func and shift, SS and FF | no negative slack | not measured yet | route-5 in detailed routing |
+| setup and hold on the routed design, func and shift, SS and FF | no negative slack | not measured: no routed database | route-5 stopped in detailed routing |
 | gclk insertion delay / skew at SS | 350 ps / 80 ps | 349.0 ps / 82.3 ps (placement parasitics) | cts-3, commit f3e485d |
 | gclk insertion delay / skew at TT and FF | 350 ps / 80 ps | 283.1 / 76.8 ps and 249.1 / 79.1 ps | cts-3 |
 | fclk insertion delay / skew at SS | 350 ps / 80 ps | 165.3 ps / 35.6 ps | cts-3 |
@@ -65,31 +66,38 @@ Closed:
   runs/scan-shift.rst, on the place-5 database), and its two failing netlists (`make scan-case`);
 - first synthesis with both lane counts (104,189 cells with two lanes, 87,222 with one; `LANES` = 1);
 - constraints for `func` and `shift`, with port budgets from the mean clock arrival and a reason on every
-  exception; sign-off's `size`, `structure`, `equiv`, `rtl`, `crossings` and `gatesim` pass on the place-7
-  netlist;
+  exception; sign-off's `size`, `structure`, `equiv`, `rtl`, `crossings` (after two names that matched no
+  crossing left the list) and `gatesim` (24 of 24) pass on the place-7 netlist;
 - the flow through placement with its CI checks, and global routing with no overflow (runs place-7 and
   route-4): the plan's packer region and the grid's M6 straps were removed after a global-route study of
   place-5 (runs/place-7.rst), the trims moved to the branch ends (runs/route-2.rst), the clock wire rule taken
   off before routing (route-3) and the macros moved onto the M4 tracks (runs/route-4.rst);
 - the gclk trunk, gate row and branch trim, and the clock measurement; R11 and R12 have their runs in the
   review table;
-- `make views` (hand-off views; run on a clock-tree database only) and `make signoff`.
+- `make views` (hand-off views; run on a clock-tree database only) and `make signoff` (written, not yet run
+  to its end);
+- the SLVT limit in the timing report, seen to fail on a database with 52.6% SLVT
+  (runs/ci-checks-failing-cases.rst).
 
 Open:
-- detailed routing, GDS and the whole `signoff run` in both modes at every corner, with runs/signoff.csv and
-  signoff/pending; static IR drop; the hand-off views and the clock measurement on the routed design;
+- detailed routing: 26,996 violations after the first pass of route-5, most of them pin access on M2
+  (eolKeepOut, shorts, rechecks), at about 30 minutes an iteration and 31 GB; the hold repair at global route
+  took 45 minutes for 39 buffers; then GDS and the whole `signoff run` in both modes at every corner, with
+  runs/signoff.csv and signoff/pending, static IR drop, the hand-off views and the clock measurement on the
+  routed design, and R11's routed figure;
 - the gclk skew at SS is 82.3 ps against 80 ps in run cts-3 with placement parasitics (71.7 ps in cts-1, 81.3
   ps in cts-2), and the insertion delay is 349.0 ps against 350 ps; the trim after the head is coarser than the
   trim ahead of it was;
 - about 5,000 hold buffers go in at the tree, mostly on scan links between clock regions, and the hold repair at
   global route left scan inputs inside its margin; chains ordered by clock region would need fewer;
 - the database of route-5 carries a one-off move of the macros (`flow/eco_macro_rise.tcl`); the flow from the
-  new macro placement (commit 8a66012) has been run in CI through placement only;
+  new macro placement has been run through placement only (place-8);
 - the LEF abstract blocks the notch, because the database obstructs it; the top needs the notch free for the
   binner's vertex cache;
 - the size: 87,534 synthesised cells against the planned 50,000, mostly registers;
-- CI (`make test`) takes 30 to 31 minutes (runs of 0a02a83 and 8a66012) against the 20-minute aim, most of it
-  global placement and detailed placement with setup repair;
+- CI (`make test`) takes 29 to 31 minutes (clean clones of 0a02a83 and 167e544, both passed) against the
+  20-minute aim, most of it global placement and detailed placement with setup repair; the run of 8a66012
+  failed on the macro grid rule of the CI checks, which the macros' track rise broke (fixed in 167e544);
 - the unit bench of the write side (`tests/unit/run_write_side.sh`) is not in `make test`;
 - the RTL's own assertions run only in Verilator with `--assert`, which the sign-off bench does not set;
 - the four-state simulation runs on a rewritten copy of the RTL, because Icarus 13 cannot read some of it;
