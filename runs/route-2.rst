@@ -62,3 +62,24 @@ a half, so the run was stopped after 50 minutes. From commit a53eee7 a hook befo
 (``flow/route_setup.tcl``) takes the rule off every trunk net. The clock wire estimate of placement and of the
 tree's own timing already used the default width on M5 and M6, so the measured tree above stands for wires of
 that width.
+
+Run cts-4
+---------
+
+Run cts-4 built the tree on the placement of commit 167e544 (macros on the M4 tracks, the CI run's database
+place-8) on 6 threads, with 60 trims and 5,263 hold buffers. The trim after the head came out coarser still:
+branch middles from 300.7 to 343.7 ps at SS against a target of 312.1 ps, with a gclk trim stage of 24.0 ps and
+an fclk stage of 85.2 ps (a BUFx2 that drives the whole fclk branch net)::
+
+    SS     gclk   14288         351.2    100.7       11.4       97.5
+    SS     fclk     579         175.9     38.7          -          -
+    TT     gclk   14288         268.3     75.1        7.9       97.5
+    FF     gclk   14288         231.6     68.7        6.1       97.5
+    MISS SS gclk insertion 351.2 ps, limit 350.0
+    MISS SS gclk skew 100.7 ps, limit 80.0
+
+The latest SS pin is in the FIFO's gclk pointers (``hdr_wptr_gray[4]``), the earliest in the lane. The trim
+that stood ahead of the heads balanced the branches to 17 ps (cts-2) but blocked the global route; the trim
+after the head routes but does not balance. A trim that keeps the fine steps without stacking cells at the
+gate row (trims ahead of the heads, spread along each branch's first wire, or head sizing alone for the small
+misses) is the next change to the trunk script.

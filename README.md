@@ -29,7 +29,7 @@ from commits 6708f07 to 167e544, and runs/runs.csv lists every run with its comm
 | setup slack at SS after global-route repair, func | no negative slack | +0.3 ps (global-route parasitics) | route-4, commit a53eee7 |
 | hold slack at FF after global-route repair | no negative slack | 24.7 ps inside the 15 ps repair margin, on a scan input | route-4 |
 | setup and hold on the routed design, func and shift, SS and FF | no negative slack | not measured: no routed database | route-5 stopped in detailed routing |
-| gclk insertion delay / skew at SS | 350 ps / 80 ps | 349.0 ps / 82.3 ps (placement parasitics) | cts-3, commit f3e485d |
+| gclk insertion delay / skew at SS | 350 ps / 80 ps | 349.0 ps / 82.3 ps (placement parasitics); 351.2 ps / 100.7 ps on the placement with the macros on the tracks | cts-3, commit f3e485d; cts-4, commit 167e544 |
 | gclk insertion delay / skew at TT and FF | 350 ps / 80 ps | 283.1 / 76.8 ps and 249.1 / 79.1 ps | cts-3 |
 | fclk insertion delay / skew at SS | 350 ps / 80 ps | 165.3 ps / 35.6 ps | cts-3 |
 | regional gate output spread at SS | 30 ps | 11.7 ps | cts-3 |
@@ -85,9 +85,10 @@ Open:
   took 45 minutes for 39 buffers; then GDS and the whole `signoff run` in both modes at every corner, with
   runs/signoff.csv and signoff/pending, static IR drop, the hand-off views and the clock measurement on the
   routed design, and R11's routed figure;
-- the gclk skew at SS is 82.3 ps against 80 ps in run cts-3 with placement parasitics (71.7 ps in cts-1, 81.3
-  ps in cts-2), and the insertion delay is 349.0 ps against 350 ps; the trim after the head is coarser than the
-  trim ahead of it was;
+- the gclk skew at SS misses 80 ps: 82.3 ps in run cts-3 and 100.7 ps in cts-4 (with 351.2 ps of insertion
+  delay against 350 ps), with placement parasitics, against 71.7 and 81.3 ps in cts-1 and cts-2; the trim
+  after the head, which cleared the global route, balances the branches only to 24 ps steps (85 ps on fclk),
+  and a finer trim that does not stack cells at the gate row is the next change (runs/route-2.rst);
 - about 5,000 hold buffers go in at the tree, mostly on scan links between clock regions, and the hold repair at
   global route left scan inputs inside its margin; chains ordered by clock region would need fewer;
 - the database of route-5 carries a one-off move of the macros (`flow/eco_macro_rise.tcl`); the flow from the
