@@ -71,7 +71,9 @@ pass the latest pin of the clock as built, so the trim costs no insertion delay.
 each) go in after a head or a macro end buffer, beside the loads it drives, where more than half a stage is
 missing, and then the stage next to the head and the head itself are sized for the best match. The first trims
 stood ahead of the heads, in the gate row, and over a hundred clock cells in 3 um kept the global router from
-reaching the clock layers there (run route-2), so the trims now stand at the branch ends. The trim then holds the trunk again, gives the
+reaching the clock layers there (run route-2), so the trims now stand at the branch ends. There a trim drives
+the branch's own wire or root buffer, so its steps are coarser (24 ps on gclk, 85 ps on fclk in run cts-4), and
+the SS skew rose to 82.3 ps (cts-3) and 100.7 ps (cts-4), over the limit of 80 ps. The trim then holds the trunk again, gives the
 head-to-root nets the trunk's wire rule, reads the SDC again with the tree built, and repairs timing.
 
 Wires and layers
