@@ -20,11 +20,30 @@ found an access point for every macro pin, and no DRT-0255 came. The first pass 
     Short                0   2370     88    527      8    116      4     17      0     49      7      8
     eolKeepOut           0   9204      0    895      0    338      0     12      0      8      0      0
 
-Each repair iteration took about half an hour at this count, so the run could not reach a clean route, the
-GDS and the sign-off run within the session; it was stopped with the session. The state at the stop is in
-runs/runs.csv.
+The repair iterations then cleared them: 2,743 after the first (about 30 minutes), 1,715 after the second,
+57 after the third, then 19, 3, 2, 1 and none. Detailed routing took 6,067 s (101 minutes) in all and ended
+clean, with 618 mm of wire and 989,224 vias on M2 to M7. Fill cells followed (``5_route.odb``).
 
-Not done: the routed database, GDS, ``signoff run`` on them, the clock and IR measurements on wires. The
-violations are mostly pin access on M2 in dense rows; the next run starts from the new floorplan with the
-macros on the tracks (the CI run of commit 167e544 placed it: gclk +48.3 ps, fclk +139.5 ps, 83,642 cells,
-56.4% of the L, 5.0% SLVT), and its first detailed pass is to be judged against this one.
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4 to 9
+     - end
+   * - violations
+     - 26,996
+     - 2,743
+     - 1,715
+     - 57
+     - 19 to 1
+     - 0
+
+Not done in this run: the GDS merge and the flow's final report were still running when the session's
+landing time came, and the sign-off run on the routed database was only started (placement, macros, grid,
+routing and the timing checks on ``5_route.odb``); their results are not in this record. The routed database
+carries the one-off macro move; the flow from the new floorplan (commit 167e544) has been run through the
+clock tree only (run cts-4).

@@ -16,9 +16,10 @@ register files south-centre.
 ## State
 
 The design is not signed off. The RTL is frozen (below). The flow reaches global routing with no overflow
-(run route-4). Detailed routing (run route-5) got past the macro pins once the macros stood on the M4 tracks,
-but left 26,996 violations after its first pass and needed about half an hour for each repair iteration, so
-there is no routed database, GDS or whole `signoff run` yet. Each figure below names the run that made it,
+(run route-4), and detailed routing of that database, with the macros moved onto the M4 tracks, ended with no
+violation after 101 minutes (run route-5: 26,996 violations after the first pass, none after the ninth
+iteration, 618 mm of wire). The GDS merge and the whole `signoff run` on the routed database were not
+finished in this session. Each figure below names the run that made it,
 from commits 6708f07 to 167e544, and runs/runs.csv lists every run with its commit.
 
 | target | limit | measured | run |
@@ -28,7 +29,8 @@ from commits 6708f07 to 167e544, and runs/runs.csv lists every run with its comm
 | placed setup slack at SS, scan_clk, shift | the same | +5332.2 ps | place-7 |
 | setup slack at SS after global-route repair, func | no negative slack | +0.3 ps (global-route parasitics) | route-4, commit a53eee7 |
 | hold slack at FF after global-route repair | no negative slack | 24.7 ps inside the 15 ps repair margin, on a scan input | route-4 |
-| setup and hold on the routed design, func and shift, SS and FF | no negative slack | not measured: no routed database | route-5 stopped in detailed routing |
+| detailed routing violations | none | 0 | route-5, database of commit a53eee7 with the macro move of 8a66012 |
+| setup and hold on the routed design, func and shift, SS and FF | no negative slack | not measured yet | route-5 |
 | gclk insertion delay / skew at SS | 350 ps / 80 ps | 349.0 ps / 82.3 ps (placement parasitics); 351.2 ps / 100.7 ps on the placement with the macros on the tracks | cts-3, commit f3e485d; cts-4, commit 167e544 |
 | gclk insertion delay / skew at TT and FF | 350 ps / 80 ps | 283.1 / 76.8 ps and 249.1 / 79.1 ps | cts-3 |
 | fclk insertion delay / skew at SS | 350 ps / 80 ps | 165.3 ps / 35.6 ps | cts-3 |
@@ -80,11 +82,10 @@ Closed:
   (runs/ci-checks-failing-cases.rst).
 
 Open:
-- detailed routing: 26,996 violations after the first pass of route-5, most of them pin access on M2
-  (eolKeepOut, shorts, rechecks), at about 30 minutes an iteration and 31 GB; the hold repair at global route
-  took 45 minutes for 39 buffers; then GDS and the whole `signoff run` in both modes at every corner, with
-  runs/signoff.csv and signoff/pending, static IR drop, the hand-off views and the clock measurement on the
-  routed design, and R11's routed figure;
+- the GDS and the whole `signoff run` in both modes at every corner on the routed database of route-5, with
+  runs/signoff.csv and signoff/pending; static IR drop, the hand-off views, the scan shift simulation and the
+  clock measurement on the routed design, and R11's routed figure; detailed routing takes 101 minutes and
+  31 GB on 8 threads, and the hold repair at global route took 45 minutes for 39 buffers;
 - the gclk skew at SS misses 80 ps: 82.3 ps in run cts-3 and 100.7 ps in cts-4 (with 351.2 ps of insertion
   delay against 350 ps), with placement parasitics, against 71.7 and 81.3 ps in cts-1 and cts-2; the trim
   after the head, which cleared the global route, balances the branches only to 24 ps steps (85 ps on fclk),
