@@ -94,8 +94,8 @@ First review
      - The mux and the derate are budgeted; design targets 320 ps and 60 ps derated; each SRAM clock pin gets
        its own branch end.
      - ``scripts/measure_clocks.tcl`` after clock tree synthesis, run cts-1: 323.0 ps and 71.7 ps at SS with
-       placement parasitics; run cts-3 (trims at the branch ends): 349.0 ps and 82.3 ps; to be repeated on the
-       routed design
+       placement parasitics; run cts-3 (trims at the branch ends): 349.0 ps and 82.3 ps; routed, run route-5:
+       420.3 ps and 154.3 ps with extracted parasitics, both over the limits
    * - R12
      - The input arrives at 725 ps, the gate's early clock at 57 ps and the ICG enable setup is 52 ps, leaving
        about 340 ps for the enable cone.

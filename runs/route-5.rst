@@ -47,3 +47,32 @@ landing time came, and the sign-off run on the routed database was only started 
 routing and the timing checks on ``5_route.odb``); their results are not in this record. The routed database
 carries the one-off macro move; the flow from the new floorplan (commit 167e544) has been run through the
 clock tree only (run cts-4).
+
+First checks of the routed database
+-----------------------------------
+
+The flow's finish stage then wrote ``6_final.odb`` and ``6_final.gds``; nothing was run on them in this session.
+On ``5_route.odb`` (routed, with fill), sign-off's placement (4 of 4) and macros (11 of 11) passed and grid
+failed::
+
+    FAIL  grid         6 of 7 items passed, 129 s
+            fail pins: 257752 supply pins are on no net of their kind (global_connect ties cells that
+            were added late): FILLER_0_2/VDD, FILLER_0_2/VSS, ...
+
+The fill cells of the route stage get no ``global_connect``; whether the finish stage adds it was not checked.
+The routing and timing checks were still running at the session's landing time.
+
+``scripts/measure_clocks.tcl`` on ``5_route.odb`` with extracted parasitics::
+
+    corner clock  parasitics   sinks   insertion_ps    skew_ps   spread_ps gated_pct
+    SS     gclk   extracted    14288          420.3      154.3        11.6      97.5
+    SS     fclk   extracted      579          164.3       34.4           -         -
+    TT     gclk   extracted    14288          345.1      140.5         7.9      97.5
+    FF     gclk   extracted    14288          307.6      140.6         6.2      97.5
+    SS gclk latest g_bank[2].u_tail.entry_tail[0][120]$_DFFE_PP_/CLK 420.3, earliest
+    g_lane[0].u_lane.stage_ctrl[37]$_DFF_P_/CLK 249.5 early (297.4 late)
+
+gclk misses both limits on wires (349.0 ps and 82.3 ps were estimated on the same tree with placement
+parasitics): the latest pins are in tail bank 2, at the end of the longest branch, now routed at the default
+width instead of the double-width rule that the tree was designed for. The gate outputs still arrive within
+11.6 ps, and fclk meets its limits. The trunk must be designed for the wires that the router can take.

@@ -16,5 +16,5 @@ cts-3,f3e485d,1,clock tree,,,,,,,,,,,,82 (3 iterations),,trims after the heads; 
 route-3,f3e485d,1,global route (stopped),,,,,,,,,,,,28875 / 5050 / 1278 / 653 / 838 after 5 to 25 iterations,,four cells charged about 200 by single trunk nets under the wire rule; the router freed one net per 30 iterations; stopped after 50 min
 route-4,a53eee7,1,detailed route (failed),,,,,,0.3,,,,,-24.7 against a 15 ps margin (global route parasitics),77 / 2 / 0 after 5 / 10 / 30 iterations,,clock wire rule off; 787 mm; DRT-0255 on SRAM pins halfway between M4 tracks after 15 min of detailed routing
 place-8,167e544,1,detailed placement,83642,,11989,56.4,5.0,48.3,0,139.5,0,5351.5,30.6,,,macros on the M4 tracks; CI run on a clean clone (make test 29 min)
-route-5,8a66012,1,detailed route,,,,,,,,,,,,0 after the macro move,0 (26996 after the first pass),route-4 database with the macros moved onto the M4 tracks; detailed route 101 min on 8 threads; 618 mm; 989224 vias; GDS and sign-off not finished in the session
+route-5,8a66012,1,detailed route,,,,,,,,,,,,0 after the macro move,0 (26996 after the first pass),route-4 database with the macros moved onto the M4 tracks; detailed route 101 min on 8 threads; 618 mm; 989224 vias; routed SS gclk insertion 420.3 ps skew 154.3 ps fclk 164.3/34.4 ps gate spread 11.6 ps (extracted); sign-off grid fails on the fill cells' supply pins
 cts-4,167e544,1,clock tree,,,,,,,,,,,,,,on place-8; SS gclk insertion 351.2 ps skew 100.7 ps (both over the limits); fclk 175.9/38.7 ps; gate spread 11.4 ps; 97.5% gated; 60 trims; 5263 hold buffers; placement parasitics

@@ -19,7 +19,8 @@ The design is not signed off. The RTL is frozen (below). The flow reaches global
 (run route-4), and detailed routing of that database, with the macros moved onto the M4 tracks, ended with no
 violation after 101 minutes (run route-5: 26,996 violations after the first pass, none after the ninth
 iteration, 618 mm of wire). The GDS merge and the whole `signoff run` on the routed database were not
-finished in this session. Each figure below names the run that made it,
+finished in this session; the flow's finish stage wrote `6_final.odb` and `6_final.gds` at the end of it,
+unchecked. Each figure below names the run that made it,
 from commits 6708f07 to 167e544, and runs/runs.csv lists every run with its commit.
 
 | target | limit | measured | run |
@@ -31,10 +32,12 @@ from commits 6708f07 to 167e544, and runs/runs.csv lists every run with its comm
 | hold slack at FF after global-route repair | no negative slack | 24.7 ps inside the 15 ps repair margin, on a scan input | route-4 |
 | detailed routing violations | none | 0 | route-5, database of commit a53eee7 with the macro move of 8a66012 |
 | setup and hold on the routed design, func and shift, SS and FF | no negative slack | not measured yet | route-5 |
-| gclk insertion delay / skew at SS | 350 ps / 80 ps | 349.0 ps / 82.3 ps (placement parasitics); 351.2 ps / 100.7 ps on the placement with the macros on the tracks | cts-3, commit f3e485d; cts-4, commit 167e544 |
+| gclk insertion delay / skew at SS, routed | 350 ps / 80 ps | 420.3 ps / 154.3 ps (extracted) | route-5 |
+| gclk skew at TT and FF, routed | 80 ps | 140.5 ps and 140.6 ps | route-5 |
+| fclk insertion delay / skew at SS, routed | 350 ps / 80 ps | 164.3 ps / 34.4 ps | route-5 |
+| regional gate output spread at SS, routed | 30 ps | 11.6 ps | route-5 |
+| gclk insertion delay / skew at SS, tree only | 350 ps / 80 ps | 349.0 ps / 82.3 ps (placement parasitics); 351.2 ps / 100.7 ps on the placement with the macros on the tracks | cts-3, commit f3e485d; cts-4, commit 167e544 |
 | gclk insertion delay / skew at TT and FF | 350 ps / 80 ps | 283.1 / 76.8 ps and 249.1 / 79.1 ps | cts-3 |
-| fclk insertion delay / skew at SS | 350 ps / 80 ps | 165.3 ps / 35.6 ps | cts-3 |
-| regional gate output spread at SS | 30 ps | 11.7 ps | cts-3 |
 | gclk flops behind regional gates | at least 85% | 97.5% | cts-3 |
 | SLVT share of cells | at most 35% | 5.0% placed | place-7 |
 | starting utilisation of the L | 54% | 53.9% synthesised, 56.4% placed | place-7 |
@@ -42,8 +45,8 @@ from commits 6708f07 to 167e544, and runs/runs.csv lists every run with its comm
 | `records_per_lane_cycle` | at least 1.0 | 1.0003 | `make test`, workload run, CI run of 0a02a83 |
 | cells (synthesised) | 1.5 x 100,000 at most | 87,534 | sign-off `size` on place-7 |
 
-The clock figures come from `scripts/measure_clocks.tcl` on the clock tree database, with placement
-parasitics; the routed figures are to replace them.
+The clock figures come from `scripts/measure_clocks.tcl`, on the routed database of route-5 with extracted
+parasitics and on the clock tree databases with placement parasitics.
 
 RTL freeze: the RTL is frozen at commit 4228c9e, the last commit that changed `rtl/`. Later RTL changes need a
 reason from a report, a review or a failing test. The outline that 54% starting utilisation gives, from
@@ -86,7 +89,10 @@ Open:
   runs/signoff.csv and signoff/pending; static IR drop, the hand-off views, the scan shift simulation and the
   clock measurement on the routed design, and R11's routed figure; detailed routing takes 101 minutes and
   31 GB on 8 threads, and the hold repair at global route took 45 minutes for 39 buffers;
-- the gclk skew at SS misses 80 ps: 82.3 ps in run cts-3 and 100.7 ps in cts-4 (with 351.2 ps of insertion
+- the gclk trunk misses its limits on wires: 420.3 ps of insertion delay and 154.3 ps of skew at SS in
+  route-5, because the trunk was designed for the double-width wire rule that routing could not keep; the
+  fill cells of the route stage are on no supply net (sign-off `grid` on `5_route.odb`);
+- before routing, the gclk skew at SS misses 80 ps: 82.3 ps in run cts-3 and 100.7 ps in cts-4 (with 351.2 ps of insertion
   delay against 350 ps), with placement parasitics, against 71.7 and 81.3 ps in cts-1 and cts-2; the trim
   after the head, which cleared the global route, balances the branches only to 24 ps steps (85 ps on fclk),
   and a finer trim that does not stack cells at the gate row is the next change (runs/route-2.rst);
