@@ -17,7 +17,6 @@ array set ::clock_cell {
 }
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set stage_length [expr {200 * $micron}]          ;# trunk wire between two stages
-set ::clock_tree_span [expr {80 * $micron}]      ;# longest side of one local tree's registers
 
 # ROOTS AND GATES
 # Each root mux is the one load of its clock port. The regional gates are the ICG cells
@@ -271,25 +270,9 @@ proc split_loads {loads} {
   return [list $registers $macros]
 }
 
-# Registers split in two halves along the longer side of their box, when that side is
-# longer than one local tree should reach
-proc halves {iterms limit} {
-  set xs [lmap iterm $iterms {lindex [center_of [list [$iterm getInst]]] 0}]
-  set ys [lmap iterm $iterms {lindex [center_of [list [$iterm getInst]]] 1}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {max($width, $height) <= $limit} {
-    return [list $iterms]
-  }
-  set order [lsort -real -indices [expr {$width >= $height ? $xs : $ys}]]
-  set half [expr {[llength $order] / 2}]
-  return [list [lmap index [lrange $order 0 [expr {$half - 1}]] {lindex $iterms $index}] \
-    [lmap index [lrange $order $half end] {lindex $iterms $index}]]
-}
-
 # REGIONS
-# Each gate drives a head buffer for its registers, or two for a region wider than
-# 80 um, and a smaller head for its macros. A register head drives the branch to the
+# Each gate drives a head buffer for its registers, or one for each part of a region
+# wider than 80 um, and a smaller head for its macros. A register head drives the branch to the
 # centroid of its registers, where the tree builder puts the root buffer of the local
 # tree, so the head's net is the branch end handed to the tool. A buffer of ours at the
 # centroid would only stand in series with that root buffer. Each macro clock pin gets a
@@ -300,7 +283,9 @@ proc add_region {name loads from stages} {
   lassign [split_loads $loads] registers macros
   set roots {}
   set index 0
-  foreach part [halves $registers $::clock_tree_span] {
+  set points [lmap iterm $registers {list $iterm {*}[center_of [list [$iterm getInst]]]}]
+  foreach part [tree_parts $points] {
+    set part [lmap point $part {lindex $point 0}]
     set head [add_buffer ${name}_head_$index $::clock_cell(head) $part $x $y]
     add_stages ${name}_$index $head $from $stages $::clock_cell(trunk)
     lappend roots [[$head findITerm Y] getNet]

@@ -81,3 +81,25 @@ set ::plan(fifo,hi) [list $rf_hi $bottom_y R0]
 set ::plan(fifo,lo) [list $rf_lo $bottom_y R0]
 set ::plan(fifo_west) $rf_lo
 set ::plan(fifo_top) [expr {$bottom_y + $::plan(rf_h)}]
+
+# LOCAL TREES
+# A clock region whose registers spread over more than 80 um is cut in two at the median
+# of the longer side of their box, and each part again, until every part fits. Each part
+# gets a local tree of its own, and the scan stitch cuts the regions the same way. Each
+# point is a list of an object and its x and y.
+set ::plan(tree_span) [to_dbu 80]
+
+proc tree_parts {points} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) <= $::plan(tree_span) || [llength $points] < 2} {
+    return [list $points]
+  }
+  set order [lsort -real -indices [expr {$width >= $height ? $xs : $ys}]]
+  set half [expr {[llength $order] / 2}]
+  set low [lmap index [lrange $order 0 [expr {$half - 1}]] {lindex $points $index}]
+  set high [lmap index [lrange $order $half end] {lindex $points $index}]
+  return [concat [tree_parts $low] [tree_parts $high]]
+}

@@ -13,3 +13,8 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 930 "clock wire rule taken off $count nets"
+
+# CLOCK LAYERS
+# Trunk, branch and upper tree nets stay on M5 to M7. A long branch that the router
+# dropped to M2 and M3 arrived 80 ps later than its estimate on M5 and M6 (run route-5).
+set_routing_layers -clock M5-M7

@@ -1,11 +1,14 @@
 # Scan chains are stitched here, after global placement, by location. Chains 0 to 6
 # take the gclk registers and chain 7 the fclk registers, so no chain mixes the trees.
 # SDFH has only QN, so each flop inverts the data it passes on.
+source [file join [file dirname [info script]] plan.tcl]
 set block [ord::get_db_block]
 
-# CLOCK DOMAIN OF EACH SCAN FLOP
-# Walk the clock net back through clock gates and buffers to a root clock mux.
-proc clock_root {inst} {
+# CLOCK REGION OF EACH SCAN FLOP
+# Walk the clock net back through clock gates and buffers to a root clock mux. The
+# region is the first regional gate on the way, or the free-running part of the clock.
+proc clock_region {inst} {
+  set region free
   set net [[$inst findITerm CLK] getNet]
   for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
     set driver NULL
@@ -15,10 +18,11 @@ proc clock_root {inst} {
     if {$driver eq "NULL"} { return "" }
     set source [$driver getInst]
     set name [string map {\\ ""} [$source getName]]
-    if {$name eq "u_gclk_mux.u_mux"} { return gclk }
-    if {$name eq "u_fclk_mux.u_mux"} { return fclk }
+    if {$name eq "u_gclk_mux.u_mux"} { return [list gclk $region] }
+    if {$name eq "u_fclk_mux.u_mux"} { return [list fclk $region] }
     set master [[$source getMaster] getName]
     if {[string match ICG* $master]} {
+      if {$region eq "free"} { set region $name }
       set net [[$source findITerm CLK] getNet]
     } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
       set net [[$source findITerm A] getNet]
@@ -29,34 +33,59 @@ proc clock_root {inst} {
   return ""
 }
 
-set flops {gclk {} fclk {}}
+set regions [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  set root [clock_root $inst]
-  if {$root eq ""} {
+  set region [clock_region $inst]
+  if {$region eq ""} {
     utl::error FLW 908 "scan flop [$inst getName] has no gclk or fclk root"
   }
   lassign [$inst getLocation] x y
-  dict lappend flops $root [list $inst $x $y]
+  dict lappend regions $region [list $inst $x $y]
 }
 
-# ORDER BY LOCATION
-# Bands of 20 rows from south to north, west to east and back in turn, so that each
-# link is short. The gclk order is then cut into seven chains of equal length.
-proc snake {entries band} {
+# ORDER BY REGION AND LOCATION
+# In shift mode every region's branch is open, and the branches arrive up to a few tens
+# of picoseconds apart. A link from one local tree to another then needs hold buffers,
+# so each chain runs through one local tree after another: the regions are cut like
+# their trees, and the trees are taken in the order of their centres. Inside a tree the
+# flops go in bands of 20 rows from south to north, west to east and back in turn, so
+# that each link is short. The gclk order is then cut into seven chains of equal length.
+proc snake {points band} {
   set keyed {}
-  foreach entry $entries {
-    lassign $entry inst x y
-    set row [expr {$y / $band}]
+  foreach point $points {
+    lassign $point item x y
+    set row [expr {int($y / $band)}]
     set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $along $inst]
+    lappend keyed [list $row $along $item]
   }
-  return [lmap item [lsort -index 0 -integer [lsort -index 1 -integer $keyed]] {lindex $item 2}]
+  return [lmap key [lsort -index 0 -integer [lsort -index 1 -real $keyed]] {lindex $key 2}]
 }
 
-set band [expr {20 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-set gclk_order [snake [dict get $flops gclk] $band]
-set fclk_order [snake [dict get $flops fclk] $band]
+proc centre {points} {
+  set count [llength $points]
+  return [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double($count)}] \
+    [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 2}]] / double($count)}]]
+}
+
+set band [expr {20 * $::plan(row_h)}]
+set order {gclk {} fclk {}}
+set trees {gclk 0 fclk 0}
+foreach domain {gclk fclk} {
+  set parts {}
+  dict for {region points} $regions {
+    if {[lindex $region 0] ne $domain} continue
+    foreach part [tree_parts $points] {
+      lappend parts [list $part {*}[centre $part]]
+    }
+  }
+  foreach part [snake $parts [expr {8 * $band}]] {
+    dict set order $domain [concat [dict get $order $domain] [snake $part $band]]
+    dict incr trees $domain
+  }
+}
+set gclk_order [dict get $order gclk]
+set fclk_order [dict get $order fclk]
 set chains {}
 set count [llength $gclk_order]
 for {set chain 0} {$chain < 7} {incr chain} {
@@ -146,4 +175,4 @@ foreach chain $chains {
   incr index
 }
 close $report
-utl::info FLW 910 "scan chains: [join [lmap chain $chains {llength $chain}] { }] flops"
+utl::info FLW 910 "scan chains: [join [lmap chain $chains {llength $chain}] { }] flops, through [dict get $trees gclk] gclk and [dict get $trees fclk] fclk local trees"
