@@ -51,7 +51,7 @@ fourstate:
 
 # SCAN SHIFT SIMULATION (Icarus)
 # SCAN_DB may also be a Verilog netlist.
-SCAN_DB ?= $(FLOW_WORK)/results/asap7/bergamot_psw/base/6_final.odb
+SCAN_DB ?= $(FLOW_FINAL)/6_final.odb
 
 scan:
 	$(PYTHON) tests/scan/run.py $(SCAN_DB) --out $(BUILD)/scan

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] plan.tcl]
+source [file join [file dirname [info script]] clock_branches.tcl]
 set block [ord::get_db_block]
 set micron [expr {double($::plan(dbu))}]
 
@@ -21,14 +22,6 @@ set stage_length [expr {200 * $micron}]          ;# trunk wire between two stage
 # ROOTS AND GATES
 # Each root mux is the one load of its clock port. The regional gates are the ICG cells
 # on the gclk mux output, and the free-running registers are its other loads.
-proc loads_of {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads $iterm }
-  }
-  return $loads
-}
-
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return [$iterm getInst] }

@@ -1,5 +1,5 @@
-# loads_of, add_buffer and center_of come from flow/clock_trunk.tcl, which ran
-# in this session before the tree was built.
+# add_buffer and center_of come from flow/clock_trunk.tcl, which ran in this session
+# before the tree was built, and the branch procedures from flow/clock_branches.tcl.
 set block [ord::get_db_block]
 
 # BRANCH TRIM
@@ -32,51 +32,7 @@ set trim_sizes {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_AS
 set head_sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set macro_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 
-proc sinks_below {net} {
-  set sinks {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set net [lindex $pending end]
-    set pending [lrange $pending 0 end-1]
-    foreach iterm [loads_of $net] {
-      set inst [$iterm getInst]
-      if {![[$inst getMaster] isBlock] && [string match BUF* [[$inst getMaster] getName]]} {
-        lappend pending [[$inst findITerm Y] getNet]
-      } else {
-        lappend sinks [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-      }
-    }
-  }
-  return $sinks
-}
-
-# Middle of the late arrivals at a branch's clock pins
-proc branch_arrival {pins} {
-  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
-  return [expr {([tcl::mathfunc::max {*}$arrivals] + [tcl::mathfunc::min {*}$arrivals]) / 2}]
-}
-
-# The size of a buffer that brings its branch nearest the target
-proc best_size {inst sizes pins target} {
-  set best [list [expr {abs($target - [branch_arrival $pins])}] [$inst getMaster]]
-  foreach size $sizes {
-    set master [[ord::get_db] findMaster $size]
-    $inst swapMaster $master
-    set miss [expr {abs($target - [branch_arrival $pins])}]
-    if {$miss < [lindex $best 0]} { set best [list $miss $master] }
-  }
-  $inst swapMaster [lindex $best 1]
-}
-
-# The buffer that each branch is trimmed at: a register head or a macro end buffer
-set branches [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![regexp {^clock_(.*)_(head_[0-9]+|end)$} $name -> branch kind]} continue
-  if {$branch eq "scan" || [string match *_macro $branch]} continue
-  set clock [expr {[string match fclk* $branch] ? "fclk" : "gclk"}]
-  dict set branches $clock $inst [sinks_below [[$inst findITerm Y] getNet]]
-}
+set branches [branch_buffers]
 
 # Each branch aims at the middle of the latest branch as built, but no branch's latest pin
 # may pass the latest pin of the clock as built, so that the trim costs no insertion
@@ -87,14 +43,7 @@ set trims 0
 dict for {clock trimmed} $branches {
   estimate_parasitics -placement
   set arrivals [dict map {inst pins} $trimmed {branch_arrival $pins}]
-  set half_spreads [dict map {inst pins} $trimmed {
-    set late [lmap pin $pins {get_property $pin arrival_max_rise}]
-    expr {([tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]) / 2}
-  }]
-  set middle [tcl::mathfunc::max {*}[dict values $arrivals]]
-  set latest [tcl::mathfunc::max {*}[dict values [dict map {inst arrival} $arrivals {
-    expr {$arrival + [dict get $half_spreads $inst]}}]]]
-  set targets [dict map {inst half} $half_spreads {expr {min($middle, $latest - $half)}}]
+  lassign [branch_targets $trimmed] targets middle latest
   set step 20.0
   for {set round 0} {$round < 10} {incr round} {
     set added {}

@@ -3,6 +3,7 @@ FLOW_CORES ?= 8
 FLOW_WORK = $(abspath $(FLOW_BUILD))
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/bergamot_psw/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/bergamot_psw/base
+FLOW_FINAL = $(FLOW_WORK)/results/asap7/bergamot_psw/eco
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
 FLOW_PYTHON ?= python3
 
@@ -21,7 +22,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 
 CHECK_FLOORPLAN = openroad -no_init -no_splash -exit -python scripts/check_floorplan.py
 
-.PHONY: synth floorplan place cts route finish ci-place ci-place-checks ci-floorplan-case flow-report flow-image
+.PHONY: synth floorplan place cts route finish eco ci-place ci-place-checks ci-floorplan-case flow-report flow-image
 
 # STAGES
 synth:
@@ -47,6 +48,15 @@ route: cts
 
 finish: route
 	$(ORFS) finish
+
+# The post-route ECO works on the base variant's final database and writes the eco
+# variant's filled database, which the flow's final report and GDS merge then take.
+eco: finish
+	mkdir -p $(FLOW_FINAL)
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_1_eco
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=7_2_eco_route
+	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_FINAL)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # CI
 # Synthesis through detailed placement, then the placed design's constraints, macros and
@@ -76,28 +86,28 @@ flow-image:
 	IMAGE_ODB=$(FLOW_WORK)/placed.odb IMAGE_PNG=$(FLOW_WORK)/placed.png $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/image.tcl RUN_LOG_NAME_STEM=image
 
 # SIGN-OFF
-# The flow from synthesis to GDS, the sign-off command over every check, then the
+# The flow from synthesis to the GDS after the ECO, the sign-off command over every check, then the
 # project's own measurements of what the command does not judge. Every step runs even
 # when an earlier one fails, and make signoff fails if any did.
 SIGNOFF_STEPS := signoff-run signoff-clocks signoff-targets scan fourstate views
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 
-signoff: finish
+signoff: eco
 	$(MAKE) --no-print-directory -k $(SIGNOFF_STEPS)
 
-signoff-run: finish
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD)
+signoff-run: eco
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) --record
 
 # Insertion delay, skew, gate spread and gated share at SS, TT and FF
-signoff-clocks: finish
-	MEASURE_ODB=$(FLOW_RESULTS)/6_final.odb $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/measure_clocks.tcl \
+signoff-clocks: eco
+	MEASURE_ODB=$(FLOW_FINAL)/6_final.odb $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/measure_clocks.tcl \
 		RUN_LOG_NAME_STEM=measure_clocks
 
 # Utilisation of the L and the SLVT share of the routed design, with its SS timing
-signoff-targets: finish
+signoff-targets: eco
 	for mode in func shift; do \
-		REPORT_STAGE=final REPORT_MODE=$$mode $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl \
+		REPORT_STAGE=final REPORT_MODE=$$mode $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl \
 			RUN_LOG_NAME_STEM=final_timing_$$mode || exit 1; \
 	done
 
@@ -105,8 +115,8 @@ signoff-targets: finish
 # One session for each corner's timing model and SPEF, then one for each mode's
 # constraints. The model's constraints leave out the drivers, because write_timing_model
 # counts the clock port's driving cell into every arc.
-VIEWS_ODB ?= $(FLOW_RESULTS)/6_final.odb
-VIEWS_GDS ?= $(FLOW_RESULTS)/6_final.gds
+VIEWS_ODB ?= $(FLOW_FINAL)/6_final.odb
+VIEWS_GDS ?= $(FLOW_FINAL)/6_final.gds
 VIEWS_DIR ?= build/views
 VIEWS_CORES ?= 4
 VIEWS_CORNERS = slow fast typical

@@ -15,13 +15,15 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 3.93 -pitch 8.1 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.64 -pitch 6.48 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 0.544 -spacing 2.696 -pitch 6.48 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.64 -pitch 6.48 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # The stock via arrays above M5 break the cut spacing of V6 and V8, so both connections
-# take a wider cut pitch.
+# take a wider cut pitch. The stack from M5 to M8 leaves an M6 pad as tall as the M8
+# strap is wide, and M6 may be at most 0.64 um wide across its direction, so the M8
+# straps are 0.544 um wide (run route-5 had 1.6 um and 579 such pads at sign-off).
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 

@@ -4,12 +4,13 @@ patience = 3
 
 [vars]
 flow = "build/flow"                  # the flow's work folder; -D flow=... for another run
+variant = "eco"                      # the flow variant after the post-route ECO; -D variant=base before it
 database = "6_final"                 # -D database=4_cts for the logic checks before routing
 
 [files]
 synth = "$flow/results/asap7/bergamot_psw/base/1_2_yosys.v"
-odb = "$flow/results/asap7/bergamot_psw/base/$database.odb"
-gds = "$flow/results/asap7/bergamot_psw/base/6_final.gds"
+odb = "$flow/results/asap7/bergamot_psw/$variant/$database.odb"
+gds = "$flow/results/asap7/bergamot_psw/$variant/6_final.gds"
 
 # MODES
 [[mode]]

@@ -1,0 +1,122 @@
+# Runs as an ORFS run script with FLOW_VARIANT=eco, on the finished database of the base
+# variant. flow/eco_route.tcl routes the result in a session of its own, since the
+# extracted parasitics of both corners and the router do not fit in memory together.
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] clock_branches.tcl]
+load_design ../base/6_final.odb ../base/6_final.sdc
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# EXTRACTION
+# The technology LEF gives the cuts no resistance, so they take the platform's estimate
+# values (V9 as V8). One set of rules serves both corners.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+
+proc extract {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc report_state {label} {
+  set slew_misses [sta::max_slew_violation_count]
+  utl::info FLW 940 [format "%s: setup %.1f ps (TNS %.1f ps), hold %.1f ps, %d slew misses" $label \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] $slew_misses]
+}
+
+extract 7_eco_before
+report_state "routed"
+
+# BRANCH TRIM
+# The trim of the tree step balanced the branches on estimated wires. Here each branch's
+# head, trim stages and local root buffer take the threshold flavour that brings the
+# branch nearest its target on the extracted wires at SS. The flavours of one buffer
+# share their layout, so no wire changes.
+set_case_analysis 0 [get_ports scan_mode]
+proc flavours {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {} base
+  return [lmap flavour {L R SL} {format %s_ASAP7_75t_%s $base $flavour}]
+}
+
+set swapped 0
+dict for {clock trimmed} [branch_buffers] {
+  lassign [branch_targets $trimmed] targets middle latest
+  dict for {inst pins} $trimmed {
+    set chain [list $inst]
+    set net [[$inst findITerm Y] getNet]
+    while {[llength [set loads [loads_of $net]]] == 1} {
+      set next [[lindex $loads 0] getInst]
+      if {[[$next getMaster] isBlock] || ![string match BUF* [[$next getMaster] getName]]} break
+      lappend chain $next
+      set net [[$next findITerm Y] getNet]
+    }
+    foreach buffer $chain {
+      set before [$buffer getMaster]
+      $buffer setDoNotTouch 0
+      best_size $buffer [flavours $before] $pins [dict get $targets $inst]
+      $buffer setDoNotTouch 1
+      if {[$buffer getMaster] ne $before} { incr swapped }
+    }
+  }
+  set arrivals [dict values [dict map {inst pins} $trimmed {branch_arrival $pins}]]
+  utl::info FLW 941 [format "%s branch middles at %.1f to %.1f ps at SS after the flavour trim" $clock \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+unset_case_analysis [get_ports scan_mode]
+utl::info FLW 942 "branch trim: $swapped clock buffers changed flavour"
+report_state "after the branch trim"
+
+# NET SIGNATURES
+# A net whose pins change or move loses its wires and is routed again.
+proc signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] \
+      [[$inst getMaster] getName]]
+  }
+  return [lsort $pins]
+}
+
+set signatures [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set signatures [$net getName] [signature $net]
+}
+
+# REPAIR
+# Slew first, then setup at SS and hold at FF on the extracted wires. Changed nets are
+# estimated from their new global routes.
+remove_fillers
+global_route -start_incremental
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $signatures $name] && [dict get $signatures $name] eq [signature $net]} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+utl::info FLW 943 "ECO: $rerouted nets to route again"
+report_state "after the repair, with the changed nets estimated"
+
+orfs_write_db $::env(RESULTS_DIR)/7_1_eco_repair.odb
