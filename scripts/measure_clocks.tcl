@@ -19,13 +19,7 @@ proc is_mux {master} {
   return [string match AO22* [$master getName]]
 }
 
-proc loads_of {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads $iterm }
-  }
-  return $loads
-}
+source [file join [file dirname [info script]] .. flow clock_branches.tcl]
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
