@@ -51,9 +51,12 @@ y = 88.6 to 91.8 um. The gate row driver and the free-running heads take its mid
 Each register head drives one branch, on M5 to M7, to the centroid of its registers. The tool always puts the
 root buffer of a local tree at the centre of its sinks, so a branch end buffer of ours there would only stand in
 series with it. The head's net is therefore the branch end handed to the tool, and the tool's root buffer ends the
-branch. A region whose registers spread over more than 80 um is split in two halves along its longer side, each
-with its own head and local tree. In run clock-2 this took the latest gclk pin from 332 ps to 318 ps at SS and
-the widest local tree from 46 ps to 29 ps. Each SRAM and register-file clock pin gets a branch of its own, from
+branch. A region whose registers spread over more than 80 um is cut in two at the median of its longer side,
+and each part again until every part fits, each with its own head and local tree. The first split, in two halves
+only, took the latest gclk pin from 332 ps to 318 ps at SS and the widest local tree from 46 ps to 29 ps in run
+clock-2, but left the packer halves of the tail regions and one half of the lanes 110 to 131 um wide, with local
+trees that spread 38 to 49 ps (cts-4). Cut to fit, the trunk has 51 gclk register branches (run cts-5). The scan
+chains follow the same parts, so that a chain crosses from one local tree to another only a few times. Each SRAM and register-file clock pin gets a branch of its own, from
 the region's macro head to an end buffer beside the pin, so no macro hangs on a local tree. With one stage every
 200 um on M5 and M6, no branch needs an intermediate stage. The longest, to tail bank 3's clock pin, is 171 um.
 
@@ -207,6 +210,15 @@ late) in tail bank 3's tree. The late arrivals spread over 36 ps, and the derate
 rest of the skew. The trim left the latest pin at 324.5 ps. Sizing overshoot and the legalisation after hold
 repair, which moves the tool's unfixed tree buffers, added the last 7 ps. Before the wide regions were split,
 the flow of clock-2 gave 331.9 ps and 75.3 ps at SS and 77.5 ps of skew at FF.
+
+The whole flow of run route-6 (commit f446551, regions cut to fit 80 um) gave 368.3 ps of insertion delay and
+103.2 ps of skew at SS on the tree, and 417.7 ps and 145.2 ps routed and extracted, with 122.4 ps and 112.1 ps of
+skew at TT and FF and 20.3 ps of gate spread. fclk met its limits (172.2 ps and 41.3 ps routed). The trim
+reaches its targets mostly by sizing heads down, and 34 of the 51 gclk register heads ended as BUFx4 on branches
+of up to 200 um, which lose 60 to 90 ps on the routed wire against 20 to 45 ps estimated. The context regions'
+local trees, with 443 and 444 sinks, spread up to 79 ps once routed. runs/route-6.rst has the branch probe.
+The next trunk keeps the heads strong, puts a repeater on the long branches, trims in finer steps at the
+branch ends and cuts the context regions smaller.
 
 Arrival at the regional gates
 -----------------------------

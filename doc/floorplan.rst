@@ -142,7 +142,7 @@ Power grid
      - 8.1 um
    * - M8
      - horizontal straps
-     - 1.6 um
+     - 0.544 um
      - 6.48 um
    * - M9
      - vertical straps and the block's supply pins
@@ -150,7 +150,10 @@ Power grid
      - 6.48 um
 
 M6 and M7 carry signals only, so M5 meets M8 through stacked vias, with a cut pitch of 0.078 um; M8 meets M9
-with a cut pitch of 0.114 um. Over a macro, M6 is the only horizontal layer left to signals, and the tail
+with a cut pitch of 0.114 um. The stack leaves an M6 pad as tall as the M8 strap is wide, and M6 may be at
+most 0.64 um wide across its direction (rule M6.W.2), so the M8 straps are 0.544 um wide. With 1.6 um straps,
+sign-off's DRC found 462 such pads and 116 V7 enclosure faults on the same crossings (run route-5); a
+floorplan with 0.544 um straps passed both rules. Over a macro, M6 is the only horizontal layer left to signals, and the tail
 banks' open and source tails cross tail bank 0 on it. The first grid also had M6 straps (0.288 um at 8.1 um),
 which took a tenth of those tracks and carried nothing that M8 does not, so they were removed. The M5 pitch is the coarsest at which the 8.36 um register file still has a VDD and
 a VSS strap across its M4 pins (8.1 + 0.12 < 8.36). Macros connect M4 to M5 through a macro grid.
@@ -181,9 +184,9 @@ straps:
    * - via stack from M5 to M8, about 12 ohm with its cut arrays
      - 150 uA a crossing
      - 1.8 mV
-   * - M8 strap, 1.6 um, 6.48 um between M9 straps
+   * - M8 strap, 0.544 um, 6.48 um between M9 straps
      - 19 uA/um
-     - under 0.1 mV
+     - about 0.1 mV
 
 That is about 3.3 mV for the whole chain, a sixth of the limit. A context or tail SRAM draws 4.8 mA through
 its M4 pins from the two VDD straps of M5 that cross it, over some 200 cuts, which adds under 1 mV. The drop in this

@@ -18,3 +18,6 @@ route-4,a53eee7,1,detailed route (failed),,,,,,0.3,,,,,-24.7 against a 15 ps mar
 place-8,167e544,1,detailed placement,83642,,11989,56.4,5.0,48.3,0,139.5,0,5351.5,30.6,,,macros on the M4 tracks; CI run on a clean clone (make test 29 min)
 route-5,8a66012,1,detailed route,,,,,,,,,,,,0 after the macro move,0 (26996 after the first pass),route-4 database with the macros moved onto the M4 tracks; detailed route 101 min on 8 threads; 618 mm; 989224 vias; routed SS gclk insertion 420.3 ps skew 154.3 ps fclk 164.3/34.4 ps gate spread 11.6 ps (extracted); sign-off grid fails on the fill cells' supply pins
 cts-4,167e544,1,clock tree,,,,,,,,,,,,,,on place-8; SS gclk insertion 351.2 ps skew 100.7 ps (both over the limits); fclk 175.9/38.7 ps; gate spread 11.4 ps; 97.5% gated; 60 trims; 5263 hold buffers; placement parasitics
+cts-5,f446551,1,clock tree,,,,,,,,,,,,,,"run route-6's tree: regions cut until each part fits 80 um (51 gclk register branches), chains stitched by local tree; SS gclk insertion 368.3 ps skew 103.2 ps (both over the limits), fclk 175.9/43.6 ps, gate spread 19.4 ps, 97.5% gated, 159 trims, 34 heads sized down to BUFx4; 3355 hold buffers (5263 in cts-4); placement parasitics"
+route-6,f446551,1,GDS,90302,,12767,58.2,6.0,-83.6,-22740,,,,2.3,0,0 (28180 after the first pass),"whole flow in one pass, 8 threads: global route 42.5 min, detailed route 79.6 min and 33.9 GB; sign-off: 24 checks pass, hold met at every corner, setup -83.6 ps at SS (812 endpoints), 276 slew misses, clock slew 187 ps at TT, DRC M6.W.2 460 and V7.M7.EN.1 110 on the 1.6 um M8 straps; routed SS gclk insertion 417.7 ps skew 145.2 ps, fclk 172.2/41.3 ps; static IR 1.94% VDD 0.91% VSS; scan shift 8 of 8 chains"
+eco-1,0ff5069,1,post-route repair,,,,,,0.8,0,,,,15.0,,,"flow/eco.tcl on route-6: flavour trim of 234 clock buffers (gclk branch middles 355.8 to 424.4 ps, setup -101.4 ps after it), then 70 slew misses repaired (36 buffers, 11 resized), 34 cells resized for setup and 877 hold buffers; figures as reported after the incremental global route, not extracted; the router of the first attempt was killed for memory beside a sign-off run"

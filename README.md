@@ -7,46 +7,51 @@ writes them to memory over a 128-bit AXI4 write port on `fclk` (700 MHz) behind 
 block in ASAP7, taken from SystemVerilog to GDS with OpenROAD-flow-scripts and the project's own floorplan, power
 grid, clock and repair scripts.
 
-![Placed layout, run place-7](doc/images/placed.png)
+![Routed layout, run route-6](doc/images/routed.png)
 
-The picture is the placed design of run place-7 (commit 6708f07): the L with the notch to the north-east, the
-four context SRAMs along the north edge of the west arm, the four tail SRAMs under the notch and the two FIFO
-register files south-centre.
+The picture is the routed design of run route-6 (commit f446551), from the flow's final report: the L with the
+notch to the north-east, under the M8 and M9 supply straps. The context SRAMs stand along the north edge of the
+west arm, the tail SRAMs under the notch and the FIFO register files south-centre.
 
 ## State
 
-The design is not signed off. The RTL is frozen (below). The flow reaches global routing with no overflow
-(run route-4), and detailed routing of that database, with the macros moved onto the M4 tracks, ended with no
-violation after 101 minutes (run route-5: 26,996 violations after the first pass, none after the ninth
-iteration, 618 mm of wire). The GDS merge and the whole `signoff run` on the routed database were not
-finished in this session; the flow's finish stage wrote `6_final.odb` and `6_final.gds` at the end of it,
-unchecked. Each figure below names the run that made it,
-from commits 6708f07 to 167e544, and runs/runs.csv lists every run with its commit.
+The design is not signed off. The RTL is frozen (below). Run route-6 took the flow from synthesis to GDS in one
+pass (commit f446551, 8 threads, about 2.7 hours), and the whole `signoff run` on its `6_final` database, both
+modes at SS, TT and FF, passed 24 checks and failed 4: setup at SS in `func` by 83.6 ps, signal slew on 276 pins
+and one unbuffered scan output, clock slew at TT on 107 pins, and two DRC rules of the power grid's via stacks.
+Hold passes in every mode and corner. The gclk trunk misses its insertion and skew limits. Every miss stands in
+`signoff/pending` with its figure, and runs/signoff.csv holds the run's figures. The post-route ECO
+(`flow/eco.tcl`, `flow/eco_route.tcl`, `make eco`) has been run up to its repair, not through its routing, and
+the grid fix for the DRC rules (commit 0ff5069) has been checked on a floorplan only. Each figure below names
+its run; runs/runs.csv lists every run with its commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| placed setup slack at SS, gclk, func (ideal clocks) | no negative slack after the tree | +42.7 ps (+48.3 ps with the macros on the M4 tracks, place-8) | place-7, commit 6708f07 (also the CI run of 0a02a83); place-8, CI run of 167e544 |
-| placed setup slack at SS, fclk, func (ideal clocks) | the same | +120.2 ps | place-7 |
-| placed setup slack at SS, scan_clk, shift | the same | +5332.2 ps | place-7 |
-| setup slack at SS after global-route repair, func | no negative slack | +0.3 ps (global-route parasitics) | route-4, commit a53eee7 |
-| hold slack at FF after global-route repair | no negative slack | 24.7 ps inside the 15 ps repair margin, on a scan input | route-4 |
-| detailed routing violations | none | 0 | route-5, database of commit a53eee7 with the macro move of 8a66012 |
-| setup and hold on the routed design, func and shift, SS and FF | no negative slack | not measured yet | route-5 |
-| gclk insertion delay / skew at SS, routed | 350 ps / 80 ps | 420.3 ps / 154.3 ps (extracted) | route-5 |
-| gclk skew at TT and FF, routed | 80 ps | 140.5 ps and 140.6 ps | route-5 |
-| fclk insertion delay / skew at SS, routed | 350 ps / 80 ps | 164.3 ps / 34.4 ps | route-5 |
-| regional gate output spread at SS, routed | 30 ps | 11.6 ps | route-5 |
-| gclk insertion delay / skew at SS, tree only | 350 ps / 80 ps | 349.0 ps / 82.3 ps (placement parasitics); 351.2 ps / 100.7 ps on the placement with the macros on the tracks | cts-3, commit f3e485d; cts-4, commit 167e544 |
-| gclk insertion delay / skew at TT and FF | 350 ps / 80 ps | 283.1 / 76.8 ps and 249.1 / 79.1 ps | cts-3 |
-| gclk flops behind regional gates | at least 85% | 97.5% | cts-3 |
-| SLVT share of cells | at most 35% | 5.0% placed | place-7 |
-| starting utilisation of the L | 54% | 53.9% synthesised, 56.4% placed | place-7 |
-| static IR drop per rail | 3% | not measured yet | needs the routed design |
-| `records_per_lane_cycle` | at least 1.0 | 1.0003 | `make test`, workload run, CI run of 0a02a83 |
-| cells (synthesised) | 1.5 x 100,000 at most | 87,534 | sign-off `size` on place-7 |
+| setup slack at SS, `func`, routed and extracted, 5% OCV | no negative slack | -83.6 ps (812 of 30,979 endpoints) | sign-off of route-6, commit f446551 |
+| setup slack at SS, `shift` | no negative slack | met | sign-off of route-6 |
+| hold slack at SS, TT and FF, both modes | no negative slack | met (+2.3 ps worst) | sign-off of route-6 |
+| signal slew at SS | 0.32 ns | 276 pins over, worst 0.489 ns | sign-off of route-6 |
+| clock slew at TT | 60 ps | 107 pins over, worst 187 ps | sign-off of route-6 |
+| DRC (no class of error beyond a stock block's) | none | M6.W.2 460, V7.M7.EN.1 110, on the M5 to M8 via stacks | sign-off of route-6; both passed on a floorplan with 0.544 um M8 straps (commit 0ff5069) |
+| LVS, routing, grid, antennas | pass | pass (the kit has no antenna rules) | sign-off of route-6 |
+| detailed routing violations | none | 0 (28,180 after the first pass) | route-6 |
+| gclk insertion delay / skew at SS, routed | 350 ps / 80 ps | 417.7 ps / 145.2 ps (extracted) | route-6 |
+| gclk skew at TT and FF, routed | 80 ps | 122.4 ps and 112.1 ps | route-6 |
+| gclk insertion delay / skew at SS, tree only | 350 ps / 80 ps | 368.3 ps / 103.2 ps (placement parasitics) | cts-5, commit f446551 |
+| fclk insertion delay / skew at SS, routed | 350 ps / 80 ps | 172.2 ps / 41.3 ps | route-6 |
+| regional gate output spread at SS, routed | 30 ps | 20.3 ps | route-6 |
+| gclk flops behind regional gates | at least 85% | 97.5% | route-6 |
+| SLVT share of cells | at most 35% | 6.0% (90,302 cells) | route-6, `flow/report_timing.tcl` |
+| starting utilisation of the L | 54% | 53.9% synthesised, 58.2% routed | place-7, route-6 |
+| static IR drop per rail | 3% | 1.94% VDD, 0.91% VSS | sign-off of route-6 |
+| scan shift through every chain | all chains | 8 of 8, 14,851 of 14,851 flops | `make scan` on route-6 |
+| `records_per_lane_cycle` | at least 1.0 | 1.0003 | sign-off `bench`, route-6 |
+| cells (buffers and ties aside) | 1.5 x 100,000 at most | 79,586 | sign-off `size`, route-6 |
 
-The clock figures come from `scripts/measure_clocks.tcl`, on the routed database of route-5 with extracted
-parasitics and on the clock tree databases with placement parasitics.
+The clock figures come from `scripts/measure_clocks.tcl` with the 5% derates, on the routed database with
+extracted parasitics and on the clock tree database with placement parasitics. The utilisation and SLVT share
+come from `flow/report_timing.tcl` (`REPORT_STAGE=final`), whose own slack figures leave out the derates and are
+not sign-off figures.
 
 RTL freeze: the RTL is frozen at commit 4228c9e, the last commit that changed `rtl/`. Later RTL changes need a
 reason from a report, a review or a failing test. The outline that 54% starting utilisation gives, from
@@ -67,50 +72,49 @@ Closed:
   (17 of 17 items), mutants (26 of 30 and 18 of 20 caught, both bars met) and coverage (98.4% of lines, 98.2%
   of branches), all in `make test`, coverage included from the freeze on;
 - the four-state reset simulation in Icarus (`make fourstate`), which found `axi_wlast` without a reset (fixed);
-- the scan shift simulation through all eight chains of the scan-inserted netlist (`make scan`, 14,851 flops,
-  runs/scan-shift.rst, on the place-5 database), and its two failing netlists (`make scan-case`);
+- the scan shift simulation through all eight chains (`make scan`), on the routed database of route-6, and its
+  two failing netlists (`make scan-case`);
 - first synthesis with both lane counts (104,189 cells with two lanes, 87,222 with one; `LANES` = 1);
 - constraints for `func` and `shift`, with port budgets from the mean clock arrival and a reason on every
-  exception; sign-off's `size`, `structure`, `equiv`, `rtl`, `crossings` (after two names that matched no
-  crossing left the list) and `gatesim` (24 of 24) pass on the place-7 netlist;
-- the flow through placement with its CI checks, and global routing with no overflow (runs place-7 and
-  route-4): the plan's packer region and the grid's M6 straps were removed after a global-route study of
-  place-5 (runs/place-7.rst), the trims moved to the branch ends (runs/route-2.rst), the clock wire rule taken
-  off before routing (route-3) and the macros moved onto the M4 tracks (runs/route-4.rst);
+  exception;
+- the flow from synthesis to GDS in one pass (route-6), with no overflow at global route and no violation
+  after detailed route, and the whole `signoff run` on its result, recorded (runs/route-6.rst); the earlier
+  routing studies are in runs/place-7.rst, runs/route-2.rst, runs/route-4.rst, runs/route-5.rst and
+  runs/signoff-route-5.rst;
+- scan chains stitched through one local tree after another, which cut the hold buffers at the tree from
+  5,263 to 3,355, and hold met at every corner at sign-off;
 - the gclk trunk, gate row and branch trim, and the clock measurement; R11 and R12 have their runs in the
   review table;
-- `make views` (hand-off views; run on a clock-tree database only) and `make signoff` (written, not yet run
-  to its end);
+- `make views` (hand-off views; run on a clock-tree database only) and `make signoff` (flow, ECO, sign-off and
+  the project's own scripts; its parts were run one by one on route-6, not yet as one command);
 - the SLVT limit in the timing report, seen to fail on a database with 52.6% SLVT
   (runs/ci-checks-failing-cases.rst).
 
 Open:
-- the GDS and the whole `signoff run` in both modes at every corner on the routed database of route-5, with
-  runs/signoff.csv and signoff/pending; static IR drop, the hand-off views, the scan shift simulation and the
-  clock measurement on the routed design, and R11's routed figure; detailed routing takes 101 minutes and
-  31 GB on 8 threads, and the hold repair at global route took 45 minutes for 39 buffers;
-- the gclk trunk misses its limits on wires: 420.3 ps of insertion delay and 154.3 ps of skew at SS in
-  route-5, because the trunk was designed for the double-width wire rule that routing could not keep; the
-  fill cells of the route stage are on no supply net (sign-off `grid` on `5_route.odb`);
-- before routing, the gclk skew at SS misses 80 ps: 82.3 ps in run cts-3 and 100.7 ps in cts-4 (with 351.2 ps of insertion
-  delay against 350 ps), with placement parasitics, against 71.7 and 81.3 ps in cts-1 and cts-2; the trim
-  after the head, which cleared the global route, balances the branches only to 24 ps steps (85 ps on fclk),
-  and a finer trim that does not stack cells at the gate row is the next change (runs/route-2.rst);
-- about 5,000 hold buffers go in at the tree, mostly on scan links between clock regions, and the hold repair at
-  global route left scan inputs inside its margin; chains ordered by clock region would need fewer;
-- the database of route-5 carries a one-off move of the macros (`flow/eco_macro_rise.tcl`); the flow from the
-  new macro placement has been run through placement only (place-8);
+- setup at SS in `func` (-83.6 ps) and signal slew (276 pins): the post-route ECO repairs both on the
+  extracted routed design, but its routing session, which needs the machine's memory to itself (33.5 GB in the
+  router's first pass), has not finished, and the ECO's figures after repair come from global-route parasitics;
+- the gclk trunk misses its limits: 417.7 ps of insertion delay and 145.2 ps of skew at SS on route-6, and
+  368.3 ps and 103.2 ps already on the tree. The trim sizes 34 of the 51 register heads down to BUFx4, which
+  then drive branches of up to 200 um and lose 60 to 90 ps on the routed wire, and the context regions' local
+  trees spread up to 79 ps once routed (runs/route-6.rst). Strong heads with a repeater on the long branches,
+  a trim in fine steps at the branch ends and smaller context trees are the next changes; the ECO's flavour
+  trim cannot recover this much;
+- clock slew at TT on 107 pins of the lane's local trees (187 ps against 60 ps);
+- `scan_out[4]` is driven straight by its chain's last flop; the stitch must add the port buffer when none is
+  left;
+- the DRC faults of the grid's M5 to M8 via stacks: the 0.544 um M8 straps (commit 0ff5069) passed both rules
+  on a floorplan, and need a routed run;
+- the hand-off views on the routed design, and `make signoff` as one command;
 - the LEF abstract blocks the notch, because the database obstructs it; the top needs the notch free for the
   binner's vertex cache;
-- the size: 87,534 synthesised cells against the planned 50,000, mostly registers;
-- CI (`make test`) takes 29 to 31 minutes (clean clones of 0a02a83 and 167e544, both passed) against the
-  20-minute aim, most of it global placement and detailed placement with setup repair; the run of 8a66012
-  failed on the macro grid rule of the CI checks, which the macros' track rise broke (fixed in 167e544);
+- the size: 79,586 cells at sign-off (buffers and ties aside) against the planned 50,000, mostly registers;
+- CI (`make test`) takes 29 to 31 minutes against the 20-minute aim, most of it global placement and
+  detailed placement with setup repair;
 - the unit bench of the write side (`tests/unit/run_write_side.sh`) is not in `make test`;
 - the RTL's own assertions run only in Verilator with `--assert`, which the sign-off bench does not set;
 - the four-state simulation runs on a rewritten copy of the RTL, because Icarus 13 cannot read some of it;
-- the packer's two slot paths (`rtl/psw_packer.sv`) and the net walks of `flow/clock_trunk.tcl` and
-  `scripts/measure_clocks.tcl` repeat each other.
+- the packer's two slot paths (`rtl/psw_packer.sv`) repeat each other.
 
 ## Tools
 
@@ -130,9 +134,11 @@ runs, three jobs at a time: the flow through placement with its checks (`make ci
 lock,design,bench` (which also compares the sign-off limits with their locked copy), the four-state
 simulation, mutants and coverage. It takes about 31 minutes. CI runs `.ci/run`, which installs pytest and
 calls `make test`. `make place`, `make cts`, `make route` and `make finish` run the flow to each stage in
-`build/flow`; `make flow-report` prints the placed timing summary.
+`build/flow`, and `make eco` runs the post-route ECO into the flow variant `eco`; `make flow-report` prints the
+placed timing summary.
 
-`make signoff` runs the flow from synthesis to GDS, then `signoff run` over every check, and the project's
+`make signoff` runs the flow from synthesis through the ECO to GDS, then `signoff run --record` over every
+check, and the project's
 own measurements: the clock figures at SS, TT and FF (`scripts/measure_clocks.tcl`), the utilisation of the L
 and the SLVT share with the routed timing at SS (`flow/report_timing.tcl`), the scan shift simulation, the
 four-state simulation and the hand-off views (`make views`, into `build/views/`). It takes several hours and
