@@ -132,7 +132,10 @@ proc output_net {inst} {
 }
 
 # The RTL ties every scan_out low. The chain's last QN takes the tie cell's place, ahead
-# of the port buffer if there is one, and the tie cell goes once it drives nothing.
+# of the port buffer if there is one, and the tie cell goes once it drives nothing. A
+# buffer of the stitch's own, kept from repair, stands between the chain and the port,
+# because repair removed the port buffer of chain 4 in run route-6, whose last flop also
+# drives logic, and left the port on that flop's net.
 proc scan_out_sink {name} {
   set bterm [[ord::get_db_block] findBTerm $name]
   set net [$bterm getNet]
@@ -169,8 +172,15 @@ foreach chain $chains {
     [$inst findITerm SI] connect $previous
     set previous [output_net $inst]
   }
-  [scan_out_sink "scan_out\[$index\]"] connect $previous
   set tail [lindex $chain end]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_${index}_buffer"]
+  set output [odb::dbNet_create $block "scan_out_${index}_buffered"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $output
+  [scan_out_sink "scan_out\[$index\]"] connect $output
+  $buffer setLocation {*}[$tail getLocation]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
   puts $report "chain $index $domain [llength $chain] [[lindex $chain 0] getName] [$tail getName]"
   incr index
 }

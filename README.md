@@ -101,8 +101,9 @@ Open:
   a trim in fine steps at the branch ends and smaller context trees are the next changes; the ECO's flavour
   trim cannot recover this much;
 - clock slew at TT on 107 pins of the lane's local trees (187 ps against 60 ps);
-- `scan_out[4]` is driven straight by its chain's last flop; the stitch must add the port buffer when none is
-  left;
+- `scan_out[4]` is driven straight by its chain's last flop, whose port buffer repair removed; the stitch now
+  puts a buffer, kept from repair, before every scan output (tried on a placed database, not yet run through
+  the flow);
 - the DRC faults of the grid's M5 to M8 via stacks: the 0.544 um M8 straps (commit 0ff5069) passed both rules
   on a floorplan, and need a routed run;
 - the hand-off views on the routed design, and `make signoff` as one command;
