@@ -145,4 +145,9 @@ cells resized), 962 setup endpoints (34 cells resized) and 821 hold endpoints (8
 incremental global route it reported setup +0.8 ps, hold 15.0 ps and 111 slew misses. Those figures are not
 extracted: the global route's parasitics may stand in for the extracted ones there, so they are likely optimistic.
 2,644 nets lost their wires for ``flow/eco_route.tcl``. Its first run was killed for memory at 33.5 GB in the
-first pass of the router, beside a sign-off run.
+first pass of the router, beside a sign-off run. The second, alone on the machine but for a CI run, held 37 GB
+through the router's first pass (about 25 minutes), then reported ``checkConnectivity break`` on 2,740 nets
+and ``pin not visited`` 12,594 times, and ended in a segmentation fault. The router left about as many nets
+open as the ECO had unrouted, so the incremental route of a finished database does not work as the script
+has it. Destroying every signal wire and routing again from the guides, or routing the repaired database
+through the flow's own detailed route stage, are the next attempts. The ECO has no routed result.

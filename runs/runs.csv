@@ -20,4 +20,4 @@ route-5,8a66012,1,detailed route,,,,,,,,,,,,0 after the macro move,0 (26996 afte
 cts-4,167e544,1,clock tree,,,,,,,,,,,,,,on place-8; SS gclk insertion 351.2 ps skew 100.7 ps (both over the limits); fclk 175.9/38.7 ps; gate spread 11.4 ps; 97.5% gated; 60 trims; 5263 hold buffers; placement parasitics
 cts-5,f446551,1,clock tree,,,,,,,,,,,,,,"run route-6's tree: regions cut until each part fits 80 um (51 gclk register branches), chains stitched by local tree; SS gclk insertion 368.3 ps skew 103.2 ps (both over the limits), fclk 175.9/43.6 ps, gate spread 19.4 ps, 97.5% gated, 159 trims, 34 heads sized down to BUFx4; 3355 hold buffers (5263 in cts-4); placement parasitics"
 route-6,f446551,1,GDS,90302,,12767,58.2,6.0,-83.6,-22740,,,,2.3,0,0 (28180 after the first pass),"whole flow in one pass, 8 threads: global route 42.5 min, detailed route 79.6 min and 33.9 GB; sign-off: 24 checks pass, hold met at every corner, setup -83.6 ps at SS (812 endpoints), 276 slew misses, clock slew 187 ps at TT, DRC M6.W.2 460 and V7.M7.EN.1 110 on the 1.6 um M8 straps; routed SS gclk insertion 417.7 ps skew 145.2 ps, fclk 172.2/41.3 ps; static IR 1.94% VDD 0.91% VSS; scan shift 8 of 8 chains"
-eco-1,0ff5069,1,post-route repair,,,,,,0.8,0,,,,15.0,,,"flow/eco.tcl on route-6: flavour trim of 234 clock buffers (gclk branch middles 355.8 to 424.4 ps, setup -101.4 ps after it), then 70 slew misses repaired (36 buffers, 11 resized), 34 cells resized for setup and 877 hold buffers; figures as reported after the incremental global route, not extracted; the router of the first attempt was killed for memory beside a sign-off run"
+eco-1,0ff5069,1,post-route repair,,,,,,0.8,0,,,,15.0,,,"flow/eco.tcl on route-6: flavour trim of 234 clock buffers (gclk branch middles 355.8 to 424.4 ps, setup -101.4 ps after it), then 70 slew misses repaired (36 buffers, 11 resized), 34 cells resized for setup and 877 hold buffers; figures as reported after the incremental global route, not extracted; the router of the first attempt was killed for memory beside a sign-off run; the second ended after its first pass with checkConnectivity breaks on 2740 nets and a segmentation fault, so the ECO has no routed result"

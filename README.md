@@ -21,8 +21,9 @@ modes at SS, TT and FF, passed 24 checks and failed 4: setup at SS in `func` by 
 and one unbuffered scan output, clock slew at TT on 107 pins, and two DRC rules of the power grid's via stacks.
 Hold passes in every mode and corner. The gclk trunk misses its insertion and skew limits. Every miss stands in
 `signoff/pending` with its figure, and runs/signoff.csv holds the run's figures. The post-route ECO
-(`flow/eco.tcl`, `flow/eco_route.tcl`, `make eco`) has been run up to its repair, not through its routing, and
-the grid fix for the DRC rules (commit 0ff5069) has been checked on a floorplan only. Each figure below names
+(`flow/eco.tcl`, `flow/eco_route.tcl`, `make eco`) repairs on its own extraction, which matches sign-off's
+figures, but its routing session ended in a segmentation fault with 2,740 nets left open, so it has no routed
+result, and the grid fix for the DRC rules (commit 0ff5069) has been checked on a floorplan only. Each figure below names
 its run; runs/runs.csv lists every run with its commit.
 
 | target | limit | measured | run |
@@ -86,14 +87,16 @@ Closed:
 - the gclk trunk, gate row and branch trim, and the clock measurement; R11 and R12 have their runs in the
   review table;
 - `make views` (hand-off views; run on a clock-tree database only) and `make signoff` (flow, ECO, sign-off and
-  the project's own scripts; its parts were run one by one on route-6, not yet as one command);
+  the project's own scripts; its parts before the ECO's routing were run one by one on route-6, never as one
+  command);
 - the SLVT limit in the timing report, seen to fail on a database with 52.6% SLVT
   (runs/ci-checks-failing-cases.rst).
 
 Open:
 - setup at SS in `func` (-83.6 ps) and signal slew (276 pins): the post-route ECO repairs both on the
-  extracted routed design, but its routing session, which needs the machine's memory to itself (33.5 GB in the
-  router's first pass), has not finished, and the ECO's figures after repair come from global-route parasitics;
+  extracted routed design, but its routing session (37 GB in the router's first pass) left 2,740 nets open
+  and ended in a segmentation fault (runs/route-6.rst), so `make eco`, and with it `make signoff`, fails as it
+  stands; the ECO's figures after repair come from global-route parasitics;
 - the gclk trunk misses its limits: 417.7 ps of insertion delay and 145.2 ps of skew at SS on route-6, and
   368.3 ps and 103.2 ps already on the tree. The trim sizes 34 of the 51 register heads down to BUFx4, which
   then drive branches of up to 200 um and lose 60 to 90 ps on the routed wire, and the context regions' local
