@@ -165,6 +165,7 @@ proc scan_out_sink {name} {
 
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set index 0
+set out_buffers {}
 foreach chain $chains {
   set domain [expr {$index < 7 ? "gclk" : "fclk"}]
   set previous [port_net "scan_in\[$index\]"]
@@ -180,9 +181,16 @@ foreach chain $chains {
   [scan_out_sink "scan_out\[$index\]"] connect $output
   $buffer setLocation {*}[$tail getLocation]
   $buffer setPlacementStatus PLACED
-  $buffer setDoNotTouch 1
+  lappend out_buffers $buffer
   puts $report "chain $index $domain [llength $chain] [[lindex $chain 0] getName] [$tail getName]"
   incr index
 }
 close $report
+
+# global_connect passes over cells that are kept from repair, so the buffers get their
+# supplies first.
+global_connect
+foreach buffer $out_buffers {
+  $buffer setDoNotTouch 1
+}
 utl::info FLW 910 "scan chains: [join [lmap chain $chains {llength $chain}] { }] flops, through [dict get $trees gclk] gclk and [dict get $trees fclk] fclk local trees"
