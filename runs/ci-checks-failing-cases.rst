@@ -22,8 +22,16 @@ hold. The check for a missing setup budget on a port is left to sign-off's ``sdc
 port to its limits.
 
 ``scripts/check_floorplan.py`` fails on its own bad case in every CI run (``ci-floorplan-case``): 13 of 13
-items fail on ``tests/cases/floorplan_bad.def``. The illegal-macro and supply checks of ``ci_checks.tcl``
-were not run on a bad database.
+items fail on ``tests/cases/floorplan_bad.def``. The illegal-macro check of ``ci_checks.tcl`` was not run on a
+bad database. Its supply check failed on a real one, in a clean-clone run of ``make test`` on commit 4dad081:
+the scan output buffers that the stitch adds were held from repair before ``global_connect`` had reached
+them::
+
+    FAIL supply: scan_out_0_buffer/VDD has no supply net
+    FAIL supply: 16 supply pins without a net in all
+    ci checks (flow): 11 failed
+
+The stitch now connects their supplies before it holds them.
 
 SLVT limit of the timing report
 -------------------------------
