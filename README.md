@@ -113,8 +113,8 @@ Open:
 - the LEF abstract blocks the notch, because the database obstructs it; the top needs the notch free for the
   binner's vertex cache;
 - the size: 79,586 cells at sign-off (buffers and ties aside) against the planned 50,000, mostly registers;
-- CI (`make test`) takes 29 to 31 minutes against the 20-minute aim, most of it global placement and
-  detailed placement with setup repair;
+- CI (`make test`) takes 29 minutes (clean clone of ff6ffe5 with an empty HOME, passed) against the 20-minute
+  aim, most of it global placement and detailed placement with setup repair;
 - the unit bench of the write side (`tests/unit/run_write_side.sh`) is not in `make test`;
 - the RTL's own assertions run only in Verilator with `--assert`, which the sign-off bench does not set;
 - the four-state simulation runs on a rewritten copy of the RTL, because Icarus 13 cannot read some of it;
