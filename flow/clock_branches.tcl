@@ -43,13 +43,15 @@ proc best_size {inst sizes pins target} {
   $inst swapMaster [lindex $best 1]
 }
 
-# The buffer that each branch is trimmed at, a register head or a macro end buffer, with
-# the clock pins below it, by clock
+# The buffer that each branch is trimmed at, a register head, the last repeater of a long
+# register branch or a macro end buffer, with the clock pins below it, by clock
 proc branch_buffers {} {
+  set block [ord::get_db_block]
   set branches [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![regexp {^clock_(.*)_(head_[0-9]+|end)$} $name -> branch kind]} continue
+    if {[$block findInst ${name}_end] ne "NULL"} continue
     if {$branch eq "scan" || [string match *_macro $branch]} continue
     set clock [expr {[string match fclk* $branch] ? "fclk" : "gclk"}]
     dict set branches $clock $inst [sinks_below [[$inst findITerm Y] getNet]]

@@ -16,8 +16,11 @@ array set ::clock_cell {
   head  BUFx16f_ASAP7_75t_SL
   macro BUFx6f_ASAP7_75t_SL
 }
-set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+# No BUFx4 in the local trees: in run route-6 the widest local tree spread 79 ps routed
+# against 12 ps estimated, behind long level nets.
+set tree_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set stage_length [expr {200 * $micron}]          ;# trunk wire between two stages
+set ::branch_stage_length [expr {100 * $micron}] ;# branch wire between two stages
 
 # ROOTS AND GATES
 # Each root mux is the one load of its clock port. The regional gates are the ICG cells
@@ -267,11 +270,38 @@ proc split_loads {loads} {
 # Each gate drives a head buffer for its registers, or one for each part of a region
 # wider than 80 um, and a smaller head for its macros. A register head drives the branch to the
 # centroid of its registers, where the tree builder puts the root buffer of the local
-# tree, so the head's net is the branch end handed to the tool. A buffer of ours at the
-# centroid would only stand in series with that root buffer. Each macro clock pin gets a
-# branch of its own, ending in a buffer beside the pin. All branches of a clock get as
-# many stages as its longest one needs.
-proc add_region {name loads from stages} {
+# tree. A buffer of ours at the centroid would only stand in series with that root buffer,
+# so a branch up to one branch stage long ends in the head's net, which is handed to the
+# tool. A longer branch gets repeaters evenly along the line to the centroid, the last of
+# them named _end, and the net of the last one is handed to the tool. Each macro clock pin
+# gets a branch of its own, ending in a buffer beside the pin, with repeaters by the same
+# rule. In run route-6 every branch was one wire, and the longest register branches, 140
+# to 200 um to the tail banks, arrived 27 to 58 ps later routed than estimated at the
+# tree step, which the trim could not see; a repeater halves the wire delay of such a
+# branch and the share of it that the estimate misses.
+proc branch_stages {from to} {
+  return [expr {max(0, int(ceil([distance $from $to] / $::branch_stage_length)) - 1)}]
+}
+
+# Repeaters between a buffer and all its loads, evenly along the line from the buffer to
+# the loads' centre; returns the last buffer of the chain
+proc add_repeaters {inst count} {
+  if {$count == 0} { return $inst }
+  set name [$inst getName]
+  set loads [loads_of [[$inst findITerm Y] getNet]]
+  lassign [center_of [list $inst]] x0 y0
+  lassign [center_of [lmap iterm $loads {$iterm getInst}]] x1 y1
+  set driver $inst
+  for {set stage 1} {$stage <= $count} {incr stage} {
+    set part [expr {double($stage) / ($count + 1)}]
+    set suffix [expr {$stage == $count ? "end" : "rep_$stage"}]
+    set driver [add_buffer ${name}_$suffix $::clock_cell(trunk) [loads_of [[$driver findITerm Y] getNet]] \
+      [expr {$x0 + $part * ($x1 - $x0)}] [expr {$y0 + $part * ($y1 - $y0)}]]
+  }
+  return $driver
+}
+
+proc add_region {name loads from} {
   lassign $from x y
   lassign [split_loads $loads] registers macros
   set roots {}
@@ -280,8 +310,9 @@ proc add_region {name loads from stages} {
   foreach part [tree_parts $points] {
     set part [lmap point $part {lindex $point 0}]
     set head [add_buffer ${name}_head_$index $::clock_cell(head) $part $x $y]
-    add_stages ${name}_$index $head $from $stages $::clock_cell(trunk)
-    lappend roots [[$head findITerm Y] getNet]
+    set centre [center_of [lmap iterm $part {$iterm getInst}]]
+    set last [add_repeaters $head [branch_stages [list $x $y] $centre]]
+    lappend roots [[$last findITerm Y] getNet]
     set x [expr {$x + [width_of $::clock_cell(head)]}]
     incr index
   }
@@ -290,7 +321,7 @@ proc add_region {name loads from stages} {
     set index 0
     foreach iterm $macros {
       set end [add_buffer ${name}_macro_${index}_end $::clock_cell(macro) [list $iterm] {*}[center_of [list $iterm]]]
-      add_stages ${name}_macro_$index $end $from $stages $::clock_cell(trunk)
+      add_stages ${name}_macro_$index $end $from [branch_stages $from [center_of [list $iterm]]] $::clock_cell(trunk)
       incr index
     }
   }
@@ -303,21 +334,10 @@ foreach gate $gates {
 }
 dict set regions gclk_free [list $middle_y $free_registers]
 
-set longest 0
-dict for {region spec} $regions {
-  lassign $spec y loads
-  lassign [split_loads $loads] registers macros
-  set from [list $head_x $y]
-  foreach point [list [center_of [lmap iterm $registers {$iterm getInst}]] {*}[lmap iterm $macros {center_of [list $iterm]}]] {
-    set longest [expr {max($longest, [distance $from $point])}]
-  }
-}
-set gclk_stages [expr {max(0, int(ceil($longest / $stage_length)) - 1)}]
-
 set tree_roots {}
 dict for {region spec} $regions {
   lassign $spec y loads
-  lappend tree_roots {*}[add_region clock_$region $loads [list $head_x $y] $gclk_stages]
+  lappend tree_roots {*}[add_region clock_$region $loads [list $head_x $y]]
 }
 
 # GCLK TRUNK
@@ -338,11 +358,7 @@ add_buffer clock_gclk_root $::clock_cell(root) [list [$first findITerm A]] $gclk
 # FCLK
 # fclk has the same branches, with its heads beside the mux at the south pin.
 set from [list $fclk_root_x $fclk_y]
-lassign [split_loads [loads_of $fclk_root]] registers macros
-set longest [distance $from [center_of [lmap iterm $registers {$iterm getInst}]]]
-foreach iterm $macros { set longest [expr {max($longest, [distance $from [center_of [list $iterm]]])}] }
-set fclk_stages [expr {max(0, int(ceil($longest / $stage_length)) - 1)}]
-lappend tree_roots {*}[add_region clock_fclk [loads_of $fclk_root] $from $fclk_stages]
+lappend tree_roots {*}[add_region clock_fclk [loads_of $fclk_root] $from]
 
 # SCAN CLOCK FEED
 # scan_clk enters beside gclk on the west edge and also reaches the fclk mux at the south
@@ -399,5 +415,6 @@ set_wire_rc -clock -layers {M5 M6}
 # the ends.
 set ::env(CTS_ARGS) [list -clk_nets [lmap net $tree_roots {$net getName}] \
   -buf_list $tree_buffers -sink_clustering_enable -dont_use_dummy_load]
-utl::info FLW 924 [format "clock trunk: %d cells, %d trunk nets, %d tree roots, %d gclk stages a branch" \
-  [llength $trunk_cells] [llength $trunk_nets] [llength $tree_roots] $gclk_stages]
+utl::info FLW 924 [format "clock trunk: %d cells, %d trunk nets, %d tree roots, %d branch repeaters" \
+  [llength $trunk_cells] [llength $trunk_nets] [llength $tree_roots] \
+  [llength [lsearch -all -regexp [lmap inst $trunk_cells {$inst getName}] {_(rep_[0-9]+|head_[0-9]+_end)$}]]]
