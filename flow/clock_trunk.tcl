@@ -10,10 +10,12 @@ set micron [expr {double($::plan(dbu))}]
 
 # CLOCK CELLS
 # All SLVT, the faster of the two flavours allowed on the clock
+# The heads are BUFx10, with half the input capacitance of BUFx16f: a tail gate drives up to
+# nine heads, and with BUFx16f heads the gate outputs spread 57 ps at SS (run cts-6).
 array set ::clock_cell {
   root  BUFx24_ASAP7_75t_SL
   trunk BUFx16f_ASAP7_75t_SL
-  head  BUFx16f_ASAP7_75t_SL
+  head  BUFx10_ASAP7_75t_SL
   macro BUFx6f_ASAP7_75t_SL
 }
 # No BUFx4 in the local trees: in run route-6 the widest local tree spread 79 ps routed

@@ -29,10 +29,12 @@ foreach inst [$block getInsts] {
 
 set trim_buffer BUFx2_ASAP7_75t_L
 set trim_sizes {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
-# A head or the last repeater of a branch drives the branch wire, so it stays strong. In
-# run route-6 the trim sized 34 of 51 gclk heads down to BUFx4, and those branches arrived
-# 20 to 54 ps later routed than estimated; the trim stages at the branch end give the delay.
-set head_sizes {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+# A head or the last repeater of a branch drives up to 100 um of branch wire, so it is no
+# smaller than BUFx6f. In run route-6 the trim sized 34 of 51 gclk heads down to BUFx4 on
+# branches of up to 200 um, and those branches arrived 20 to 54 ps later routed than
+# estimated. Sizes up to BUFx16f only where the trim asks for them keep the gates' loads,
+# and with them the spread of the gate outputs, small.
+set head_sizes {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set macro_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 
 set branches [branch_buffers]
