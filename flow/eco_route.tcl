@@ -1,28 +1,37 @@
-# Second session of the post-route ECO: the nets that flow/eco.tcl changed are routed
-# again, and the fill goes back in, for the eco variant's final report and GDS.
+# Second session of the post-route ECO: the repaired design is detailed-routed again from
+# the global routes, and the fill goes back in, for the eco variant's final report and GDS.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 7_1_eco_repair.odb ../base/6_final.sdc
 
-# The routed database still holds the global-route guides of every net. The detailed
-# router's track assignment lays out every net that has guides, so a net that kept its
-# wires would get a second, unconnected set of shapes (run route-6's first ECO: 2,740
-# nets broken after the first pass, then a crash). Only the nets without wires keep
-# their guides; the router leaves nets with wires alone in its first passes.
-set kept 0
-set to_route 0
+# The detailed router of this release does not take up a routed database cleanly. On
+# route-6's ECO it saw 1.1 million violations in the first tenth of its first pass, with
+# the kept nets' guides (2,740 nets broken after the pass, then a crash) and without them
+# alike. Every signal net therefore loses its wires and is routed again from its global
+# route: the guides of the unchanged nets come from the base variant's global route, and
+# those of the changed nets from the ECO's incremental global route.
+set routed 0
+set unguided {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net isSpecial]} continue
   if {[$net getWire] ne "NULL"} {
-    $net clearGuides
-    incr kept
-  } elseif {[llength [$net getGuides]] > 0} {
-    incr to_route
+    odb::dbWire_destroy [$net getWire]
+    incr routed
+  }
+  if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unguided [$net getName]
   }
 }
-utl::info FLW 950 "ECO route: $to_route nets to route, $kept routed nets kept"
+utl::info FLW 950 "ECO route: wires taken off $routed nets, [llength $unguided] nets with pins and no guide"
+if {[llength $unguided]} {
+  utl::error FLW 951 "nets without a global route: [lrange $unguided 0 9]"
+}
 
+# The flow's own detailed route arguments (scripts/detail_route.tcl of the flow)
 detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/7_eco_maze.log \
-  -drc_report_iter_step 5 -verbose 1
+  -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+if {![design_is_routed]} {
+  utl::error FLW 952 "the ECO's detailed route left nets unrouted"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
