@@ -72,10 +72,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Hold is repaired at FF with a margin for the difference between the flow's parasitics
 # and sign-off's extraction.
 export HOLD_SLACK_MARGIN = 15
-# Repair after global routing works on estimated wires. In run route-6 it reached
-# +0.004 ps at SS there, and the extracted routed design missed by 83.6 ps, so setup
-# repair keeps a margin.
-export SETUP_SLACK_MARGIN = 30
 
 # ROUTING AND FINISH
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_setup.tcl

@@ -18,3 +18,9 @@ utl::info FLW 930 "clock wire rule taken off $count nets"
 # Trunk, branch and upper tree nets stay on M5 to M7. A long branch that the router
 # dropped to M2 and M3 arrived 80 ps later than its estimate on M5 and M6 (run route-5).
 set_routing_layers -clock M5-M7
+
+# SETUP MARGIN
+# Repair after global routing works on estimated wires. In run route-6 it reached
+# +0.004 ps at SS there, and the extracted routed design missed by 83.6 ps, so the setup
+# repair of this stage keeps a margin of 30 ps. The tree step repairs without one.
+set ::env(SETUP_SLACK_MARGIN) 30
