@@ -77,13 +77,14 @@ utl::info FLW 942 "branch trim: $swapped clock buffers changed flavour"
 report_state "after the branch trim"
 
 # NET SIGNATURES
-# A net whose pins change or move loses its wires and is routed again.
+# A net whose pins change or move loses its wires and is routed again. The threshold
+# flavours of a cell share its layout, so a flavour swap keeps the wires.
 proc signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] \
-      [[$inst getMaster] getName]]
+    regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] $footprint]
   }
   return [lsort $pins]
 }
