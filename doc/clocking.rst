@@ -34,14 +34,17 @@ gates are the LVT cells that the RTL wrappers name, and they stay as they are.
      - ICGx2 (RTL)
      - one column, one gate a row, centred on the gclk pin's row
    * - register heads
-     - BUFx16f, sized by the trim
+     - BUFx10, sized BUFx6f to BUFx16f by the trim
      - beside their gate, one for each local tree
+   * - branch repeaters
+     - BUFx16f, the last one sized by the trim
+     - every 100 um or less along a register or macro branch longer than 100 um
    * - macro head and ends
      - BUFx6f, ends sized by the trim
      - head beside the register heads, end beside the macro clock pin
    * - local trees
-     - BUFx4 to BUFx16f
-     - built by ``clock_tree_synthesis`` below each register head
+     - BUFx8 to BUFx16f
+     - built by ``clock_tree_synthesis`` below each register head or last repeater
 
 The gate column stands at the centroid of the L in x, but no further than 100 um from the west pins, since
 ``cg_in`` takes its enable from the binner port. On the current floorplan the centroid lies at x = 125 um, so the
@@ -50,15 +53,22 @@ y = 88.6 to 91.8 um. The gate row driver and the free-running heads take its mid
 
 Each register head drives one branch, on M5 to M7, to the centroid of its registers. The tool always puts the
 root buffer of a local tree at the centre of its sinks, so a branch end buffer of ours there would only stand in
-series with it. The head's net is therefore the branch end handed to the tool, and the tool's root buffer ends the
-branch. A region whose registers spread over more than 80 um is cut in two at the median of its longer side,
+series with it. A branch up to 100 um long is therefore one wire: the head's net is the branch end handed to the
+tool, and the tool's root buffer ends the branch. A longer branch gets BUFx16f repeaters evenly along the line
+from its head to the centroid, no more than 100 um apart, and the net of the last one (``_end``) is handed to the
+tool. A region whose registers spread over more than 80 um is cut in two at the median of its longer side,
 and each part again until every part fits, each with its own head and local tree. The first split, in two halves
 only, took the latest gclk pin from 332 ps to 318 ps at SS and the widest local tree from 46 ps to 29 ps in run
 clock-2, but left the packer halves of the tail regions and one half of the lanes 110 to 131 um wide, with local
 trees that spread 38 to 49 ps (cts-4). Cut to fit, the trunk has 51 gclk register branches (run cts-5). The scan
 chains follow the same parts, so that a chain crosses from one local tree to another only a few times. Each SRAM and register-file clock pin gets a branch of its own, from
-the region's macro head to an end buffer beside the pin, so no macro hangs on a local tree. With one stage every
-200 um on M5 and M6, no branch needs an intermediate stage. The longest, to tail bank 3's clock pin, is 171 um.
+the region's macro head to an end buffer beside the pin, so no macro hangs on a local tree. A macro branch longer than 100 um
+gets its repeaters by the same rule. Up to run route-6 the stage length was 200 um, so no branch had one; the
+branches of 140 to 200 um to the tail banks then arrived 27 to 58 ps later routed than estimated at the tree
+step (runs/route-6.rst), a share that the trim cannot see. In run cts-7, 29 branches have repeaters.
+
+The heads are BUFx10, with half the input capacitance of BUFx16f, because a tail gate drives up to nine heads:
+with BUFx16f heads the gate outputs spread 56.9 ps at SS (run cts-6, against the limit of 30 ps).
 
 fclk has the same shape: register heads and a macro head beside the mux at the south pin, a local tree for each
 half of the 577 fclk registers and a branch for each FIFO read clock. scan_clk also reaches the fclk mux, 243 um
@@ -71,8 +81,10 @@ The tool balances each local tree, but not the trees against one another, and a 
 the tree, ``cts_post.tcl`` brings every branch to the middle of the latest branch of its clock at SS, in
 functional mode, where a branch's arrival is the middle of the late arrivals at its clock pins. No branch may
 pass the latest pin of the clock as built, so the trim costs no insertion delay. LVT BUFx2 stages (about 21 ps
-each) go in after a head or a macro end buffer, beside the loads it drives, where more than half a stage is
-missing, and then the stage next to the head and the head itself are sized for the best match. The first trims
+each) go in after a head, the last repeater of a long branch or a macro end buffer, beside the loads it drives,
+where more than half a stage is missing, and then the stage next to that buffer and the buffer itself are sized
+for the best match: a head or last repeater from BUFx6f to BUFx16f, since it drives up to 100 um of branch (down
+to BUFx4 until run route-6, when 34 of 51 heads ended as BUFx4 on branches of up to 200 um). The first trims
 stood ahead of the heads, in the gate row, and over a hundred clock cells in 3 um kept the global router from
 reaching the clock layers there (run route-2), so the trims now stand at the branch ends. There a trim drives
 the branch's own wire or root buffer, so its steps are coarser (24 ps on gclk, 85 ps on fclk in run cts-4), and

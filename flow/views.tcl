@@ -55,9 +55,32 @@ switch $mode {
   func {
     write_sdc -no_timestamp $views/${design}_func.sdc
 
-    # Every layer that the block uses is blocked whole, so the top reaches the block only
-    # at its pins (signals on M4 and M5 at the edges, supplies on M9).
-    write_abstract_lef -bloat_occupied_layers $views/$design.lef
+    # The top reaches the block only at its pins (signals on M4 and M5 at the edges,
+    # supplies on M9), and uses the notch. The floorplan's obstructions over the notch
+    # are taken off in this session, and every layer from M1 to M8 is obstructed over
+    # the L instead: the west arm to the notch's west edge, and the south part up to the
+    # notch's obstructions, which begin half a row above its edge. M9 keeps its shapes
+    # alone, so that the supply pins stay reachable. Whole layers blocked
+    # (-bloat_occupied_layers) would block the notch too.
+    set block [ord::get_db_block]
+    set notch {}
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      set notch [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      odb::dbObstruction_destroy $obstruction
+    }
+    if {![llength $notch]} {
+      utl::error FLW 960 "views: the database has no notch obstruction"
+    }
+    lassign $notch notch_x0 notch_y0
+    set die [$block getDieArea]
+    foreach layer [[ord::get_db_tech] getLayers] {
+      if {[$layer getType] ni {ROUTING CUT} || [$layer getRoutingLevel] > 8} continue
+      if {[$layer getType] eq "CUT" && [[$layer getUpperLayer] getRoutingLevel] > 8} continue
+      odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] $notch_x0 [$die yMax]
+      odb::dbObstruction_create $block $layer $notch_x0 [$die yMin] [$die xMax] $notch_y0
+    }
+    write_abstract_lef $views/$design.lef
 
     write_verilog -remove_cells [find_physical_only_masters] $views/$design.v
     write_verilog -include_pwr_gnd $views/${design}_physical.v

@@ -21,3 +21,5 @@ cts-4,167e544,1,clock tree,,,,,,,,,,,,,,on place-8; SS gclk insertion 351.2 ps s
 cts-5,f446551,1,clock tree,,,,,,,,,,,,,,"run route-6's tree: regions cut until each part fits 80 um (51 gclk register branches), chains stitched by local tree; SS gclk insertion 368.3 ps skew 103.2 ps (both over the limits), fclk 175.9/43.6 ps, gate spread 19.4 ps, 97.5% gated, 159 trims, 34 heads sized down to BUFx4; 3355 hold buffers (5263 in cts-4); placement parasitics"
 route-6,f446551,1,GDS,90302,,12767,58.2,6.0,-83.6,-22740,,,,2.3,0,0 (28180 after the first pass),"whole flow in one pass, 8 threads: global route 42.5 min, detailed route 79.6 min and 33.9 GB; sign-off: 24 checks pass, hold met at every corner, setup -83.6 ps at SS (812 endpoints), 276 slew misses, clock slew 187 ps at TT, DRC M6.W.2 460 and V7.M7.EN.1 110 on the 1.6 um M8 straps; routed SS gclk insertion 417.7 ps skew 145.2 ps, fclk 172.2/41.3 ps; static IR 1.94% VDD 0.91% VSS; scan shift 8 of 8 chains"
 eco-1,0ff5069,1,post-route repair,,,,,,0.8,0,,,,15.0,,,"flow/eco.tcl on route-6: flavour trim of 234 clock buffers (gclk branch middles 355.8 to 424.4 ps, setup -101.4 ps after it), then 70 slew misses repaired (36 buffers, 11 resized), 34 cells resized for setup and 877 hold buffers; figures as reported after the incremental global route, not extracted; the router of the first attempt was killed for memory beside a sign-off run; the second ended after its first pass with checkConnectivity breaks on 2740 nets and a segmentation fault, so the ECO has no routed result"
+cts-6,ec7df10,1,clock tree,,,,,,,,,,,,,,"tree step alone on route-6's placed database: branches over 100 um get repeaters (30), heads BUFx16f and sized BUFx12f to BUFx16f only, local trees without BUFx4; SS gclk insertion 366.2 ps skew 80.9 ps, gate spread 56.9 ps (over 30 ps: a tail gate drives up to nine BUFx16f heads), fclk 180.7/44.3 ps; 155 trims; 3488 hold buffers; placement parasitics"
+cts-7,6fb0e7d,1,clock tree,,,,,,,,,,,,,,"run route-7's tree: as cts-6 with BUFx10 heads sized BUFx6f to BUFx16f; 29 branch repeaters, 129 trims; SS gclk insertion 342.2 ps skew 71.4 ps, gate spread 29.8 ps, TT 262.7/54.4 ps, FF 221.1/48.2 ps, fclk 173.2/38.9 ps at SS, 97.5% gated: every clock limit met on the tree; 3211 hold buffers; placement parasitics"
