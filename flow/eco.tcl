@@ -38,43 +38,47 @@ extract 7_eco_before
 report_state "routed"
 
 # BRANCH TRIM
-# The trim of the tree step balanced the branches on estimated wires. Here each branch's
-# head, trim stages and local root buffer take the threshold flavour that brings the
-# branch nearest its target on the extracted wires at SS. The flavours of one buffer
-# share their layout, so no wire changes.
-set_case_analysis 0 [get_ports scan_mode]
-proc flavours {master} {
-  regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {} base
-  return [lmap flavour {L R SL} {format %s_ASAP7_75t_%s $base $flavour}]
-}
-
-set swapped 0
-dict for {clock trimmed} [branch_buffers] {
-  lassign [branch_targets $trimmed] targets middle latest
-  dict for {inst pins} $trimmed {
-    set chain [list $inst]
-    set net [[$inst findITerm Y] getNet]
-    while {[llength [set loads [loads_of $net]]] == 1} {
-      set next [[lindex $loads 0] getInst]
-      if {[[$next getMaster] isBlock] || ![string match BUF* [[$next getMaster] getName]]} break
-      lappend chain $next
-      set net [[$next findITerm Y] getNet]
-    }
-    foreach buffer $chain {
-      set before [$buffer getMaster]
-      $buffer setDoNotTouch 0
-      best_size $buffer [flavours $before] $pins [dict get $targets $inst]
-      $buffer setDoNotTouch 1
-      if {[$buffer getMaster] ne $before} { incr swapped }
-    }
+# Left out unless ECO_BRANCH_TRIM is 1. Each branch's head, trim stages and local root
+# buffer take the threshold flavour that brings the branch nearest its target on the
+# extracted wires at SS; the flavours of one buffer share their layout, so no wire
+# changes. It made timing worse on both routed runs that it ran on: route-6 from -83.6
+# to -101.4 ps of setup, route-7 from +33.8 to +12.1 ps of setup and from -6.2 to
+# -27.7 ps of hold, with the gclk branch middles spread over 42 ps after it.
+if {[info exists ::env(ECO_BRANCH_TRIM)] && $::env(ECO_BRANCH_TRIM)} {
+  set_case_analysis 0 [get_ports scan_mode]
+  proc flavours {master} {
+    regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {} base
+    return [lmap flavour {L R SL} {format %s_ASAP7_75t_%s $base $flavour}]
   }
-  set arrivals [dict values [dict map {inst pins} $trimmed {branch_arrival $pins}]]
-  utl::info FLW 941 [format "%s branch middles at %.1f to %.1f ps at SS after the flavour trim" $clock \
-    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+
+  set swapped 0
+  dict for {clock trimmed} [branch_buffers] {
+    lassign [branch_targets $trimmed] targets middle latest
+    dict for {inst pins} $trimmed {
+      set chain [list $inst]
+      set net [[$inst findITerm Y] getNet]
+      while {[llength [set loads [loads_of $net]]] == 1} {
+        set next [[lindex $loads 0] getInst]
+        if {[[$next getMaster] isBlock] || ![string match BUF* [[$next getMaster] getName]]} break
+        lappend chain $next
+        set net [[$next findITerm Y] getNet]
+      }
+      foreach buffer $chain {
+        set before [$buffer getMaster]
+        $buffer setDoNotTouch 0
+        best_size $buffer [flavours $before] $pins [dict get $targets $inst]
+        $buffer setDoNotTouch 1
+        if {[$buffer getMaster] ne $before} { incr swapped }
+      }
+    }
+    set arrivals [dict values [dict map {inst pins} $trimmed {branch_arrival $pins}]]
+    utl::info FLW 941 [format "%s branch middles at %.1f to %.1f ps at SS after the flavour trim" $clock \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  }
+  unset_case_analysis [get_ports scan_mode]
+  utl::info FLW 942 "branch trim: $swapped clock buffers changed flavour"
+  report_state "after the branch trim"
 }
-unset_case_analysis [get_ports scan_mode]
-utl::info FLW 942 "branch trim: $swapped clock buffers changed flavour"
-report_state "after the branch trim"
 
 # NET SIGNATURES
 # A net whose pins change or move loses its wires and is routed again. The threshold
