@@ -229,8 +229,13 @@ skew at TT and FF and 20.3 ps of gate spread. fclk met its limits (172.2 ps and 
 reaches its targets mostly by sizing heads down, and 34 of the 51 gclk register heads ended as BUFx4 on branches
 of up to 200 um, which lose 60 to 90 ps on the routed wire against 20 to 45 ps estimated. The context regions'
 local trees, with 443 and 444 sinks, spread up to 79 ps once routed. runs/route-6.rst has the branch probe.
-The next trunk keeps the heads strong, puts a repeater on the long branches, trims in finer steps at the
-branch ends and cuts the context regions smaller.
+Run route-7 (repeaters on branches over 100 um, BUFx10 heads sized BUFx6f to BUFx16f, no BUFx4 in the local
+trees) met every clock limit on the tree: 342.2 ps and 71.4 ps at SS, 29.8 ps of gate spread (run cts-7). Routed
+and extracted it gave 389.3 ps and 124.2 ps at SS, 105.7 ps and 96.3 ps of skew at TT and FF, 28.8 ps of gate
+spread, and fclk 170.4 ps and 40.5 ps. The branches now arrive within about 40 ps of one another; the local
+trees below the branch ends spread 45 to 52 ps once routed, against about 10 ps estimated, and a routed branch
+wire is still slower than its estimate (runs/route-7.rst). The routed clock nets, at the default width and partly
+on M2 to M4, are what limits the trunk now.
 
 Arrival at the regional gates
 -----------------------------

@@ -23,3 +23,5 @@ route-6,f446551,1,GDS,90302,,12767,58.2,6.0,-83.6,-22740,,,,2.3,0,0 (28180 after
 eco-1,0ff5069,1,post-route repair,,,,,,0.8,0,,,,15.0,,,"flow/eco.tcl on route-6: flavour trim of 234 clock buffers (gclk branch middles 355.8 to 424.4 ps, setup -101.4 ps after it), then 70 slew misses repaired (36 buffers, 11 resized), 34 cells resized for setup and 877 hold buffers; figures as reported after the incremental global route, not extracted; the router of the first attempt was killed for memory beside a sign-off run; the second ended after its first pass with checkConnectivity breaks on 2740 nets and a segmentation fault, so the ECO has no routed result"
 cts-6,ec7df10,1,clock tree,,,,,,,,,,,,,,"tree step alone on route-6's placed database: branches over 100 um get repeaters (30), heads BUFx16f and sized BUFx12f to BUFx16f only, local trees without BUFx4; SS gclk insertion 366.2 ps skew 80.9 ps, gate spread 56.9 ps (over 30 ps: a tail gate drives up to nine BUFx16f heads), fclk 180.7/44.3 ps; 155 trims; 3488 hold buffers; placement parasitics"
 cts-7,6fb0e7d,1,clock tree,,,,,,,,,,,,,,"run route-7's tree: as cts-6 with BUFx10 heads sized BUFx6f to BUFx16f; 29 branch repeaters, 129 trims; SS gclk insertion 342.2 ps skew 71.4 ps, gate spread 29.8 ps, TT 262.7/54.4 ps, FF 221.1/48.2 ps, fclk 173.2/38.9 ps at SS, 97.5% gated: every clock limit met on the tree; 3211 hold buffers; placement parasitics"
+route-7,ec7df10,1,GDS,88830,,12670,58.0,6.3,33.8,0,,,,-5.5,0,2 (26806 after the first pass),"whole flow in one pass, 8 threads (tree at 6fb0e7d, global route on at a23eb30): branch repeaters, BUFx10 heads, 30 ps setup margin at global route; global route 28.5 min no overflow 782.6 mm, detailed route 121.8 min 32.0 GB, 2 M2 spacing faults left; sign-off: 23 groups pass, setup met, hold -5.5 ps shift/FF (9 endpoints), 68 slew misses at SS, clock slew 159 ps at TT, DRC clean, IR 2.23% VDD 1.65% VSS; routed SS gclk insertion 389.3 ps skew 124.2 ps, fclk 170.4/40.5 ps, gate spread 28.8 ps; scan shift 8 of 8 chains"
+eco-2,abd142e,1,post-route repair,,,,,,33.8,0,,,,15.0,,,"flow/eco.tcl on route-7 without the flavour trim (with it: setup +12.1 ps, hold -27.7 ps): 21 slew buffers, 1 resize, 538 hold buffers; setup +33.8 ps, hold +15.0 ps, 26 slew misses after the incremental global route (not extracted); 1,482 nets changed, so flow/eco_route.tcl routes the whole design again; not run yet"

@@ -7,47 +7,47 @@ writes them to memory over a 128-bit AXI4 write port on `fclk` (700 MHz) behind 
 block in ASAP7, taken from SystemVerilog to GDS with OpenROAD-flow-scripts and the project's own floorplan, power
 grid, clock and repair scripts.
 
-![Routed layout, run route-6](doc/images/routed.png)
+![Routed layout, run route-7](doc/images/routed.png)
 
-The picture is the routed design of run route-6 (commit f446551), from the flow's final report: the L with the
-notch to the north-east, under the M8 and M9 supply straps. The context SRAMs stand along the north edge of the
-west arm, the tail SRAMs under the notch and the FIFO register files south-centre.
+The picture is the routed design of run route-7 (commits ec7df10 to a23eb30, runs/route-7.rst), from the flow's
+final report: the L with the notch to the north-east, under the M8 and M9 supply straps. The context SRAMs stand
+along the north edge of the west arm, the tail SRAMs under the notch and the FIFO register files south-centre.
 
 ## State
 
-The design is not signed off. The RTL is frozen (below). Run route-6 took the flow from synthesis to GDS in one
-pass (commit f446551, 8 threads, about 2.7 hours), and the whole `signoff run` on its `6_final` database, both
-modes at SS, TT and FF, passed 24 checks and failed 4: setup at SS in `func` by 83.6 ps, signal slew on 276 pins
-and one unbuffered scan output, clock slew at TT on 107 pins, and two DRC rules of the power grid's via stacks.
-Hold passes in every mode and corner. The gclk trunk misses its insertion and skew limits. Every miss stands in
-`signoff/pending` with its figure, and runs/signoff.csv holds the run's figures. The post-route ECO
-(`flow/eco.tcl`, `flow/eco_route.tcl`, `make eco`) repairs on its own extraction, which matches sign-off's
-figures, but its routing session ended in a segmentation fault with 2,740 nets left open, so it has no routed
-result, and the grid fix for the DRC rules (commit 0ff5069) has been checked on a floorplan only. Each figure below names
-its run; runs/runs.csv lists every run with its commit.
+The design is not signed off. The RTL is frozen (below). Run route-7 took the flow from synthesis to GDS in one
+pass (8 threads, about 2.9 hours), and the whole `signoff run` on its `6_final` database, both modes at SS, TT
+and FF, passed 23 groups, among them setup in every mode and corner, DRC, LVS, IR drop and the port buffers. It
+failed on signal slew (68 pins at SS), hold in shift mode at FF (-5.5 ps on 9 endpoints), two M2 spacing
+faults that detailed routing left beside one SRAM, and clock slew at TT (open). The gclk trunk meets every
+limit on the tree but misses insertion delay and skew once routed. Every miss stands in `signoff/pending` with
+its figure, and runs/signoff.csv holds the run's figures. The post-route ECO (`make eco`) repairs the slew and
+hold misses on its own extraction; since the router of this release cannot take up a routed database, its
+routing session routes the whole design again (about two hours), which has not run yet, so `make eco` and
+`make signoff` have not run as one command. Each figure below names its run; runs/runs.csv lists every run
+with its commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup slack at SS, `func`, routed and extracted, 5% OCV | no negative slack | -83.6 ps (812 of 30,979 endpoints) | sign-off of route-6, commit f446551 |
-| setup slack at SS, `shift` | no negative slack | met | sign-off of route-6 |
-| hold slack at SS, TT and FF, both modes | no negative slack | met (+2.3 ps worst) | sign-off of route-6 |
-| signal slew at SS | 0.32 ns | 276 pins over, worst 0.489 ns | sign-off of route-6 |
-| clock slew at TT | 60 ps | 107 pins over, worst 187 ps | sign-off of route-6 |
-| DRC (no class of error beyond a stock block's) | none | M6.W.2 460, V7.M7.EN.1 110, on the M5 to M8 via stacks | sign-off of route-6; both passed on a floorplan with 0.544 um M8 straps (commit 0ff5069) |
-| LVS, routing, grid, antennas | pass | pass (the kit has no antenna rules) | sign-off of route-6 |
-| detailed routing violations | none | 0 (28,180 after the first pass) | route-6 |
-| gclk insertion delay / skew at SS, routed | 350 ps / 80 ps | 417.7 ps / 145.2 ps (extracted) | route-6 |
-| gclk skew at TT and FF, routed | 80 ps | 122.4 ps and 112.1 ps | route-6 |
-| gclk insertion delay / skew at SS, tree only | 350 ps / 80 ps | 368.3 ps / 103.2 ps (placement parasitics) | cts-5, commit f446551 |
-| fclk insertion delay / skew at SS, routed | 350 ps / 80 ps | 172.2 ps / 41.3 ps | route-6 |
-| regional gate output spread at SS, routed | 30 ps | 20.3 ps | route-6 |
-| gclk flops behind regional gates | at least 85% | 97.5% | route-6 |
-| SLVT share of cells | at most 35% | 6.0% (90,302 cells) | route-6, `flow/report_timing.tcl` |
-| starting utilisation of the L | 54% | 53.9% synthesised, 58.2% routed | place-7, route-6 |
-| static IR drop per rail | 3% | 1.94% VDD, 0.91% VSS | sign-off of route-6 |
-| scan shift through every chain | all chains | 8 of 8, 14,851 of 14,851 flops | `make scan` on route-6 |
-| `records_per_lane_cycle` | at least 1.0 | 1.0003 | sign-off `bench`, route-6 |
-| cells (buffers and ties aside) | 1.5 x 100,000 at most | 79,586 | sign-off `size`, route-6 |
+| setup slack, SS, TT and FF, both modes, routed and extracted, 5% OCV | no negative slack | met (+33.8 ps worst) | sign-off of route-7 |
+| hold slack, SS, TT and FF, both modes | no negative slack | -5.5 ps in `shift` at FF (9 endpoints, the FIFO's gray pointers into their synchronisers); met elsewhere | sign-off of route-7 |
+| signal slew | 0.32 ns | 68 pins over at SS (worst 0.360 ns), 17 at TT, 47 at FF | sign-off of route-7 |
+| clock slew at TT | 60 ps | 139 pins over, worst 159 ps (lane local trees) | sign-off of route-7 |
+| DRC (no class of error beyond a stock block's) | none | pass (0.544 um M8 straps) | sign-off of route-7 |
+| LVS, grid, port buffers | pass | pass (the kit has no antenna rules) | sign-off of route-7 |
+| detailed routing violations | none | 2 M2 spacing faults beside the context SRAM of bank 2 (26,806 after the first pass) | route-7 and its sign-off |
+| gclk insertion delay / skew at SS, routed | 350 ps / 80 ps | 389.3 ps / 124.2 ps (extracted) | route-7 |
+| gclk skew at TT and FF, routed | 80 ps | 105.7 ps and 96.3 ps | route-7 |
+| gclk insertion delay / skew at SS, tree only | 350 ps / 80 ps | 342.2 ps / 71.4 ps (placement parasitics) | cts-7 |
+| fclk insertion delay / skew at SS, routed | 350 ps / 80 ps | 170.4 ps / 40.5 ps | route-7 |
+| regional gate output spread at SS, routed | 30 ps | 28.8 ps | route-7 |
+| gclk flops behind regional gates | at least 85% | 97.5% | route-7 |
+| SLVT share of cells | at most 35% | 6.3% (88,830 cells) | route-7, `flow/report_timing.tcl` |
+| starting utilisation of the L | 54% | 53.9% synthesised, 58.0% routed | place-7, route-7 |
+| static IR drop per rail | 3% | 2.23% VDD, 1.65% VSS | sign-off of route-7 |
+| scan shift through every chain | all chains | 8 of 8, 14,851 of 14,851 flops | `make scan` on route-7 |
+| `records_per_lane_cycle` | at least 1.0 | 1.0003 | sign-off `bench`, route-7 |
+| cells (buffers and ties aside) | 1.5 x 100,000 at most | 79,586 | sign-off `size`, route-7 |
 
 The clock figures come from `scripts/measure_clocks.tcl` with the 5% derates, on the routed database with
 extracted parasitics and on the clock tree database with placement parasitics. The utilisation and SLVT share
@@ -73,52 +73,58 @@ Closed:
   (17 of 17 items), mutants (26 of 30 and 18 of 20 caught, both bars met) and coverage (98.4% of lines, 98.2%
   of branches), all in `make test`, coverage included from the freeze on;
 - the four-state reset simulation in Icarus (`make fourstate`), which found `axi_wlast` without a reset (fixed);
-- the scan shift simulation through all eight chains (`make scan`), on the routed database of route-6, and its
-  two failing netlists (`make scan-case`);
+- the scan shift simulation through all eight chains (`make scan`), on the routed databases of route-6 and
+  route-7, and its two failing netlists (`make scan-case`);
 - first synthesis with both lane counts (104,189 cells with two lanes, 87,222 with one; `LANES` = 1);
 - constraints for `func` and `shift`, with port budgets from the mean clock arrival and a reason on every
   exception;
-- the flow from synthesis to GDS in one pass (route-6), with no overflow at global route and no violation
-  after detailed route, and the whole `signoff run` on its result, recorded (runs/route-6.rst); the earlier
+- the flow from synthesis to GDS in one pass (route-6, route-7), with no overflow at global route, and the
+  whole `signoff run` on each result, route-7's recorded (runs/route-7.rst, runs/route-6.rst); the earlier
   routing studies are in runs/place-7.rst, runs/route-2.rst, runs/route-4.rst, runs/route-5.rst and
   runs/signoff-route-5.rst;
+- setup at SS: met at sign-off on route-7, with a 30 ps setup margin in global route's repair (route-6 missed
+  by 83.6 ps, where that repair had ended at +0.004 ps on estimated wires);
+- the grid's via stacks: with the 0.544 um M8 straps DRC passes on the routed design (route-6: 570 faults);
+- the held buffer before every scan output: the port buffer check passes on route-7;
 - scan chains stitched through one local tree after another, which cut the hold buffers at the tree from
-  5,263 to 3,355, and hold met at every corner at sign-off;
-- the gclk trunk, gate row and branch trim, and the clock measurement; R11 and R12 have their runs in the
-  review table;
-- `make views` (hand-off views; run on a clock-tree database only) and `make signoff` (flow, ECO, sign-off and
-  the project's own scripts; its parts before the ECO's routing were run one by one on route-6, never as one
-  command);
+  5,263 to 3,355;
+- the gclk trunk, gate row, branch repeaters and branch trim, and the clock measurement; every clock limit is
+  met on the tree (cts-7); R11 and R12 have their runs in the review table;
+- `make views` (hand-off views, one corner a session; run on a clock-tree database only), whose LEF abstract
+  now leaves the notch free: the floorplan's notch obstructions are taken off in its session and M1 to M8 are
+  obstructed over the L alone (on route-6's database, no obstruction or pin shape of the abstract enters the
+  notch above its south half row; the `make views` target itself has not run since);
 - the SLVT limit in the timing report, seen to fail on a database with 52.6% SLVT
   (runs/ci-checks-failing-cases.rst).
 
 Open:
-- setup at SS in `func` (-83.6 ps) and signal slew (276 pins): the post-route ECO repairs both on the
-  extracted routed design, but its routing session (37 GB in the router's first pass) left 2,740 nets open
-  and ended in a segmentation fault (runs/route-6.rst), so `make eco`, and with it `make signoff`, fails as it
-  stands; the ECO's figures after repair come from global-route parasitics;
-- the gclk trunk misses its limits: 417.7 ps of insertion delay and 145.2 ps of skew at SS on route-6, and
-  368.3 ps and 103.2 ps already on the tree. The trim sizes 34 of the 51 register heads down to BUFx4, which
-  then drive branches of up to 200 um and lose 60 to 90 ps on the routed wire, and the context regions' local
-  trees spread up to 79 ps once routed (runs/route-6.rst). Strong heads with a repeater on the long branches,
-  a trim in fine steps at the branch ends and smaller context trees are the next changes; the ECO's flavour
-  trim cannot recover this much;
-- clock slew at TT on 107 pins of the lane's local trees (187 ps against 60 ps);
-- `scan_out[4]` is driven straight by its chain's last flop, whose port buffer repair removed; the stitch now
-  puts a buffer, kept from repair, before every scan output (tried on a placed database, not yet run through
-  the flow);
-- the DRC faults of the grid's M5 to M8 via stacks: the 0.544 um M8 straps (commit 0ff5069) passed both rules
-  on a floorplan, and need a routed run;
-- the hand-off views on the routed design, and `make signoff` as one command;
-- the LEF abstract blocks the notch, because the database obstructs it; the top needs the notch free for the
-  binner's vertex cache;
+- the post-route ECO's routing: the router of this release sees about 1.1 million violations in its first
+  pass on a routed database, with or without the kept nets' guides (route-6, two attempts), so
+  `flow/eco_route.tcl` now routes the whole design again from its global routes (about two hours, 32 GB).
+  On route-7 the repair ran (538 hold buffers, 21 slew buffers; estimated hold +15.0 ps, 26 slew misses) and
+  the routing session has not run, so `make eco` and `make signoff` have never run as one command;
+- with it, signal slew (68 pins at SS, worst 0.360 ns), hold in `shift` at FF (-5.5 ps, 9 endpoints) and the
+  two M2 spacing faults that detailed routing left beside the context SRAM of bank 2, all on route-7;
+- the gclk trunk misses its limits once routed: 389.3 ps of insertion delay and 124.2 ps of skew at SS on
+  route-7 (417.7 and 145.2 on route-6), although the tree meets them (342.2 and 71.4, cts-7). The branches
+  arrive within about 40 ps of one another; the local trees that the tool builds below the branch ends spread
+  45 to 52 ps once routed against about 10 ps estimated, and routed branch wires stay slower than estimated.
+  The clock nets are routed at the default width, partly on M2 to M4, since the wide rule is taken off before
+  global routing (runs/route-7.rst). Four trunk designs (cts-3 to cts-5, cts-7) have missed the routed
+  limits; the clock wires' routing is what limits them;
+- clock slew at TT on 139 pins of the lane's local trees (159 ps against 60 ps);
+- the hand-off views on the routed design;
+- the ECO's flavour trim of the clock branches made timing worse on both routed runs and is left out unless
+  `ECO_BRANCH_TRIM` is 1;
 - the size: 79,586 cells at sign-off (buffers and ties aside) against the planned 50,000, mostly registers;
-- CI (`make test`) takes 29 minutes (clean clone of ff6ffe5 with an empty HOME, passed) against the 20-minute
-  aim, most of it global placement and detailed placement with setup repair;
+- CI (`make test`) takes about 30 minutes (a clean clone of b041455 with an empty HOME passed in 32 minutes,
+  beside a detailed route) against the 20-minute aim, most of it global placement and detailed placement;
 - the unit bench of the write side (`tests/unit/run_write_side.sh`) is not in `make test`;
 - the RTL's own assertions run only in Verilator with `--assert`, which the sign-off bench does not set;
 - the four-state simulation runs on a rewritten copy of the RTL, because Icarus 13 cannot read some of it;
-- the packer's two slot paths (`rtl/psw_packer.sv`) repeat each other.
+- the packer's two slot paths (`rtl/psw_packer.sv`) repeat each other;
+- the mutants that survive the sign-off's mutation run (5 noted in route-7's sign-off, both bars met) have no
+  stronger test yet.
 
 ## Tools
 
