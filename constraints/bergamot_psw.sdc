@@ -118,3 +118,12 @@ set_max_delay 1111 -ignore_clock_latency -from [get_clocks gclk] -to [get_clocks
 set_false_path -hold -from [get_clocks gclk] -to [get_clocks fclk]
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks fclk] -to [get_clocks gclk]
 set_false_path -hold -from [get_clocks fclk] -to [get_clocks gclk]
+
+# SHIFT HOLD ACROSS THE TREES (flow only)
+# With scan_clk on both trees, each synchroniser's first stage is a hold path from one tree
+# into the other. Routed, the gclk tree came out about 50 ps later than its estimate at FF
+# and the fclk tree did not, so these paths missed hold by 5.5 ps in shift mode after the
+# flow's 15 ps margin (run route-7). The flow repairs them against 30 ps more.
+if {$flow_run} {
+  set_min_delay 30 -to [get_pins {u_async_fifo.u_sync_*.stage0*/D}]
+}

@@ -101,7 +101,12 @@ foreach net [$block getNets] {
 
 # REPAIR
 # Slew first, then setup at SS and hold at FF on the extracted wires. Changed nets are
-# estimated from their new global routes.
+# estimated from their new global routes. This extraction read route-7's worst hold 0.7 ps
+# below sign-off's, so the margins are small: the flow's 15 ps of hold margin put 538
+# buffers into route-7, where sign-off saw 9 endpoints miss.
+set ::env(HOLD_SLACK_MARGIN) 3
+set ::env(SLEW_MARGIN) 5
+set ::env(CAP_MARGIN) 5
 remove_fillers
 global_route -start_incremental
 repair_design_helper

@@ -24,3 +24,10 @@ set_routing_layers -clock M5-M7
 # +0.004 ps at SS there, and the extracted routed design missed by 83.6 ps, so the setup
 # repair of this stage keeps a margin of 30 ps. The tree step repairs without one.
 set ::env(SETUP_SLACK_MARGIN) 30
+
+# SLEW MARGIN
+# Routed wires raised some slews by up to 16% over their global-route estimates: run
+# route-7 had 68 pins over the 320 ps limit at SS, worst 359.7 ps, after this stage's
+# repair had met the limit. Repair here aims 20% below the slew and capacitance limits.
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN) 20
