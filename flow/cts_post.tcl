@@ -2,6 +2,68 @@
 # before the tree was built, and the branch procedures from flow/clock_branches.tcl.
 set block [ord::get_db_block]
 
+# LEAF SPLIT
+# The global router keeps clock nets on M5 to M7 only above the leaves, and lays the leaf
+# nets on M2 and M3. The tree builder's leaves reach up to 50 um across their registers,
+# and on those layers 149 clock pins came out over the 60 ps slew limit at TT, worst 183
+# ps, on global-route parasitics (run cts-8; 139 pins at sign-off on route-7). Every leaf
+# wider than leaf_span is cut in two along its longer side, and the far half gets its own
+# copy of the leaf buffer, driven from the same net, so that both halves keep the depth
+# and the drive of the original. Every leaf buffer then stands at the centre of its
+# registers: the tree builder left some 20 um away, across a tail SRAM's channel, and
+# the wire that this moves above the leaf is routed on the clock layers.
+set leaf_span 20.0
+proc span_of {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [list $width $height]
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set loads [loads_of [[$inst findITerm Y] getNet]]
+  set registers [lmap iterm $loads {
+    expr {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![[[$iterm getInst] getMaster] isBlock]}
+  }]
+  if {[llength $loads] && [lsearch $registers 0] < 0} { lappend leaves $inst }
+}
+set splits 0
+while {[llength $leaves]} {
+  set inst [lindex $leaves end]
+  set leaves [lrange $leaves 0 end-1]
+  set loads [loads_of [[$inst findITerm Y] getNet]]
+  lassign [span_of $loads] width height
+  if {[llength $loads] < 2 || max($width, $height) <= $leaf_span} {
+    lassign [center_of $loads] x y
+    $inst setLocation [grid_x [expr {round($x)}]] [grid_y [expr {round($y)}]]
+    continue
+  }
+
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed [lmap iterm $loads {list [lindex [center_of [list [$iterm getInst]]] $axis] $iterm}]
+  set ordered [lmap pair [lsort -real -index 0 $keyed] {lindex $pair 1}]
+  set half [expr {[llength $ordered] / 2}]
+  set near [lrange $ordered 0 [expr {$half - 1}]]
+  set far [lrange $ordered $half end]
+
+  set copy [add_buffer [$inst getName]_split_$splits [[$inst getMaster] getName] $far {*}[center_of $far]]
+  [$copy findITerm A] disconnect
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  lassign [center_of $near] x y
+  $inst setLocation [grid_x [expr {round($x)}]] [grid_y [expr {round($y)}]]
+  lappend leaves $inst $copy
+  incr splits
+}
+utl::info FLW 927 "leaf split: $splits leaf buffers added, every leaf within $leaf_span um"
+
 # BRANCH TRIM
 # The tree builder balances the tree below each branch end but not the ends against one
 # another, and a macro branch has no tree at all. Every branch is trimmed at SS after its

@@ -7,6 +7,7 @@ set insertion_design 320.0
 set skew_design 60.0
 set spread_limit 30.0
 set gated_limit 85.0
+set slew_note 60.0                       ;# sign-off's clock slew limit, reported only
 
 # ONE CORNER
 proc is_buffer {master} {
@@ -114,6 +115,11 @@ proc measure_corner {corner library_set} {
     read_spef $spef_name
     file delete $spef_name
     set parasitics extracted
+  } elseif {[info exists ::env(MEASURE_PARASITICS)] && $::env(MEASURE_PARASITICS) eq "global_route"} {
+    # A globally routed database, estimated on the layers of its global routes
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -global_routing
+    set parasitics global_route
   } else {
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_wire_rc -clock -layers {M5 M6}
@@ -176,6 +182,14 @@ proc measure_corner {corner library_set} {
       [string map {\\ ""} "[[$earliest getInst] getName]/[[$earliest getMTerm] getName]"] \
       [lindex $early $first] [lindex $late $first] $common]
 
+    # Clock pin slew, for reading the tree at global route. Sign-off's clock check judges it.
+    set slews [lmap sink $sinks {get_property [pin_of [lindex $sink 0]] slew_max}]
+    set worst [tcl::mathfunc::max {*}$slews]
+    set slowest [lindex $sinks [lsearch -exact $slews $worst] 0]
+    puts [format "SLEW %s %s worst %.1f ps at %s, %d of %d clock pins over %.0f ps" $corner $port $worst \
+      [string map {\\ ""} "[[$slowest getInst] getName]/[[$slowest getMTerm] getName]"] \
+      [llength [lsearch -all -regexp [lmap slew $slews {expr {$slew > $::slew_note}}] 1]] [llength $slews] $::slew_note]
+
     foreach gate $gates {
       set arrival [get_property [pin_of [output_of $gate]] arrival_max_rise]
       puts [format "GATE %s %s %.1f" $corner [string map {\\ ""} [$gate getName]] $arrival]
@@ -210,7 +224,8 @@ foreach corner [dict keys $corners] {
         }
       }
       "GATE *" { dict set gate_arrivals [lindex $line 2] $corner [lindex $line 3] }
-      "ENDS *" { lappend ends [string range $line 5 end] }
+      "ENDS *" -
+      "SLEW *" { lappend ends $line }
       "MISS *" { lappend misses [string range $line 5 end] }
       "*ERROR*" -
       "Error*" { lappend misses "$corner: $line" }
