@@ -88,7 +88,8 @@ flow-image:
 # SIGN-OFF
 # The flow from synthesis to the GDS after the ECO, the sign-off command over every check, then the
 # project's own measurements of what the command does not judge. Every step runs even
-# when an earlier one fails, and make signoff fails if any did.
+# when an earlier one fails, and make signoff fails if any did. The steps read the
+# databases that make eco left and do not run the flow again themselves.
 SIGNOFF_STEPS := signoff-run signoff-clocks signoff-targets scan fourstate views
 
 .PHONY: signoff $(SIGNOFF_STEPS)
@@ -96,16 +97,16 @@ SIGNOFF_STEPS := signoff-run signoff-clocks signoff-targets scan fourstate views
 signoff: eco
 	$(MAKE) --no-print-directory -k $(SIGNOFF_STEPS)
 
-signoff-run: eco
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) --record
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_WORK) --record
 
 # Insertion delay, skew, gate spread and gated share at SS, TT and FF
-signoff-clocks: eco
+signoff-clocks:
 	MEASURE_ODB=$(FLOW_FINAL)/6_final.odb $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/measure_clocks.tcl \
 		RUN_LOG_NAME_STEM=measure_clocks
 
 # Utilisation of the L and the SLVT share of the routed design, with its SS timing
-signoff-targets: eco
+signoff-targets:
 	for mode in func shift; do \
 		REPORT_STAGE=final REPORT_MODE=$$mode $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl \
 			RUN_LOG_NAME_STEM=final_timing_$$mode || exit 1; \
