@@ -25,3 +25,8 @@ cts-6,ec7df10,1,clock tree,,,,,,,,,,,,,,"tree step alone on route-6's placed dat
 cts-7,6fb0e7d,1,clock tree,,,,,,,,,,,,,,"run route-7's tree: as cts-6 with BUFx10 heads sized BUFx6f to BUFx16f; 29 branch repeaters, 129 trims; SS gclk insertion 342.2 ps skew 71.4 ps, gate spread 29.8 ps, TT 262.7/54.4 ps, FF 221.1/48.2 ps, fclk 173.2/38.9 ps at SS, 97.5% gated: every clock limit met on the tree; 3211 hold buffers; placement parasitics"
 route-7,ec7df10,1,GDS,88830,,12670,58.0,6.3,33.8,0,,,,-5.5,0,2 (26806 after the first pass),"whole flow in one pass, 8 threads (tree at 6fb0e7d, global route on at a23eb30): branch repeaters, BUFx10 heads, 30 ps setup margin at global route; global route 28.5 min no overflow 782.6 mm, detailed route 121.8 min 32.0 GB, 2 M2 spacing faults left; sign-off: 23 groups pass, setup met, hold -5.5 ps shift/FF (9 endpoints), 68 slew misses at SS, clock slew 159 ps at TT, DRC clean, IR 2.23% VDD 1.65% VSS; routed SS gclk insertion 389.3 ps skew 124.2 ps, fclk 170.4/40.5 ps, gate spread 28.8 ps; scan shift 8 of 8 chains"
 eco-2,abd142e,1,post-route repair,,,,,,33.8,0,,,,15.0,,,"flow/eco.tcl on route-7 without the flavour trim (with it: setup +12.1 ps, hold -27.7 ps): 21 slew buffers, 1 resize, 538 hold buffers; setup +33.8 ps, hold +15.0 ps, 26 slew misses after the incremental global route (not extracted); 1,482 nets changed, so flow/eco_route.tcl routes the whole design again; not run yet"
+cts-8,b7a5b68,1,clock tree,,,,,,,,,,,,,,"route-8's tree (4 threads): cts-7's tree with 30 ps more hold margin on the synchronisers in the flow; 3310 hold buffers; tree SS gclk 342.2/71.4 ps; on its global routes (route-8's 5_1_grt) SS gclk insertion 396.2 ps skew 116.3 ps, 149 clock pins over 60 ps at TT, worst 182.6 ps"
+cts-9,b7a5b68,1,global route,,,,,,,,,,,,,,"experiment on route-8's placement: sink clusters of 10 within 20 um; tree SS gclk 345.6/78.3 ps; on its global routes 113 clock pins over 60 ps at TT, worst 202.3 ps (the lane's leaves unchanged)"
+cts-10,b7a5b68,1,global route,,,,,,,,,,,,,,"experiment on route-8's placement: leaves wider than 20 um split in two (78 buffers); tree SS gclk 351.1/80.3 ps; on its global routes SS 405.3/125.8 ps, 93 clock pins over 60 ps at TT, worst 174.5 ps"
+cts-11,052b6d5,1,global route,,,,,,,,,,,,,,"route-9's tree: leaf split and every leaf buffer at the centre of its registers; tree SS gclk 341.3/70.5 ps, TT 266.1/57.8, FF 226.6/53.6; on its global routes SS 392.5/113.6 ps, 12 clock pins over 60 ps at TT, worst 78.3 ps (tail bank 1's SRAM clock pin); 3332 hold buffers"
+route-8,b7a5b68,1,GDS,89215,,12713,58.1,6.4,28.0,0,,,,-0.25,0,0,"placement of the CI run of 72f7834, tree and routing at b7a5b68 (slew and capacitance margin 20% at global route, synchroniser hold margin in shift): global route 14.9 min no overflow 782.8 mm, 354 slew buffers, 539 hold buffers; detailed route 42.8 min 31.7 GB, 0 violations; sign-off: 23 groups pass, signal slew and routing pass, setup +28.0 ps, hold -0.25 ps at FF on 1 endpoint (both modes), clock slew 161.7 ps at TT on 139 pins, IR 2.23% VDD 1.65% VSS; routed SS gclk insertion 389.9 ps skew 125.8 ps, fclk 170.6/40.8 ps, gate spread 28.7 ps; scan shift 8 of 8 chains"
