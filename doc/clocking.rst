@@ -297,13 +297,42 @@ Late arrivals at the ICG outputs in run clock-3, from the gclk pin:
 The gates differ only in their loads (one head for ``cg_in``, up to two heads and a macro head for the others),
 so ``cg_in`` is the earliest.
 
+Leaves
+------
+
+The global router keeps clock nets on M5 to M7 only above the leaves of the local trees, and lays the leaf nets
+on M2 and M3, which have two to four times the resistance per micron of M5 and M6. The tree builder's leaves
+reached up to 50 um across their registers, and some leaf buffers stood 20 um from their registers, so routed
+leaves gave 139 clock pins over the 60 ps slew limit at TT (route-7 and route-8). After the tree,
+``cts_post.tcl`` cuts every leaf wider than 20 um in two along its longer side, gives the far half a copy of the
+leaf buffer driven from the same net, and sets every leaf buffer at the centre of its registers, so the wire
+that this adds lies above the leaf, on the clock layers. On the global routes of run cts-11 that left 12 clock
+pins over 60 ps at TT (149 before), the worst a tail SRAM's clock pin at 78.3 ps.
+
+Routed behaviour
+----------------
+
+``scripts/measure_clocks.tcl`` also reads a globally routed database on its global-route parasitics
+(``MEASURE_PARASITICS=global_route``). On route-8 it gave 396.2 ps of insertion delay and 116.3 ps of skew at SS
+there, against 389.9 ps and 125.8 ps extracted after detailed routing, so the routed trunk can be judged about
+20 minutes after the tree step. On the global routes the branch buffers move by 5 to 10 ps from their
+placement estimate, but the local trees below them by 10 to 50 ps, differently for each branch, so the branch
+middles that the trim had brought within 27 ps spread from 313 to 392 ps at SS (cts-11).
+
+A second branch trim on the global routes was tried, in the global route step's hook before the flow's own
+global route: the design routed globally, the tree step's trim rule applied on those routes, the new stages
+legalised. On cts-11's tree it brought the gclk branch middles to 361 to 385 ps at SS with incremental global
+routes between the trim rounds, and to 365 to 403 ps with a whole global route for each round, whose routes
+differ from round to round. Both trials then stopped in the flow's repair with ``EST-0104`` (inconsistent
+parasitics state), so the trim is not in the flow. A stage of its own between the tree and the global route,
+in a session of its own, is the next attempt. Since the trim only adds delay, the insertion delay stays where
+the latest branch is (392.5 ps on cts-11's global routes), and the trunk itself has to become shorter to meet
+350 ps.
+
 Open points
 -----------
 
-* The figures rest on placement estimates. No routed database has been measured, and the script's extraction
-  path for a routed database has not run yet.
-* The SS insertion delay and skew are over the design targets, though inside the limits. The widest local trees
-  (27 ps in lane 0 and tail bank 3) and the tree buffers that move after the trim set them. Fixing the tree
-  buffers after the trim and a leaf-level trim are the next steps.
-* Hold repair after the tree added about 4,700 buffers, most on scan-in and scan-enable paths between regions.
-* The double-width rule raises the count of V4.M5.AUX.2 results (see above). This block's DRC has not been run.
+* Routed and extracted, gclk misses its insertion delay and skew limits at SS (389.9 ps and 125.8 ps in
+  route-8) and its skew at TT and FF, while the tree meets them on placement estimates.
+* The branch trim on the global routes stopped the flow's repair (``EST-0104``) and is not in the flow.
+* Hold repair after the tree adds about 3,300 buffers, most on scan paths between regions.

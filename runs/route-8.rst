@@ -158,11 +158,23 @@ Insertion delay and skew stay over their limits at global route in every variant
 routes add 5 to 10 ps at the branch buffers but 10 to 50 ps inside the local trees below them (tail 1's
 seventh branch: +6 ps at its buffer, +52 ps at its registers), so the branches that the trim balanced on
 placement estimates spread again: 313 to 392 ps at SS in cts-11. The trim works on the clock wire estimate
-for M5 and M6, which the leaves do not get. Balancing the branches on global-route parasitics, and taking
-insertion delay out of the trunk, are the next steps; neither has run.
+for M5 and M6, which the leaves do not get.
+
+A second trim on the global routes, in global route's hook, was tried twice on cts-11's tree (not committed):
+with incremental global routes between its rounds it brought the gclk branch middles to 361.0 to 385.0 ps at
+SS (102 stages), and with a whole global route for each round to 365.4 to 403.2 ps (107 stages). Both runs
+then stopped in the flow's own repair:
+
+.. code-block:: text
+
+   [ERROR EST-0104] inconsistent parasitics state
+   Error: global_route.tcl, 121 EST-0104
+
+The trim on global routes needs a session of its own ahead of the flow's global route, and the insertion delay
+a shorter trunk; neither has run.
 
 Not run
 -------
 
-The post-route ECO did not run on route-8. Route-9 (commit 052b6d5, cts-11's tree) and a ``make signoff`` from a
-clean clone followed; see runs/runs.csv.
+The post-route ECO did not run on route-8. A ``make signoff`` from a clean clone of commit bfadf41 (cts-11's
+tree) followed as run route-9; see runs/runs.csv.

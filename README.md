@@ -7,52 +7,50 @@ writes them to memory over a 128-bit AXI4 write port on `fclk` (700 MHz) behind 
 block in ASAP7, taken from SystemVerilog to GDS with OpenROAD-flow-scripts and the project's own floorplan, power
 grid, clock and repair scripts.
 
-![Routed layout, run route-7](doc/images/routed.png)
+![Routed layout, run route-8](doc/images/routed.png)
 
-The picture is the routed design of run route-7 (commits ec7df10 to a23eb30, runs/route-7.rst), from the flow's
-final report: the L with the notch to the north-east, under the M8 and M9 supply straps. The context SRAMs stand
+The picture is the routed design of run route-8 (commit b7a5b68, runs/route-8.rst), from the flow's final
+report: the L with the notch to the north-east, under the M8 and M9 supply straps. The context SRAMs stand
 along the north edge of the west arm, the tail SRAMs under the notch and the FIFO register files south-centre.
 
 ## State
 
-The design is not signed off. The RTL is frozen (below). Run route-7 took the flow from synthesis to GDS in one
-pass (8 threads, about 2.9 hours), and the whole `signoff run` on its `6_final` database, both modes at SS, TT
-and FF, passed 23 groups, among them setup in every mode and corner, DRC, LVS, IR drop and the port buffers. It
-failed on signal slew (68 pins at SS), hold in shift mode at FF (-5.5 ps on 9 endpoints), two M2 spacing
-faults that detailed routing left beside one SRAM, and clock slew at TT (open). The gclk trunk meets every
-limit on the tree but misses insertion delay and skew once routed. Every miss stands in `signoff/pending` with
-its figure, and runs/signoff.csv holds the run's figures. The post-route ECO (`make eco`) repairs the slew and
-hold misses on its own extraction; since the router of this release cannot take up a routed database, its
-routing session routes the whole design again (about two hours), which has not run yet, so `make eco` and
-`make signoff` have not run as one command. Each figure below names its run; runs/runs.csv lists every run
-with its commit.
+The design is not signed off. The RTL is frozen (below). Run route-8 took the flow from the tree step to GDS
+(8 threads, detailed route 43 minutes, 0 violations), and the whole `signoff run` on its `6_final` database,
+both modes at SS, TT and FF, passed 23 groups, among them setup in every mode and corner, signal slew, routing,
+DRC, LVS, IR drop and the port buffers. It failed on hold by 0.25 ps on one endpoint at FF, which the post-route
+ECO is for, and on clock slew at TT (139 pins, open). The routing and electrical groups failed also on their
+pending rows, which the run showed to be stale; they are gone. The gclk trunk meets every limit on the tree but
+misses insertion delay and skew once routed. Every miss stands in `signoff/pending` with its figure, and
+runs/signoff.csv holds route-8's figures. Each figure below names its run; runs/runs.csv lists every run with
+its commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup slack, SS, TT and FF, both modes, routed and extracted, 5% OCV | no negative slack | met (+33.8 ps worst) | sign-off of route-7 |
-| hold slack, SS, TT and FF, both modes | no negative slack | -5.5 ps in `shift` at FF (9 endpoints, the FIFO's gray pointers into their synchronisers); met elsewhere | sign-off of route-7 |
-| signal slew | 0.32 ns | 68 pins over at SS (worst 0.360 ns), 17 at TT, 47 at FF | sign-off of route-7 |
-| clock slew at TT | 60 ps | 139 pins over, worst 159 ps (lane local trees) | sign-off of route-7 |
-| DRC (no class of error beyond a stock block's) | none | pass (0.544 um M8 straps) | sign-off of route-7 |
-| LVS, grid, port buffers | pass | pass (the kit has no antenna rules) | sign-off of route-7 |
-| detailed routing violations | none | 2 M2 spacing faults beside the context SRAM of bank 2 (26,806 after the first pass) | route-7 and its sign-off |
-| gclk insertion delay / skew at SS, routed | 350 ps / 80 ps | 389.3 ps / 124.2 ps (extracted) | route-7 |
-| gclk skew at TT and FF, routed | 80 ps | 105.7 ps and 96.3 ps | route-7 |
-| gclk insertion delay / skew at SS, tree only | 350 ps / 80 ps | 342.2 ps / 71.4 ps (placement parasitics) | cts-7 |
-| fclk insertion delay / skew at SS, routed | 350 ps / 80 ps | 170.4 ps / 40.5 ps | route-7 |
-| regional gate output spread at SS, routed | 30 ps | 28.8 ps | route-7 |
-| gclk flops behind regional gates | at least 85% | 97.5% | route-7 |
-| SLVT share of cells | at most 35% | 6.3% (88,830 cells) | route-7, `flow/report_timing.tcl` |
-| starting utilisation of the L | 54% | 53.9% synthesised, 58.0% routed | place-7, route-7 |
-| static IR drop per rail | 3% | 2.23% VDD, 1.65% VSS | sign-off of route-7 |
-| scan shift through every chain | all chains | 8 of 8, 14,851 of 14,851 flops | `make scan` on route-7 |
-| `records_per_lane_cycle` | at least 1.0 | 1.0003 | sign-off `bench`, route-7 |
-| cells (buffers and ties aside) | 1.5 x 100,000 at most | 79,586 | sign-off `size`, route-7 |
+| setup slack, SS, TT and FF, both modes, routed and extracted, 5% OCV | no negative slack | met (+28.0 ps worst) | sign-off of route-8 |
+| hold slack, SS, TT and FF, both modes | no negative slack | -0.25 ps at FF on 1 endpoint (a tail bank register), both modes; met elsewhere | sign-off of route-8 |
+| signal slew | 0.32 ns | met at every corner | sign-off of route-8 |
+| clock slew at TT | 60 ps | 139 pins over, worst 161.7 ps (lane and tail local trees); global-route estimate of commit 052b6d5: 12 pins over, worst 78.3 ps | sign-off of route-8; cts-11 |
+| DRC (no class of error beyond a stock block's) | none | pass | sign-off of route-8 |
+| LVS, grid, port buffers | pass | pass (the kit has no antenna rules) | sign-off of route-8 |
+| detailed routing violations | none | 0 | route-8 and its sign-off |
+| gclk insertion delay / skew at SS, routed | 350 ps / 80 ps | 389.9 ps / 125.8 ps (extracted) | route-8 |
+| gclk skew at TT and FF, routed | 80 ps | 107.4 ps and 97.6 ps | route-8 |
+| gclk insertion delay / skew at SS, tree only | 350 ps / 80 ps | 341.3 ps / 70.5 ps (placement parasitics) | cts-11 |
+| fclk insertion delay / skew at SS, routed | 350 ps / 80 ps | 170.6 ps / 40.8 ps | route-8 |
+| regional gate output spread at SS, routed | 30 ps | 28.7 ps | route-8 |
+| gclk flops behind regional gates | at least 85% | 97.5% | route-8 |
+| SLVT share of cells | at most 35% | 6.4% (89,215 cells) | route-8, `flow/report_timing.tcl` |
+| starting utilisation of the L | 54% | 53.9% synthesised, 58.1% routed | place-7, route-8 |
+| static IR drop per rail | 3% | 2.23% VDD, 1.65% VSS | sign-off of route-8 |
+| scan shift through every chain | all chains | 8 of 8, 14,851 of 14,851 flops | `make scan` on route-8 |
+| `records_per_lane_cycle` | at least 1.0 | 1.0003 | sign-off `bench`, route-8 |
+| cells (buffers and ties aside) | 1.5 x 100,000 at most | 79,586 | sign-off `size`, route-8 |
 
 The clock figures come from `scripts/measure_clocks.tcl` with the 5% derates, on the routed database with
-extracted parasitics and on the clock tree database with placement parasitics. The utilisation and SLVT share
-come from `flow/report_timing.tcl` (`REPORT_STAGE=final`), whose own slack figures leave out the derates and are
-not sign-off figures.
+extracted parasitics, on a globally routed database with its global-route parasitics, and on the clock tree
+database with placement parasitics. The utilisation and SLVT share come from `flow/report_timing.tcl`
+(`REPORT_STAGE=final`), whose own slack figures leave out the derates and are not sign-off figures.
 
 RTL freeze: the RTL is frozen at commit 4228c9e, the last commit that changed `rtl/`. Later RTL changes need a
 reason from a report, a review or a failing test. The outline that 54% starting utilisation gives, from
@@ -70,61 +68,61 @@ Closed:
 - specification, interface, integration notes, floorplan, clocking and pipeline notes, and the review table
   with every finding of both reviews and of the layout runs (`doc/`);
 - RTL of every unit at full size, the Python reference model (44 tests), the twelve-run self-checking bench
-  (17 of 17 items), mutants (26 of 30 and 18 of 20 caught, both bars met) and coverage (98.4% of lines, 98.2%
-  of branches), all in `make test`, coverage included from the freeze on;
+  (17 of 17 items), mutants (both bars met) and coverage (98.4% of lines, 98.2% of branches), all in
+  `make test`, coverage included from the freeze on;
 - the four-state reset simulation in Icarus (`make fourstate`), which found `axi_wlast` without a reset (fixed);
-- the scan shift simulation through all eight chains (`make scan`), on the routed databases of route-6 and
-  route-7, and its two failing netlists (`make scan-case`);
+- the scan shift simulation through all eight chains (`make scan`), on the routed databases of route-6 to
+  route-8, and its two failing netlists (`make scan-case`);
 - first synthesis with both lane counts (104,189 cells with two lanes, 87,222 with one; `LANES` = 1);
 - constraints for `func` and `shift`, with port budgets from the mean clock arrival and a reason on every
   exception;
-- the flow from synthesis to GDS in one pass (route-6, route-7), with no overflow at global route, and the
-  whole `signoff run` on each result, route-7's recorded (runs/route-7.rst, runs/route-6.rst); the earlier
-  routing studies are in runs/place-7.rst, runs/route-2.rst, runs/route-4.rst, runs/route-5.rst and
-  runs/signoff-route-5.rst;
-- setup at SS: met at sign-off on route-7, with a 30 ps setup margin in global route's repair (route-6 missed
-  by 83.6 ps, where that repair had ended at +0.004 ps on estimated wires);
+- the flow from synthesis to GDS (route-6, route-7, route-8), with no overflow at global route, and the whole
+  `signoff run` on each result, route-8's recorded (runs/route-8.rst, runs/route-7.rst, runs/route-6.rst);
+  the earlier routing studies are in runs/place-7.rst, runs/route-2.rst, runs/route-4.rst, runs/route-5.rst
+  and runs/signoff-route-5.rst;
+- setup at SS: met at sign-off on route-7 and route-8, with a 30 ps setup margin in global route's repair;
+- signal slew: met on route-8 with a 20% slew and capacitance margin in global route's repair (route-7: 68
+  pins over);
+- hold of the FIFO synchronisers in shift mode: met on route-8 with 30 ps more margin on their first stages in
+  the flow's constraints (route-7: -5.5 ps on 9 endpoints);
+- detailed routing without violations (route-8; route-7 left 2 M2 spacing faults);
 - the grid's via stacks: with the 0.544 um M8 straps DRC passes on the routed design (route-6: 570 faults);
-- the held buffer before every scan output: the port buffer check passes on route-7;
-- scan chains stitched through one local tree after another, which cut the hold buffers at the tree from
-  5,263 to 3,355;
-- the gclk trunk, gate row, branch repeaters and branch trim, and the clock measurement; every clock limit is
-  met on the tree (cts-7); R11 and R12 have their runs in the review table;
-- `make views` (hand-off views, one corner a session; run on a clock-tree database only), whose LEF abstract
-  now leaves the notch free: the floorplan's notch obstructions are taken off in its session and M1 to M8 are
-  obstructed over the L alone (on route-6's database, no obstruction or pin shape of the abstract enters the
-  notch above its south half row; the `make views` target itself has not run since);
+- the held buffer before every scan output: the port buffer check passes;
+- the gclk trunk, gate row, branch repeaters and branch trim, and the clock measurement, which also reads a
+  globally routed database (its estimate at global route came within 7 ps of insertion and 10 ps of skew of
+  the extracted route-8); every clock limit is met on the tree (cts-7, cts-11); R11 and R12 have their runs in
+  the review table;
+- clock leaves split to 20 um with their buffers at the centre of their registers (commit 052b6d5), which took
+  the clock pins over 60 ps at TT from 149 to 12 at global route (cts-8 against cts-11);
+- `make views` (hand-off views, one corner a session), whose LEF abstract leaves the notch free;
 - the SLVT limit in the timing report, seen to fail on a database with 52.6% SLVT
   (runs/ci-checks-failing-cases.rst).
 
 Open:
-- the post-route ECO's routing: the router of this release sees about 1.1 million violations in its first
-  pass on a routed database, with or without the kept nets' guides (route-6, two attempts), so
-  `flow/eco_route.tcl` now routes the whole design again from its global routes (about two hours, 32 GB).
-  On route-7 the repair ran (538 hold buffers, 21 slew buffers; estimated hold +15.0 ps, 26 slew misses) and
-  the routing session has not run, so `make eco` and `make signoff` have never run as one command;
-- with it, signal slew (68 pins at SS, worst 0.360 ns), hold in `shift` at FF (-5.5 ps, 9 endpoints) and the
-  two M2 spacing faults that detailed routing left beside the context SRAM of bank 2, all on route-7;
-- the gclk trunk misses its limits once routed: 389.3 ps of insertion delay and 124.2 ps of skew at SS on
-  route-7 (417.7 and 145.2 on route-6), although the tree meets them (342.2 and 71.4, cts-7). The branches
-  arrive within about 40 ps of one another; the local trees that the tool builds below the branch ends spread
-  45 to 52 ps once routed against about 10 ps estimated, and routed branch wires stay slower than estimated.
-  The clock nets are routed at the default width, partly on M2 to M4, since the wide rule is taken off before
-  global routing (runs/route-7.rst). Four trunk designs (cts-3 to cts-5, cts-7) have missed the routed
-  limits; the clock wires' routing is what limits them;
-- clock slew at TT on 139 pins of the lane's local trees (159 ps against 60 ps);
+- `make signoff` from a clean checkout (flow, ECO with its whole detailed route, sign-off, the project's
+  scripts and views) has not finished as one command;
+- hold at FF: -0.25 ps on one tail bank endpoint in route-8, for the post-route ECO, whose routing session
+  routes the whole design again because the router of this release sees about 1.1 million violations on a
+  routed database (route-6);
+- clock slew at TT: 139 pins over 60 ps in route-8; the leaf split of commit 052b6d5 is judged at global
+  route only (12 pins over there, worst 78.3 ps at a tail SRAM's clock pin), not yet routed;
+- the gclk trunk misses its limits once routed: 389.9 ps of insertion delay and 125.8 ps of skew at SS on
+  route-8 (route-7: 389.3 and 124.2), although the tree meets them (341.3 and 70.5, cts-11). On the global
+  routes the local trees below the branch ends run 10 to 50 ps slower than their estimate, branch by branch,
+  so the branch middles spread from 313 to 392 ps at SS (runs/route-8.rst). Five trunk designs (cts-3 to
+  cts-5, cts-7, cts-11) have missed the routed limits. A second branch trim on the global routes brought the
+  gclk branch middles from 313-392 ps to 361-385 ps at SS there, but both trials stopped the flow's repair
+  with `EST-0104`, so it is not in the flow (doc/clocking.rst); the insertion delay needs a shorter trunk
+  besides;
 - the hand-off views on the routed design;
 - the ECO's flavour trim of the clock branches made timing worse on both routed runs and is left out unless
   `ECO_BRANCH_TRIM` is 1;
 - the size: 79,586 cells at sign-off (buffers and ties aside) against the planned 50,000, mostly registers;
-- CI (`make test`) takes about 30 minutes (a clean clone of b041455 with an empty HOME passed in 32 minutes,
-  beside a detailed route) against the 20-minute aim, most of it global placement and detailed placement;
 - the unit bench of the write side (`tests/unit/run_write_side.sh`) is not in `make test`;
 - the RTL's own assertions run only in Verilator with `--assert`, which the sign-off bench does not set;
 - the four-state simulation runs on a rewritten copy of the RTL, because Icarus 13 cannot read some of it;
 - the packer's two slot paths (`rtl/psw_packer.sv`) repeat each other;
-- the mutants that survive the sign-off's mutation run (5 noted in route-7's sign-off, both bars met) have no
-  stronger test yet.
+- the five mutants that survive the sign-off's mutation run (both bars met) have no stronger test yet.
 
 ## Tools
 
@@ -142,7 +140,7 @@ make test
 runs, three jobs at a time: the flow through placement with its checks (`make ci-place`), `signoff run
 --early` on the placed database, a lint of the RTL, the reference model's tests, `signoff run --only
 lock,design,bench` (which also compares the sign-off limits with their locked copy), the four-state
-simulation, mutants and coverage. It takes about 31 minutes. CI runs `.ci/run`, which installs pytest and
+simulation, mutants and coverage. A clean clone of commit 72f7834 with an empty HOME passed it in 13 minutes. CI runs `.ci/run`, which installs pytest and
 calls `make test`. `make place`, `make cts`, `make route` and `make finish` run the flow to each stage in
 `build/flow`, and `make eco` runs the post-route ECO into the flow variant `eco`; `make flow-report` prints the
 placed timing summary.
