@@ -7,45 +7,45 @@ writes them to memory over a 128-bit AXI4 write port on `fclk` (700 MHz) behind 
 block in ASAP7, taken from SystemVerilog to GDS with OpenROAD-flow-scripts and the project's own floorplan, power
 grid, clock and repair scripts.
 
-![Routed layout, run route-8](doc/images/routed.png)
+![Routed layout, run route-9](doc/images/routed.png)
 
-The picture is the routed design of run route-8 (commit b7a5b68, runs/route-8.rst), from the flow's final
-report: the L with the notch to the north-east, under the M8 and M9 supply straps. The context SRAMs stand
-along the north edge of the west arm, the tail SRAMs under the notch and the FIFO register files south-centre.
+The picture is the routed design of run route-9 after its post-route ECO (commit bfadf41, runs/route-9.rst),
+from the flow's final report: the L with the notch to the north-east, under the M8 and M9 supply straps. The
+context SRAMs stand along the north edge of the west arm, the tail SRAMs under the notch and the FIFO register
+files south-centre.
 
 ## State
 
-The design is not signed off. The RTL is frozen (below). Run route-8 took the flow from the tree step to GDS
-(8 threads, detailed route 43 minutes, 0 violations), and the whole `signoff run` on its `6_final` database,
-both modes at SS, TT and FF, passed 23 groups, among them setup in every mode and corner, signal slew, routing,
-DRC, LVS, IR drop and the port buffers. It failed on hold by 0.25 ps on one endpoint at FF, which the post-route
-ECO is for, and on clock slew at TT (139 pins, open). The routing and electrical groups failed also on their
-pending rows, which the run showed to be stale; they are gone. The gclk trunk meets every limit on the tree but
-misses insertion delay and skew once routed. Every miss stands in `signoff/pending` with its figure, and
-runs/signoff.csv holds route-8's figures. Each figure below names its run; runs/runs.csv lists every run with
-its commit.
+The design is not signed off. The RTL is frozen (below). Run route-9 was `make signoff` on a clean clone of
+commit bfadf41: the flow from synthesis to GDS, the post-route ECO with its whole detailed route, the final
+report and GDS, and `signoff run --record`, whose verdict is SIGNOFF OPEN: 26 groups pass, among them setup and
+hold in both modes at SS, TT and FF, signal slew, routing, DRC, LVS, IR drop and the port buffers, and the
+clock group is open on clock slew at TT (2 pins, 68.5 ps against 60 ps). The gclk trunk meets every limit on
+the tree but misses insertion delay and skew once routed, and the gate output spread came out 0.2 ps over its
+limit after the ECO's routing. Every miss stands in `signoff/pending` with its figure, and runs/signoff.csv
+holds route-9's figures. Each figure below names its run; runs/runs.csv lists every run with its commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup slack, SS, TT and FF, both modes, routed and extracted, 5% OCV | no negative slack | met (+28.0 ps worst) | sign-off of route-8 |
-| hold slack, SS, TT and FF, both modes | no negative slack | -0.25 ps at FF on 1 endpoint (a tail bank register), both modes; met elsewhere | sign-off of route-8 |
-| signal slew | 0.32 ns | met at every corner | sign-off of route-8 |
-| clock slew at TT | 60 ps | 139 pins over, worst 161.7 ps (lane and tail local trees); global-route estimate of commit 052b6d5: 12 pins over, worst 78.3 ps | sign-off of route-8; cts-11 |
-| DRC (no class of error beyond a stock block's) | none | pass | sign-off of route-8 |
-| LVS, grid, port buffers | pass | pass (the kit has no antenna rules) | sign-off of route-8 |
-| detailed routing violations | none | 0 | route-8 and its sign-off |
-| gclk insertion delay / skew at SS, routed | 350 ps / 80 ps | 389.9 ps / 125.8 ps (extracted) | route-8 |
-| gclk skew at TT and FF, routed | 80 ps | 107.4 ps and 97.6 ps | route-8 |
-| gclk insertion delay / skew at SS, tree only | 350 ps / 80 ps | 341.3 ps / 70.5 ps (placement parasitics) | cts-11 |
-| fclk insertion delay / skew at SS, routed | 350 ps / 80 ps | 170.6 ps / 40.8 ps | route-8 |
-| regional gate output spread at SS, routed | 30 ps | 28.7 ps | route-8 |
-| gclk flops behind regional gates | at least 85% | 97.5% | route-8 |
-| SLVT share of cells | at most 35% | 6.4% (89,215 cells) | route-8, `flow/report_timing.tcl` |
-| starting utilisation of the L | 54% | 53.9% synthesised, 58.1% routed | place-7, route-8 |
-| static IR drop per rail | 3% | 2.23% VDD, 1.65% VSS | sign-off of route-8 |
-| scan shift through every chain | all chains | 8 of 8, 14,851 of 14,851 flops | `make scan` on route-8 |
-| `records_per_lane_cycle` | at least 1.0 | 1.0003 | sign-off `bench`, route-8 |
-| cells (buffers and ties aside) | 1.5 x 100,000 at most | 79,586 | sign-off `size`, route-8 |
+| setup slack, SS, TT and FF, both modes, routed and extracted, 5% OCV | no negative slack | met (+22.1 ps worst) | sign-off of route-9 |
+| hold slack, SS, TT and FF, both modes | no negative slack | met (+3.0 ps worst) | sign-off of route-9 |
+| signal slew, capacitance, fanout | kit and sign-off limits | met | sign-off of route-9 |
+| clock slew at TT | 60 ps | 2 pins over, worst 68.5 ps (tail bank 0's local tree); route-8: 139 pins, 161.7 ps | sign-off of route-9 |
+| DRC (no class of error beyond a stock block's) | none | pass | sign-off of route-9 |
+| LVS, grid, port buffers | pass | pass (the kit has no antenna rules) | sign-off of route-9 |
+| detailed routing violations | none | 0 (base route and the ECO's route) | route-9 and its sign-off |
+| gclk insertion delay / skew at SS, routed | 350 ps / 80 ps | 391.8 ps / 130.5 ps (extracted) | route-9 |
+| gclk skew at TT and FF, routed | 80 ps | 112.7 ps and 105.1 ps | route-9 |
+| gclk insertion delay / skew at SS, tree only | 350 ps / 80 ps | 341.3 ps / 70.5 ps (placement parasitics) | cts-11 (route-9's tree) |
+| fclk insertion delay / skew at SS, routed | 350 ps / 80 ps | 170.0 ps / 40.2 ps | route-9 |
+| regional gate output spread at SS, routed | 30 ps | 30.2 ps (28.9 ps before the ECO's route) | route-9 |
+| gclk flops behind regional gates | at least 85% | 97.5% | route-9 |
+| SLVT share of cells | at most 35% | 6.4% (89,334 cells) | route-9, `flow/report_timing.tcl` |
+| starting utilisation of the L | 54% | 53.9% synthesised, 58.2% routed | place-7, route-9 |
+| static IR drop per rail | 3% | 2.23% VDD, 1.65% VSS | sign-off of route-9 |
+| scan shift through every chain | all chains | 8 of 8, 14,851 of 14,851 flops | `make scan` on route-9 |
+| `records_per_lane_cycle` | at least 1.0 | 1.0003 | sign-off `bench`, route-9 |
+| cells (buffers and ties aside) | 1.5 x 100,000 at most | 79,586 | sign-off `size`, route-9 |
 
 The clock figures come from `scripts/measure_clocks.tcl` with the 5% derates, on the routed database with
 extracted parasitics, on a globally routed database with its global-route parasitics, and on the clock tree
@@ -76,11 +76,14 @@ Closed:
 - first synthesis with both lane counts (104,189 cells with two lanes, 87,222 with one; `LANES` = 1);
 - constraints for `func` and `shift`, with port budgets from the mean clock arrival and a reason on every
   exception;
-- the flow from synthesis to GDS (route-6, route-7, route-8), with no overflow at global route, and the whole
-  `signoff run` on each result, route-8's recorded (runs/route-8.rst, runs/route-7.rst, runs/route-6.rst);
+- `make signoff` from a clean checkout: flow, post-route ECO with its routing, GDS, `signoff run --record` and
+  the project's scripts (route-9, runs/route-9.rst; RESULT_MAKE_README);
+- the flow from synthesis to GDS (route-6 to route-9), with no overflow at global route, and the whole
+  `signoff run` on each result (runs/route-9.rst, runs/route-8.rst, runs/route-7.rst, runs/route-6.rst);
   the earlier routing studies are in runs/place-7.rst, runs/route-2.rst, runs/route-4.rst, runs/route-5.rst
   and runs/signoff-route-5.rst;
-- setup at SS: met at sign-off on route-7 and route-8, with a 30 ps setup margin in global route's repair;
+- setup and hold at every corner in both modes: met at sign-off on route-9 after the post-route ECO (8 slew
+  buffers, 1 hold buffer, all nets routed again), with a 30 ps setup margin in global route's repair;
 - signal slew: met on route-8 with a 20% slew and capacitance margin in global route's repair (route-7: 68
   pins over);
 - hold of the FIFO synchronisers in shift mode: met on route-8 with 30 ps more margin on their first stages in
@@ -92,29 +95,30 @@ Closed:
   globally routed database (its estimate at global route came within 7 ps of insertion and 10 ps of skew of
   the extracted route-8); every clock limit is met on the tree (cts-7, cts-11); R11 and R12 have their runs in
   the review table;
-- clock leaves split to 20 um with their buffers at the centre of their registers (commit 052b6d5), which took
-  the clock pins over 60 ps at TT from 149 to 12 at global route (cts-8 against cts-11);
+- clock leaves split to 20 um with their buffers at the centre of their registers (commit 052b6d5): clock pins
+  over 60 ps at TT from 149 to 12 at global route (cts-8 against cts-11), and from 139 to 2 at sign-off
+  (route-8 against route-9);
 - `make views` (hand-off views, one corner a session), whose LEF abstract leaves the notch free;
 - the SLVT limit in the timing report, seen to fail on a database with 52.6% SLVT
   (runs/ci-checks-failing-cases.rst).
 
 Open:
-- `make signoff` from a clean checkout (flow, ECO with its whole detailed route, sign-off, the project's
-  scripts and views) has not finished as one command;
-- hold at FF: -0.25 ps on one tail bank endpoint in route-8, for the post-route ECO, whose routing session
-  routes the whole design again because the router of this release sees about 1.1 million violations on a
-  routed database (route-6);
-- clock slew at TT: 139 pins over 60 ps in route-8; the leaf split of commit 052b6d5 is judged at global
-  route only (12 pins over there, worst 78.3 ps at a tail SRAM's clock pin), not yet routed;
-- the gclk trunk misses its limits once routed: 389.9 ps of insertion delay and 125.8 ps of skew at SS on
-  route-8 (route-7: 389.3 and 124.2), although the tree meets them (341.3 and 70.5, cts-11). On the global
+- clock slew at TT: 2 pins of tail bank 0's local tree at 68.5 ps against 60 ps (route-9); the other slow
+  clock pins in the project's measurement are macro clock pins at the ends of their own branches (up to 77.8 ps
+  at TT), whose end buffers the trim sizes from BUFx2 to BUFx8;
+- the regional gate output spread: 30.2 ps at SS against 30 ps after the ECO's whole detailed route (28.9 ps
+  before it, route-9);
+- the gclk trunk misses its limits once routed: 391.8 ps of insertion delay and 130.5 ps of skew at SS on
+  route-9 (route-8: 389.9 and 125.8), although the tree meets them (341.3 and 70.5, cts-11). On the global
   routes the local trees below the branch ends run 10 to 50 ps slower than their estimate, branch by branch,
   so the branch middles spread from 313 to 392 ps at SS (runs/route-8.rst). Five trunk designs (cts-3 to
   cts-5, cts-7, cts-11) have missed the routed limits. A second branch trim on the global routes brought the
-  gclk branch middles from 313-392 ps to 361-385 ps at SS there, but both trials stopped the flow's repair
-  with `EST-0104`, so it is not in the flow (doc/clocking.rst); the insertion delay needs a shorter trunk
-  besides;
-- the hand-off views on the routed design;
+  gclk branch middles to 361-385 ps at SS there, but both trials stopped the flow's repair with `EST-0104`, so
+  it is not in the flow (doc/clocking.rst); the insertion delay needs a shorter trunk besides;
+- the ECO's routing session routes every signal net again (45.6 minutes and 32 GB on route-9 for 65 changed
+  nets), because the router of this release sees about 1.1 million violations on a routed database (route-6);
+- `flow/report_timing.tcl`'s own slack summary, without the derates, reads hold -37.4 ps on 8 gclk endpoints
+  at SS on route-9 where sign-off's hold passes; the difference has not been looked into;
 - the ECO's flavour trim of the clock branches made timing worse on both routed runs and is left out unless
   `ECO_BRANCH_TRIM` is 1;
 - the size: 79,586 cells at sign-off (buffers and ties aside) against the planned 50,000, mostly registers;
