@@ -125,4 +125,24 @@ the L and 6.4% SLVT. Its own slack summary, without the derates, reads hold -37.
 where sign-off's hold passes at every corner; that difference has not been looked into. The scan shift
 simulation passed all eight chains, 14,851 of 14,851 flops (288 s).
 
-RESULT_MAKE
+make signoff
+------------
+
+The whole command ran from 02:43 to 05:51 (3 hours 8 minutes, beside other runs on the machine) and ended
+with status 2, because the clock measurement, one of its steps, reports five misses:
+
+.. code-block:: text
+
+   MISS SS gate outputs spread 30.2 ps, limit 30.0
+   MISS SS gclk insertion 391.8 ps, limit 350.0
+   MISS SS gclk skew 130.5 ps, limit 80.0
+   MISS TT gclk skew 112.7 ps, limit 80.0
+   MISS FF gclk skew 105.1 ps, limit 80.0
+   make: *** [flow/flow.mk:98: signoff] Error 2
+
+Every other step passed: ``signoff run`` (SIGNOFF OPEN, above), the timing report in both modes, the scan
+shift simulation (``scan: 9 passed, 0 failed``), the four-state simulation (``fourstate PASS: 6111 samples``)
+and ``make views``, which wrote the GDS, LEF, both netlists, the constraints of both modes, and Liberty and
+SPEF at the slow, fast and typical corners, one corner a session. The Liberty sessions reported ``Found 24
+unannotated drivers``; which drivers these are was not looked into. The views were not read back by any
+check here.

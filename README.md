@@ -77,7 +77,8 @@ Closed:
 - constraints for `func` and `shift`, with port budgets from the mean clock arrival and a reason on every
   exception;
 - `make signoff` from a clean checkout: flow, post-route ECO with its routing, GDS, `signoff run --record` and
-  the project's scripts (route-9, runs/route-9.rst; RESULT_MAKE_README);
+  the project's scripts, in 3 hours 8 minutes; it ends with status 2 on the clock measurement's misses
+  (route-9, runs/route-9.rst);
 - the flow from synthesis to GDS (route-6 to route-9), with no overflow at global route, and the whole
   `signoff run` on each result (runs/route-9.rst, runs/route-8.rst, runs/route-7.rst, runs/route-6.rst);
   the earlier routing studies are in runs/place-7.rst, runs/route-2.rst, runs/route-4.rst, runs/route-5.rst
@@ -98,7 +99,10 @@ Closed:
 - clock leaves split to 20 um with their buffers at the centre of their registers (commit 052b6d5): clock pins
   over 60 ps at TT from 149 to 12 at global route (cts-8 against cts-11), and from 139 to 2 at sign-off
   (route-8 against route-9);
-- `make views` (hand-off views, one corner a session), whose LEF abstract leaves the notch free;
+- the hand-off views on the routed design (`make views`, one corner a session, in route-9's `make signoff`):
+  GDS, LEF, netlists, constraints of both modes, Liberty and SPEF at three corners; the LEF abstract leaves
+  the notch free (checked on route-6's database); the Liberty sessions reported 24 unannotated drivers, not
+  looked into;
 - the SLVT limit in the timing report, seen to fail on a database with 52.6% SLVT
   (runs/ci-checks-failing-cases.rst).
 
@@ -144,17 +148,17 @@ make test
 runs, three jobs at a time: the flow through placement with its checks (`make ci-place`), `signoff run
 --early` on the placed database, a lint of the RTL, the reference model's tests, `signoff run --only
 lock,design,bench` (which also compares the sign-off limits with their locked copy), the four-state
-simulation, mutants and coverage. A clean clone of commit 72f7834 with an empty HOME passed it in 13 minutes. CI runs `.ci/run`, which installs pytest and
-calls `make test`. `make place`, `make cts`, `make route` and `make finish` run the flow to each stage in
+simulation, mutants and coverage. A clean clone of commit 72f7834 with an empty HOME passed it in 13 minutes
+on an idle machine, and one of commit 740848d in 21 minutes beside other runs. CI runs `.ci/run`, which
+installs pytest and calls `make test`. `make place`, `make cts`, `make route` and `make finish` run the flow to each stage in
 `build/flow`, and `make eco` runs the post-route ECO into the flow variant `eco`; `make flow-report` prints the
 placed timing summary.
 
 `make signoff` runs the flow from synthesis through the ECO to GDS, then `signoff run --record` over every
-check, and the project's
-own measurements: the clock figures at SS, TT and FF (`scripts/measure_clocks.tcl`), the utilisation of the L
+check, and the project's own measurements: the clock figures at SS, TT and FF (`scripts/measure_clocks.tcl`), the utilisation of the L
 and the SLVT share with the routed timing at SS (`flow/report_timing.tcl`), the scan shift simulation, the
-four-state simulation and the hand-off views (`make views`, into `build/views/`). It takes several hours and
-runs outside CI.
+four-state simulation and the hand-off views (`make views`, into `build/views/`). It runs outside CI; on a
+clean clone of commit bfadf41 it took 3 hours 8 minutes with 8 threads (run route-9).
 
 ## Layout of the repository
 
