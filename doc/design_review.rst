@@ -97,7 +97,8 @@ First review
        placement parasitics; run cts-3 (trims at the branch ends): 349.0 ps and 82.3 ps; routed, run route-5:
        420.3 ps and 154.3 ps with extracted parasitics, both over the limits; run cts-5 (regions cut to fit
        80 um): 368.3 ps and 103.2 ps, and routed in route-6: 417.7 ps and 145.2 ps, both over the limits
-       (runs/route-6.rst); the finding stays open
+       (runs/route-6.rst); run cts-11 (split leaves): 341.3 ps and 70.5 ps on the tree, and routed after the
+       ECO in route-9: 391.8 ps and 130.5 ps, both over the limits (runs/route-9.rst); the finding stays open
    * - R12
      - The input arrives at 725 ps, the gate's early clock at 57 ps and the ICG enable setup is 52 ps, leaving
        about 340 ps for the enable cone.
