@@ -149,7 +149,8 @@ runs, three jobs at a time: the flow through placement with its checks (`make ci
 --early` on the placed database, a lint of the RTL, the reference model's tests, `signoff run --only
 lock,design,bench` (which also compares the sign-off limits with their locked copy), the four-state
 simulation, mutants and coverage. A clean clone of commit 72f7834 with an empty HOME passed it in 13 minutes
-on an idle machine, and one of commit 740848d in 21 minutes beside other runs. CI runs `.ci/run`, which
+on an idle machine, one of commit 740848d in 21 minutes beside other runs, and one of commit 64125da in 16
+minutes. CI runs `.ci/run`, which
 installs pytest and calls `make test`. `make place`, `make cts`, `make route` and `make finish` run the flow to each stage in
 `build/flow`, and `make eco` runs the post-route ECO into the flow variant `eco`; `make flow-report` prints the
 placed timing summary.
