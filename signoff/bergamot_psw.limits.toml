@@ -84,3 +84,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_records_per_lane_cycle"
 min = 1.0
+
+# OUTLINE, fixed at RTL freeze: 289.062 x 181.440 um die with the north-east notch
+[[goal]]
+figure = "die_area_um2"
+max = 52447.5
