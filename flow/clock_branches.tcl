@@ -74,3 +74,127 @@ proc branch_targets {trimmed} {
   set targets [dict map {inst half} $half_spreads {expr {min($middle, $latest - $half)}}]
   return [list $targets $middle $latest]
 }
+
+# CLOCK CELLS
+# A buffer is put between a net and some of its loads, and its output net takes the
+# buffer's name with _out. A net named exactly like an instance loses its parasitics in a
+# SPEF reader, which takes the net's NAME:PIN nodes as that instance's pins (STA-1652). Cells stand where they are put until the legaliser has seen them.
+proc add_buffer {name master loads x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect [[lindex $loads 0] getNet]
+  [$inst findITerm Y] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $inst setLocation [grid_x [expr {round($x)}]] [grid_y [expr {round($y)}]]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc center_of {objects} {
+  set xs {}
+  set ys {}
+  foreach object $objects {
+    set box [$object getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# BRANCH TRIM
+# Each branch aims at the middle of the latest branch as built, but no branch's latest pin
+# may pass the latest pin of the clock as built, so that the trim costs no insertion
+# delay. A stage goes in after the head or macro end where more than half a stage is
+# missing, and then the stage next to it and the buffer itself are sized for the best
+# match either way. The estimate command gives the parasitics, and stem names the stages.
+# Returns the number of stages added.
+proc trim_branches {stem estimate} {
+  set trim_buffer BUFx2_ASAP7_75t_L
+  set trim_sizes {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+  # A head or the last repeater of a branch drives up to 100 um of branch wire, so it is no
+  # smaller than BUFx6f. In run route-6 the trim sized 34 of 51 gclk heads down to BUFx4 on
+  # branches of up to 200 um, and those branches arrived 20 to 54 ps later routed than
+  # estimated. Sizes up to BUFx16f only where the trim asks for them keep the gates' loads,
+  # and with them the spread of the gate outputs, small.
+  set head_sizes {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+  set macro_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+
+  set trims 0
+  dict for {clock trimmed} [branch_buffers] {
+    {*}$estimate
+    set arrivals [dict map {inst pins} $trimmed {branch_arrival $pins}]
+    lassign [branch_targets $trimmed] targets middle latest
+    set step 20.0
+    for {set round 0} {$round < 10} {incr round} {
+      set added {}
+      dict for {inst arrival} $arrivals {
+        if {[dict get $targets $inst] - $arrival < $step / 2} continue
+        set loads [loads_of [[$inst findITerm Y] getNet]]
+        lassign [center_of $loads] x y
+        lappend added [add_buffer [$inst getName]_${stem}_$round $trim_buffer $loads $x $y]
+      }
+      if {![llength $added]} break
+      incr trims [llength $added]
+      {*}$estimate
+      set arrivals [dict map {inst pins} $trimmed {branch_arrival $pins}]
+      set stage [lindex $added 0]
+      set step [expr {[get_property [sta::find_pin [$stage getName]/Y] arrival_max_rise] \
+        - [get_property [sta::find_pin [$stage getName]/A] arrival_max_rise]}]
+    }
+
+    dict for {inst pins} $trimmed {
+      set target [dict get $targets $inst]
+      set trim [[lindex [loads_of [[$inst findITerm Y] getNet]] 0] getInst]
+      if {[string match *trim_* [$trim getName]]} {
+        best_size $trim $trim_sizes $pins $target
+      }
+      best_size $inst [expr {[string match *_head_* [$inst getName]] ? $head_sizes : $macro_sizes}] $pins $target
+    }
+    {*}$estimate
+    set arrivals [dict map {inst pins} $trimmed {branch_arrival $pins}]
+    utl::info FLW 925 [format "%s branch middles at %.1f to %.1f ps against %.1f ps at SS, latest pin %.1f ps, trim stage %.1f ps" \
+      $clock [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] \
+      $middle $latest $step]
+  }
+  return $trims
+}
+
+# TRUNK HOLD
+# The trunk's cells and nets are held against repair and the legaliser. Release returns
+# the nets that were held; hold takes them back with every trunk cell's output net and
+# gives them the wire rule (NULL for none).
+proc release_trunk {} {
+  set block [ord::get_db_block]
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch] && [$net getSigType] eq "CLOCK"} {
+      lappend held_nets $net
+      $net setDoNotTouch 0
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match clock_* [$inst getName]]} {
+      $inst setDoNotTouch 0
+      $inst setPlacementStatus PLACED
+    }
+  }
+  return $held_nets
+}
+
+proc hold_trunk {held_nets rule} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clock_* [$inst getName]]} continue
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+    lappend held_nets [[$inst findITerm Y] getNet]
+  }
+  foreach net $held_nets {
+    if {$rule ne "NULL"} { $net setNonDefaultRule $rule }
+    $net setDoNotTouch 1
+  }
+}

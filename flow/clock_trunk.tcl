@@ -208,25 +208,6 @@ if {![[[lindex $free_registers 0] getInst] isPlaced]} {
 }
 
 # TRUNK CELLS
-# A buffer is put between a net and some of its loads, and its output net takes the
-# buffer's name with _out. A net named exactly like an instance loses its parasitics in a
-# SPEF reader, which takes the net's NAME:PIN nodes as that instance's pins (STA-1652). Cells stand where they are put until the legaliser has seen them.
-proc add_buffer {name master loads x y} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block ${name}_out]
-  $net setSigType CLOCK
-  [$inst findITerm A] connect [[lindex $loads 0] getNet]
-  [$inst findITerm Y] connect $net
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  $inst setLocation [grid_x [expr {round($x)}]] [grid_y [expr {round($y)}]]
-  $inst setPlacementStatus PLACED
-  return $inst
-}
-
 # Stages ahead of a buffer, spread evenly along the line back to a source point
 proc add_stages {name inst from count master} {
   lassign $from x0 y0
@@ -236,17 +217,6 @@ proc add_stages {name inst from count master} {
     set inst [add_buffer ${name}_stage_$stage $master [list [$inst findITerm A]] \
       [expr {$x0 + $part * ($x1 - $x0)}] [expr {$y0 + $part * ($y1 - $y0)}]]
   }
-}
-
-proc center_of {objects} {
-  set xs {}
-  set ys {}
-  foreach object $objects {
-    set box [$object getBBox]
-    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
-    lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
-  }
-  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 
 proc distance {from to} {

@@ -1,5 +1,5 @@
-# add_buffer and center_of come from flow/clock_trunk.tcl, which ran in this session
-# before the tree was built, and the branch procedures from flow/clock_branches.tcl.
+# The branch procedures come from flow/clock_branches.tcl, which flow/clock_trunk.tcl
+# sourced in this session before the tree was built.
 set block [ord::get_db_block]
 
 # LEAF SPLIT
@@ -75,91 +75,50 @@ set_case_analysis 0 [get_ports scan_mode]
 set_propagated_clock [all_clocks]
 
 # The trunk is released from its hold while the trims go in
-set held_nets {}
-foreach net [$block getNets] {
-  if {[$net isDoNotTouch] && [$net getSigType] eq "CLOCK"} {
-    lappend held_nets $net
-    $net setDoNotTouch 0
-  }
+set held_nets [release_trunk]
+
+# GATE SIZES
+# cg_in drives one head and a tail gate up to nine heads and a macro head, so at one size
+# the gate outputs spread 31 ps at SS on route-9's global routes (ICGx2 in LVT, 26 to 57
+# ps). Every gate takes the SLVT size whose delay comes nearest that of the slowest gate
+# at the largest size. The clock pin has the same capacitance at every size, so the gate
+# row's driver sees no change, and every size fits the gate column's width.
+set gate_sizes {ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
+proc gate_delay {gate} {
+  set name [$gate getName]
+  return [expr {[get_property [sta::find_pin $name/GCLK] arrival_max_rise] \
+    - [get_property [sta::find_pin $name/CLK] arrival_max_rise]}]
 }
+set gates {}
 foreach inst [$block getInsts] {
-  if {[string match clock_* [$inst getName]]} {
-    $inst setDoNotTouch 0
-    $inst setPlacementStatus PLACED
-  }
+  if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
 }
-
-set trim_buffer BUFx2_ASAP7_75t_L
-set trim_sizes {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
-# A head or the last repeater of a branch drives up to 100 um of branch wire, so it is no
-# smaller than BUFx6f. In run route-6 the trim sized 34 of 51 gclk heads down to BUFx4 on
-# branches of up to 200 um, and those branches arrived 20 to 54 ps later routed than
-# estimated. Sizes up to BUFx16f only where the trim asks for them keep the gates' loads,
-# and with them the spread of the gate outputs, small.
-set head_sizes {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-set macro_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
-
-set branches [branch_buffers]
-
-# Each branch aims at the middle of the latest branch as built, but no branch's latest pin
-# may pass the latest pin of the clock as built, so that the trim costs no insertion
-# delay. A stage goes in after the head or macro end where more than half a stage is
-# missing, and then the stage next to it and the buffer itself are sized for the best
-# match either way.
-set trims 0
-dict for {clock trimmed} $branches {
-  estimate_parasitics -placement
-  set arrivals [dict map {inst pins} $trimmed {branch_arrival $pins}]
-  lassign [branch_targets $trimmed] targets middle latest
-  set step 20.0
-  for {set round 0} {$round < 10} {incr round} {
-    set added {}
-    dict for {inst arrival} $arrivals {
-      if {[dict get $targets $inst] - $arrival < $step / 2} continue
-      set loads [loads_of [[$inst findITerm Y] getNet]]
-      lassign [center_of $loads] x y
-      lappend added [add_buffer [$inst getName]_trim_$round $trim_buffer $loads $x $y]
-    }
-    if {![llength $added]} break
-    incr trims [llength $added]
-    estimate_parasitics -placement
-    set arrivals [dict map {inst pins} $trimmed {branch_arrival $pins}]
-    set stage [lindex $added 0]
-    set step [expr {[get_property [sta::find_pin [$stage getName]/Y] arrival_max_rise] \
-      - [get_property [sta::find_pin [$stage getName]/A] arrival_max_rise]}]
-  }
-
-  dict for {inst pins} $trimmed {
-    set target [dict get $targets $inst]
-    set trim [[lindex [loads_of [[$inst findITerm Y] getNet]] 0] getInst]
-    if {[string match *_trim_* [$trim getName]]} {
-      best_size $trim $trim_sizes $pins $target
-    }
-    best_size $inst [expr {[string match *_head_* [$inst getName]] ? $head_sizes : $macro_sizes}] $pins $target
-  }
-  estimate_parasitics -placement
-  set arrivals [dict map {inst pins} $trimmed {branch_arrival $pins}]
-  utl::info FLW 925 [format "%s branch middles at %.1f to %.1f ps against %.1f ps at SS, latest pin %.1f ps, trim stage %.1f ps" \
-    $clock [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] \
-    $middle $latest $step]
+foreach gate $gates {
+  $gate swapMaster [[ord::get_db] findMaster [lindex $gate_sizes end]]
 }
+estimate_parasitics -placement
+set gate_target [tcl::mathfunc::max {*}[lmap gate $gates {gate_delay $gate}]]
+foreach gate $gates {
+  set best {}
+  foreach size $gate_sizes {
+    $gate swapMaster [[ord::get_db] findMaster $size]
+    set miss [expr {abs([gate_delay $gate] - $gate_target)}]
+    if {![llength $best] || $miss < [lindex $best 0]} { set best [list $miss $size] }
+  }
+  $gate swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+}
+set gate_delays [lmap gate $gates {gate_delay $gate}]
+utl::info FLW 928 [format "gate sizes: %d gates at %.1f to %.1f ps at SS against %.1f ps" [llength $gates] \
+  [tcl::mathfunc::min {*}$gate_delays] [tcl::mathfunc::max {*}$gate_delays] $gate_target]
+
+set trims [trim_branches trim {estimate_parasitics -placement}]
 
 # The trims and resized buffers are legalised, then held like the rest of the trunk. The
 # branch from a head to the root buffer of its local tree gets the trunk's wire rule, now
 # that the tool has left that net with the root buffer alone.
 detailed_placement
 global_connect
-set rule [$block findNonDefaultRule clock_trunk]
-foreach inst [$block getInsts] {
-  if {![string match clock_* [$inst getName]]} continue
-  $inst setPlacementStatus FIRM
-  $inst setDoNotTouch 1
-  lappend held_nets [[$inst findITerm Y] getNet]
-}
-foreach net $held_nets {
-  $net setNonDefaultRule $rule
-  $net setDoNotTouch 1
-}
+hold_trunk $held_nets [$block findNonDefaultRule clock_trunk]
 unset_case_analysis [get_ports scan_mode]
 utl::info FLW 926 "branch trim: $trims stages added"
 

@@ -40,8 +40,14 @@ place: floorplan
 	$(ORFS) place
 	cp $(FLOW_RESULTS)/3_place.odb $(FLOW_WORK)/placed.odb
 
+# The branch trim on the global routes runs in a session of its own after the tree step,
+# and its database takes the place of the tree step's.
 cts: place
 	$(ORFS) cts
+	test $(FLOW_RESULTS)/4_2_clock_balance.odb -nt $(FLOW_RESULTS)/4_1_cts.odb || \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_balance.tcl RUN_LOG_NAME_STEM=4_2_clock_balance
+	cmp -s $(FLOW_RESULTS)/4_2_clock_balance.odb $(FLOW_RESULTS)/4_cts.odb || \
+		cp $(FLOW_RESULTS)/4_2_clock_balance.odb $(FLOW_RESULTS)/4_cts.odb
 
 route: cts
 	$(ORFS) route
