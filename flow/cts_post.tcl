@@ -64,6 +64,41 @@ while {[llength $leaves]} {
 }
 utl::info FLW 927 "leaf split: $splits leaf buffers added, every leaf within $leaf_span um"
 
+# TREE SIZES
+# The tree builder made every local tree buffer a BUFx16f, whose input takes 2.3 fF
+# against 0.85 fF for a BUFx8. After the leaf split a level net carries up to seventeen
+# leaves, and on route-9's global routes such a net added up to 46 ps of wire delay, with
+# a 145 ps slew at its far leaf. Each local tree buffer is sized from the leaves upwards
+# to the smallest size whose slowest load pin stays within tree_slew at SS.
+set tree_sizes {BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set tree_slew 35.0
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::tree_height [dict create]
+set tree_cells [lmap inst [$block getInsts] {expr {[string match clkbuf_* [$inst getName]] ? $inst : [continue]}}]
+foreach inst $tree_cells { dict set ::tree_height $inst 0 }
+for {set pass 0} {$pass < 12} {incr pass} {
+  foreach inst $tree_cells {
+    set parent [driver_of [[$inst findITerm A] getNet]]
+    if {[dict exists $::tree_height $parent]} {
+      set level [expr {[dict get $::tree_height $inst] + 1}]
+      if {[dict get $::tree_height $parent] < $level} { dict set ::tree_height $parent $level }
+    }
+  }
+}
+set resized 0
+foreach inst [lsort -command {apply {{a b} {expr {[dict get $::tree_height $a] - [dict get $::tree_height $b]}}}} $tree_cells] {
+  set pins [lmap iterm [loads_of [[$inst findITerm Y] getNet]] {
+    sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+  set before [$inst getMaster]
+  foreach size $tree_sizes {
+    $inst swapMaster [[ord::get_db] findMaster $size]
+    if {[tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]] <= $tree_slew} break
+  }
+  if {[$inst getMaster] ne $before} { incr resized }
+}
+utl::info FLW 929 "tree sizes: $resized of [llength $tree_cells] local tree buffers resized"
+
 # BRANCH TRIM
 # The tree builder balances the tree below each branch end but not the ends against one
 # another, and a macro branch has no tree at all. Every branch is trimmed at SS after its
