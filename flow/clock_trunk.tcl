@@ -380,7 +380,15 @@ foreach net $trunk_nets {
   $net setDoNotTouch 1
 }
 set_routing_layers -clock M5-M7
-set_wire_rc -clock -layers {M5 M6}
+
+# CLOCK WIRE ESTIMATE
+# The tree builder and the trim estimate every clock wire with one resistance and
+# capacitance. The M5 and M6 average (15.6 ohm and 0.174 fF a micron) put the local trees'
+# delays 12.9 ps under their values on route-9's global routes, on average over the gclk
+# branches (17.5 ps rms), because the level nets climb from M2 and their routes are longer
+# than a Steiner tree. 22.3 ohm a micron, the length-weighted resistance of those routes,
+# and 0.25 fF a micron bring the mean to 0.5 ps (10.0 ps rms).
+set_wire_rc -clock -resistance 0.0223 -capacitance 0.25
 
 # LOCAL TREES
 # cts.tcl reads CTS_ARGS after this hook. The tree builder gets the branch ends alone:
