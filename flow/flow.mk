@@ -22,7 +22,8 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 
 CHECK_FLOORPLAN = openroad -no_init -no_splash -exit -python scripts/check_floorplan.py
 
-.PHONY: synth floorplan place cts route finish eco ci-place ci-place-checks ci-floorplan-case flow-report flow-image
+.PHONY: synth floorplan place cts route finish eco ci-place ci-place-checks ci-floorplan-case flow-report flow-image \
+	unit-cells
 
 # STAGES
 synth:
@@ -84,6 +85,19 @@ flow-report: place
 
 flow-image:
 	IMAGE_ODB=$(FLOW_WORK)/placed.odb IMAGE_PNG=$(FLOW_WORK)/placed.png $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/image.tcl RUN_LOG_NAME_STEM=image
+
+# Cells of each unit from the flow's synthesis with every module kept, in its own work
+# folder, and flops of each register group from a flat generic synthesis of the same
+# canonical RTLIL, which keeps the register names.
+UNITS_WORK = $(abspath $(BUILD))/units
+UNITS_RESULTS = $(UNITS_WORK)/results/asap7/bergamot_psw/base
+
+unit-cells:
+	$(ORFS) WORK_HOME=$(UNITS_WORK) SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 synth
+	UNITS_RTLIL=$(UNITS_RESULTS)/1_1_yosys_canonicalize.rtlil UNITS_JSON=$(UNITS_WORK)/flops.json \
+		yosys -q -l $(UNITS_WORK)/flops.log -c scripts/unit_registers.tcl
+	$(FLOW_PYTHON) scripts/count_cells.py $(UNITS_WORK)/reports/asap7/bergamot_psw/base/synth_stat.txt \
+		$(UNITS_WORK)/flops.json | tee $(UNITS_WORK)/cells.rst
 
 # SIGN-OFF
 # The flow from synthesis to the GDS after the ECO, the sign-off command over every check, then the
