@@ -77,9 +77,8 @@ Units
      - gclk, fclk
      - seal queue, burst forming, two-clock FIFO on two 128x64 register files, AXI4 write master
 
-``LANES`` is the sizing parameter (1 or 2). Lane ``i`` takes slot ``i``; with one lane the two slots of a beat
-are taken in turn. The value is set from the first synthesis to the one nearest 50,000 instances; the counts
-are in the run records.
+``LANES`` is the sizing parameter (1 or 2), and it is 1 for the reason given under Size. Lane ``i`` takes slot
+``i``; with one lane the two slots of a beat are taken in turn.
 
 Memories
 --------
@@ -113,6 +112,137 @@ A context row holds the last X, Y and Z (72 bits), the last index (16), the bloc
 the size code (2), the fill offset in bits (11), the running ratio (4) and the open flag (1). A bin marked full keeps
 a ratio of 15, which no record can produce (a code's ratio step is at most 11). A tail row holds
 the bits of the bin's open chunk.
+
+Size
+----
+
+The requirements estimated the block at about 50,000 instances. The first synthesis gave 104,189 cells with two
+lanes and 87,222 with one (run record *First synthesis and placement*), so ``LANES`` is 1, whose count is nearer the
+estimate. We replace the estimate by the size of the frozen RTL (commit 4228c9e) with one lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - cells
+     - source
+   * - flow synthesis, flat
+     - 87,544, of which 14,855 flops, 11 clock gates and 10 macros
+     - run route-9
+   * - the same, buffers and ties aside
+     - 79,586
+     - sign-off ``size`` of route-9
+
+The design has been neither padded to reach a size nor cut to meet the estimate. Every unit is built at the
+size that this specification gives, and the floorplan is sized from the synthesised area, so the 54% starting
+utilisation holds at the measured size. Most of the excess over the estimate is register state: the 26-entry
+seal queue, the banks' open-bin registers and captured rows, the eviction buffers and the 32-entry header FIFO
+hold 11,581 of the 14,855 flops, and the seal queue with its entry muxes takes about a quarter of the cells.
+
+The tables below are the output of ``make unit-cells`` on that RTL. The cells and the first flop column come
+from the flow's own synthesis (``read_slang`` on the file list of ``design.json``, the flow's ASAP7 mapping with
+LVT, RVT and SLVT cells at SS) run with every module kept, so each unit's count is its own mapped cells. The
+flat flop column and the register groups come from a flat generic synthesis of the same RTLIL, with the flow's
+coarse and fine steps and without mapping to the kit. Its 14,855 flops are exactly the flops of the flow's flat
+netlist. The kept modules add up to more than the flat netlist (95,193 cells against 87,544) because only a
+flat synthesis sees across module boundaries. The packer's byte strobes come in four groups of four equal bits,
+so the flat netlist keeps one flop per group in every seal queue entry, header FIFO entry, open burst and AXI
+output and prefetch stage (804 flops) and drops the muxes behind them. The other 15 flops are slot control bits
+in the encoder lane that no other unit reads.
+
+.. list-table:: cells by unit
+   :header-rows: 1
+
+   * - unit
+     - cells, modules kept
+     - flops, modules kept
+     - flops, flat
+   * - input parser
+     - 3,158
+     - 556
+     - 556
+   * - context banks (4)
+     - 21,276
+     - 3,548
+     - 3,548
+   * - encoder lane
+     - 5,282
+     - 845
+     - 830
+   * - packer: fill offset, funnel, tail merge
+     - 5,617
+     - 488
+     - 488
+   * - tail banks (4)
+     - 13,917
+     - 2,256
+     - 2,256
+   * - allocator and flush
+     - 6,122
+     - 537
+     - 537
+   * - seal queue (26 entries)
+     - 25,299
+     - 4,721
+     - 4,409
+   * - burst builder
+     - 922
+     - 157
+     - 133
+   * - two-clock FIFO: header FIFO, pointers, synchronisers
+     - 10,884
+     - 1,994
+     - 1,610
+   * - AXI writer
+     - 2,662
+     - 566
+     - 482
+   * - clock gates, clock muxes, reset synchronisers, top
+     - 42
+     - 6
+     - 6
+   * - SRAM and register-file wrappers
+     - 12
+     - 0
+     - 0
+   * - total
+     - 95,193
+     - 15,674
+     - 14,855
+
+.. list-table:: flops by register group, flat
+   :header-rows: 1
+
+   * - register group
+     - flops
+   * - seal queue, 26 entries and pointers
+     - 4,409
+   * - open-bin registers and captured rows of the eight banks
+     - 2,344
+   * - context eviction buffers (3 entries) and position queues (2 entries)
+     - 2,308
+   * - header FIFO, 32 entries
+     - 1,408
+   * - tail eviction buffers (2 entries)
+     - 1,112
+   * - encoder lane: slot pipeline, raw fields, delta and code
+     - 830
+   * - skid buffer, C0 record and parser state
+     - 556
+   * - allocator and flush state
+     - 537
+   * - packer: C8 tests, funnel window, tail merge
+     - 488
+   * - AXI prefetch and output registers
+     - 482
+   * - FIFO pointers, synchronisers and reset handshake
+     - 208
+   * - burst builder
+     - 133
+   * - bank stage flags and capture control
+     - 40
+   * - total
+     - 14,855
 
 Pipeline
 --------

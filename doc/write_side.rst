@@ -312,9 +312,9 @@ without sizing or scan.
 Known limitations
 -----------------
 
-- The 26-entry seal queue holds 4,706 bits in flops and costs about 12,800 cells, roughly a quarter of the
-  block's planned 50,000 instances. The architecture plan assumed a two-entry seal queue, and its cell area
-  estimate should be checked against the first synthesis of the whole block.
+- The 26-entry seal queue holds 4,706 bits. In the flow's mapping of the whole block it takes 25,299 of the
+  95,193 cells with every module kept, and 4,409 of the 14,855 flops of the flat netlist, where equal strobe
+  bits share a flop (*Bergamot-PSW specification*, Size).
 - The acknowledge and settle counts guard against synchroniser skew that RTL simulation does not model. Their
   margins rest on the minimum reset widths above.
 - An fclk reset that falls in the few cycles after a B response with an error can drop that response's
