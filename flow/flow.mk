@@ -23,7 +23,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 CHECK_FLOORPLAN = openroad -no_init -no_splash -exit -python scripts/check_floorplan.py
 
 .PHONY: synth floorplan place cts route finish eco ci-place ci-place-checks ci-floorplan-case flow-report flow-image \
-	unit-cells
+	unit-cells image
 
 # STAGES
 synth:
@@ -86,6 +86,14 @@ flow-report: place
 flow-image:
 	IMAGE_ODB=$(FLOW_WORK)/placed.odb IMAGE_PNG=$(FLOW_WORK)/placed.png $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/image.tcl RUN_LOG_NAME_STEM=image
 
+# The routed design after the ECO, without its supply nets, with the gclk trunk drawn
+# over it. This is the README's picture.
+ROUTED_DEF ?= $(FLOW_FINAL)/6_final.def
+ROUTED_PNG ?= doc/images/routed.png
+
+image:
+	$(FLOW_PYTHON) flow/image.py $(ROUTED_DEF) $(ROUTED_PNG)
+
 # Cells of each unit from the flow's synthesis with every module kept, in its own work
 # folder, and flops of each register group from a flat generic synthesis of the same
 # canonical RTLIL, which keeps the register names.
@@ -101,10 +109,10 @@ unit-cells:
 
 # SIGN-OFF
 # The flow from synthesis to the GDS after the ECO, the sign-off command over every check, then the
-# project's own measurements of what the command does not judge. Every step runs even
-# when an earlier one fails, and make signoff fails if any did. The steps read the
-# databases that make eco left and do not run the flow again themselves.
-SIGNOFF_STEPS := signoff-run signoff-clocks signoff-targets scan fourstate views
+# project's own measurements of what the command does not judge, and the layout picture.
+# Every step runs even when an earlier one fails, and make signoff fails if any did. The
+# steps read the databases that make eco left and do not run the flow again themselves.
+SIGNOFF_STEPS := signoff-run signoff-clocks signoff-targets scan fourstate views image
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 
