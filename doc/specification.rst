@@ -117,8 +117,8 @@ Size
 ----
 
 The requirements estimated the block at about 50,000 instances. The first synthesis gave 104,189 cells with two
-lanes and 87,222 with one (run record *First synthesis and placement*), so ``LANES`` is 1, whose count is nearer the
-estimate. We replace the estimate by the size of the frozen RTL (commit 4228c9e) with one lane:
+lanes and 87,222 with one (run record *First synthesis and placement*), so ``LANES`` is 1, whose count is nearer
+the estimate. We replace the estimate by the size of the frozen RTL (commit 4228c9e) with one lane:
 
 .. list-table::
    :header-rows: 1
