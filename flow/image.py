@@ -107,7 +107,8 @@ def read_def(path, outputs):
                 driver = trunk_driver(connections[net], components, outputs)
             if not routed:
                 text = stripped.split(" + ")[0]
-                connections[net] += [(unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text)]
+                pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text)
+                connections[net] += [(unescape(inst), pin) for inst, pin in pins]
             elif driver:
                 # Only the trunk's nets keep their wires; vias and patches are left out.
                 body = re.sub(r"RECT \([^)]*\)", "", stripped.split("ROUTED")[-1]).strip()
@@ -307,7 +308,8 @@ def main():
     for name, _ in ROUTING:
         index = find(name)
         if index is not None:
-            top.shapes(index).insert((db.Region(top.begin_shapes_rec_touching(index, window)) & clip).transformed(magnify_dbu))
+            routing = db.Region(top.begin_shapes_rec_touching(index, window)) & clip
+            top.shapes(index).insert(routing.transformed(magnify_dbu))
     for component in components.values():
         box = cell_box(component, sizes)
         if box.overlaps(window):
@@ -329,11 +331,13 @@ def main():
                ("repeater, end", "end")] + [(branch, "wire") for branch, _, _ in BRANCHES[1:]]
     for text, kind in entries:
         if kind == "wire":
-            insert(wire_layers[text], [db.DPath([db.DPoint(left - 2, row_y), db.DPoint(left + 6, row_y)], MAIN["wire"]).polygon()])
+            line = db.DPath([db.DPoint(left - 2, row_y), db.DPoint(left + 6, row_y)], MAIN["wire"])
+            insert(wire_layers[text], [line.polygon()])
         elif kind == "gate":
             insert(gate_layer, [db.DPolygon(db.DBox(left + 0.2, row_y - 0.7, left + 3.8, row_y + 0.7))])
         else:
-            insert(marker_layers["root" if kind == "root" else "free-running"], [marker(kind, left + 2, row_y, MAIN[kind])])
+            layer = marker_layers["root" if kind == "root" else "free-running"]
+            insert(layer, [marker(kind, left + 2, row_y, MAIN[kind])])
         top.shapes(legend_layer).insert(db.DText(text, left + 10, row_y - 1.2))
         row_y -= 6.2
 
