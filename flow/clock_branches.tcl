@@ -1,3 +1,10 @@
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+
 proc loads_of {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -122,7 +129,10 @@ proc trim_branches {stem estimate} {
   # estimated. Sizes up to BUFx16f only where the trim asks for them keep the gates' loads,
   # and with them the spread of the gate outputs, small.
   set head_sizes {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-  set macro_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+  # A macro end buffer drives a 25 fF clock pin. Its trim stages go ahead of it, since a
+  # trim stage between it and the pin left SRAM clock pins at up to 77.8 ps of slew at TT
+  # on route-9.
+  set macro_sizes {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 
   set trims 0
   dict for {clock trimmed} [branch_buffers] {
@@ -134,8 +144,13 @@ proc trim_branches {stem estimate} {
       set added {}
       dict for {inst arrival} $arrivals {
         if {[dict get $targets $inst] - $arrival < $step / 2} continue
-        set loads [loads_of [[$inst findITerm Y] getNet]]
-        lassign [center_of $loads] x y
+        if {[string match *_macro_* [$inst getName]]} {
+          set loads [list [$inst findITerm A]]
+          lassign [center_of [list $inst]] x y
+        } else {
+          set loads [loads_of [[$inst findITerm Y] getNet]]
+          lassign [center_of $loads] x y
+        }
         lappend added [add_buffer [$inst getName]_${stem}_$round $trim_buffer $loads $x $y]
       }
       if {![llength $added]} break
@@ -149,7 +164,11 @@ proc trim_branches {stem estimate} {
 
     dict for {inst pins} $trimmed {
       set target [dict get $targets $inst]
-      set trim [[lindex [loads_of [[$inst findITerm Y] getNet]] 0] getInst]
+      if {[string match *_macro_* [$inst getName]]} {
+        set trim [driver_of [[$inst findITerm A] getNet]]
+      } else {
+        set trim [[lindex [loads_of [[$inst findITerm Y] getNet]] 0] getInst]
+      }
       if {[string match *trim_* [$trim getName]]} {
         best_size $trim $trim_sizes $pins $target
       }

@@ -27,12 +27,6 @@ set ::branch_stage_length [expr {60 * $micron}]  ;# branch wire between two stag
 # ROOTS AND GATES
 # Each root mux is the one load of its clock port. The regional gates are the ICG cells
 # on the gclk mux output, and the free-running registers are its other loads.
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-  }
-  return NULL
-}
 
 proc root_mux {port} {
   set loads [loads_of [[[ord::get_db_block] findBTerm $port] getNet]]

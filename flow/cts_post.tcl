@@ -115,10 +115,12 @@ set held_nets [release_trunk]
 # GATE SIZES
 # cg_in drives one head and a tail gate up to nine heads and a macro head, so at one size
 # the gate outputs spread 31 ps at SS on route-9's global routes (ICGx2 in LVT, 26 to 57
-# ps). Every gate takes the SLVT size whose delay comes nearest that of the slowest gate
-# at the largest size. The clock pin has the same capacitance at every size, so the gate
-# row's driver sees no change, and every size fits the gate column's width.
-set gate_sizes {ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
+# ps). Every gate takes the size and flavour whose delay comes nearest that of the slowest
+# gate at the largest SLVT size. The clock pin has the same capacitance at every size, so
+# the gate row's driver sees no change, and every size fits the gate column's width. The
+# RVT and LVT ICGx2 are there for cg_in, which with its one head is faster than the
+# others even as the smallest SLVT gate (21.9 against 34.3 ps, run cts-12).
+set gate_sizes {ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
 proc gate_delay {gate} {
   set name [$gate getName]
   return [expr {[get_property [sta::find_pin $name/GCLK] arrival_max_rise] \

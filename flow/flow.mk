@@ -93,9 +93,9 @@ flow-image:
 	IMAGE_ODB=$(FLOW_WORK)/placed.odb IMAGE_PNG=$(FLOW_WORK)/placed.png $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/image.tcl RUN_LOG_NAME_STEM=image
 
 # The routed design after the ECO, without its supply nets, with the gclk trunk drawn
-# over it. This is the README's picture.
+# over it. The README's picture is this file, copied into doc/images once its run is recorded.
 ROUTED_DEF ?= $(FLOW_FINAL)/6_final.def
-ROUTED_PNG ?= doc/images/routed.png
+ROUTED_PNG ?= $(BUILD)/routed.png
 
 image:
 	$(FLOW_PYTHON) flow/image.py $(ROUTED_DEF) $(ROUTED_PNG)
