@@ -767,6 +767,19 @@ def gen_config():
         case.push([(bin_index, m.PRIMITIVE, 40), (bin_index, m.VERTEX, 70)], idle=1)
     case.flush()
     case.check()
+
+    # C0 timing (specification, Pipeline; interface, Status): a beat taken at a gclk edge into an empty
+    # pipeline is in the input register C0 until the next edge, where a reserved record is dropped and a
+    # configuration write takes effect; the status bits are registers, so each effect shows right after that
+    # next edge (CHECK with one idle cycle). A beat held back in the skid buffer would show one cycle later.
+    case.raw_beat(0b01, m.make_reserved(case.junk(94)), case.junk(96), idle=8)
+    case.check(idle=1)
+    case.config(m.REG_STATUS_CLEAR, m.TYPE_ERROR, idle=8)
+    case.check(idle=1)
+    case.config(0x40, case.junk(32), idle=8)
+    case.check(idle=1)
+    case.config(m.REG_STATUS_CLEAR, m.REG_ERROR | m.FLUSH_DONE, idle=8)
+    case.check(idle=1)
     case.finish()
     return case
 
