@@ -6,11 +6,11 @@ SIGNOFF_CONFIG := signoff/bergamot_psw.toml
 RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 CELL_MODELS := $(wildcard models/*.sv)
 
-.PHONY: test lock lint model-test bench mutants coverage fourstate scan scan-case early cases
+.PHONY: test lock lint model-test bench mutants coverage fourstate scan scan-case early cases write-side assertions
 
 # CI TEST
 # The flow through placement runs beside the simulation checks.
-TEST_STEPS := ci-place early lint model-test bench fourstate mutants coverage
+TEST_STEPS := ci-place early lint model-test bench fourstate mutants coverage write-side assertions
 TEST_JOBS ?= 3
 
 test:
@@ -40,6 +40,15 @@ mutants:
 
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(BUILD)/signoff_coverage
+
+# The RTL's own assertions live (Verilator --assert) on every bench run, and each one seen to stop a run
+# whose internal state the bench forces to break its rule (tests/assert/run.sh).
+assertions:
+	OUT=$(BUILD)/assertions sh tests/assert/run.sh
+
+# WRITE-SIDE UNIT BENCH (Verilator): burst builder, two-clock FIFO and AXI writer against a random AXI slave
+write-side:
+	BUILD_DIR=$(BUILD)/unit_write bash tests/unit/run_write_side.sh
 
 # Constraints and taps of the placed database, in every mode and corner
 early: place
