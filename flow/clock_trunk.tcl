@@ -22,7 +22,7 @@ array set ::clock_cell {
 # against 12 ps estimated, behind long level nets.
 set tree_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set stage_length [expr {200 * $micron}]          ;# trunk wire between two stages
-set ::branch_stage_length [expr {60 * $micron}]  ;# branch wire between two stages
+set ::branch_stage_length [expr {100 * $micron}] ;# branch wire between two stages
 
 # ROOTS AND GATES
 # Each root mux is the one load of its clock port. The regional gates are the ICG cells
@@ -244,9 +244,8 @@ proc split_loads {loads} {
 # rule. In run route-6 every branch was one wire, and the longest register branches, 140
 # to 200 um to the tail banks, arrived 27 to 58 ps later routed than estimated at the
 # tree step, which the trim could not see; a repeater halves the wire delay of such a
-# branch and the share of it that the estimate misses. At 100 um a stage, the far tail
-# branches of route-9 still added 29 to 46 ps of wire between two repeaters on their
-# global routes, with slews of 88 to 139 ps at the next buffer, so a stage is now 60 um.
+# branch and the share of it that the estimate misses. With stages of 60 um (run cts-13)
+# the farthest tail branch reached its last repeater 35 ps later on its global route.
 proc branch_stages {from to} {
   return [expr {max(0, int(ceil([distance $from $to] / $::branch_stage_length)) - 1)}]
 }

@@ -64,14 +64,17 @@ while {[llength $leaves]} {
 }
 utl::info FLW 927 "leaf split: $splits leaf buffers added, every leaf within $leaf_span um"
 
-# TREE SIZES
+# LEAF SIZES AND LEVEL PLACES
 # The tree builder made every local tree buffer a BUFx16f, whose input takes 2.3 fF
 # against 0.85 fF for a BUFx8. After the leaf split a level net carries up to seventeen
-# leaves, and on route-9's global routes such a net added up to 46 ps of wire delay, with
-# a 145 ps slew at its far leaf. Each local tree buffer is sized from the leaves upwards
-# to the smallest size whose slowest load pin stays within tree_slew at SS.
-set tree_sizes {BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-set tree_slew 35.0
+# leaves, and on the global routes of run cts-12 the registers of one branch spread by up
+# to 83 ps, mostly on such level nets (on route-9 one added 46 ps of wire delay, with a
+# 145 ps slew at its far leaf). Every leaf takes the smallest size whose slowest clock
+# pin stays within leaf_slew at SS. Every level buffer keeps its size and moves to the
+# centre of its loads, as the leaves did, from the lowest level up. Run cts-13 sized the
+# level buffers down as well, and its trees came out up to 40 ps slower.
+set leaf_sizes {BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set leaf_slew 35.0
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::tree_height [dict create]
@@ -87,17 +90,24 @@ for {set pass 0} {$pass < 12} {incr pass} {
   }
 }
 set resized 0
+set moved 0
 foreach inst [lsort -command {apply {{a b} {expr {[dict get $::tree_height $a] - [dict get $::tree_height $b]}}}} $tree_cells] {
-  set pins [lmap iterm [loads_of [[$inst findITerm Y] getNet]] {
-    sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+  set loads [loads_of [[$inst findITerm Y] getNet]]
+  if {[dict get $::tree_height $inst] > 0} {
+    lassign [center_of [lmap iterm $loads {$iterm getInst}]] x y
+    $inst setLocation [grid_x [expr {round($x)}]] [grid_y [expr {round($y)}]]
+    incr moved
+    continue
+  }
+  set pins [lmap iterm $loads {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
   set before [$inst getMaster]
-  foreach size $tree_sizes {
+  foreach size $leaf_sizes {
     $inst swapMaster [[ord::get_db] findMaster $size]
-    if {[tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]] <= $tree_slew} break
+    if {[tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]] <= $leaf_slew} break
   }
   if {[$inst getMaster] ne $before} { incr resized }
 }
-utl::info FLW 929 "tree sizes: $resized of [llength $tree_cells] local tree buffers resized"
+utl::info FLW 929 "leaf sizes: $resized leaves resized; $moved level buffers moved to the centre of their loads"
 
 # BRANCH TRIM
 # The tree builder balances the tree below each branch end but not the ends against one
