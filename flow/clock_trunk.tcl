@@ -169,7 +169,7 @@ set fclk_root_x [expr {$x + $select_w + $mux_w}]
 # The gates stand in one column at the centroid of the L, but no further than 100 um
 # from the west pins, since cg_in takes its enable from the binner port. The column is
 # centred on the gclk pin's row with one gate a row and each gate's head buffers east of
-# it. The middle row holds the free-running heads.
+# it. The middle row holds the one driver of all gates and the free-running heads.
 set box_area [expr {double($::plan(core_x1) - $::plan(core_x0)) * ($::plan(core_y1) - $::plan(core_y0))}]
 set notch_area [expr {double($::plan(core_x1) - $::plan(notch_x0)) * ($::plan(core_y1) - $::plan(notch_y0))}]
 set l_centroid [expr {($box_area * ($::plan(core_x0) + $::plan(core_x1)) / 2 \
@@ -308,22 +308,19 @@ dict for {region spec} $regions {
 }
 
 # GCLK TRUNK
-# The root buffer beside the mux drives every gate and the free-running heads itself,
-# over the trunk wire east to the gate row, as long as the gate row stands within one
-# stage length. Up to run cts-15 a BUFx16f in the gate row stood between them, and on the
-# global routes it cost every gclk path 42.6 ps at SS, 12.8 ps of trunk wire and 29.8 ps
-# of its own. A farther gate row gets that driver back, with repeaters every stage length.
+# The trunk runs east from the root buffer beside the mux to the driver in the gate
+# row, with a repeater every stage length. The driver feeds every gate and the
+# free-running heads over short wires of nearly equal length.
 set loads [lmap gate $gates {$gate findITerm CLK}]
 foreach inst [$block getInsts] {
   if {[string match clock_gclk_free_head_* [$inst getName]]} { lappend loads [$inst findITerm A] }
 }
-set stages [expr {int(ceil(($gate_x - $gclk_root_x) / $stage_length)) - 1}]
-if {$stages > 0} {
-  set driver [add_buffer clock_gclk_driver $::clock_cell(trunk) $loads $gate_x $middle_y]
-  add_stages clock_gclk $driver [list $gclk_root_x $gclk_y] $stages $::clock_cell(trunk)
-  set loads [list [[$block findInst clock_gclk_stage_1] findITerm A]]
-}
-add_buffer clock_gclk_root $::clock_cell(root) $loads $gclk_root_x $gclk_y
+set driver [add_buffer clock_gclk_driver $::clock_cell(trunk) $loads $gate_x $middle_y]
+add_stages clock_gclk $driver [list $gclk_root_x $gclk_y] \
+  [expr {int(ceil(($gate_x - $gclk_root_x) / $stage_length)) - 1}] $::clock_cell(trunk)
+set first [$block findInst clock_gclk_stage_1]
+if {$first eq "NULL"} { set first $driver }
+add_buffer clock_gclk_root $::clock_cell(root) [list [$first findITerm A]] $gclk_root_x $gclk_y
 
 # FCLK
 # fclk has the same branches, with its heads beside the mux at the south pin.
