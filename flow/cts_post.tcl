@@ -125,12 +125,16 @@ set held_nets [release_trunk]
 # GATE SIZES
 # cg_in drives one head and a tail gate up to nine heads and a macro head, so at one size
 # the gate outputs spread 31 ps at SS on route-9's global routes (ICGx2 in LVT, 26 to 57
-# ps). Every gate takes the size and flavour whose delay comes nearest that of the slowest
-# gate at the largest SLVT size. The clock pin has the same capacitance at every size, so
-# the gate row's driver sees no change, and every size fits the gate column's width. The
-# RVT and LVT ICGx2 are there for cg_in, which with its one head is faster than the
-# others even as the smallest SLVT gate (21.9 against 34.3 ps, run cts-12).
-set gate_sizes {ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
+# ps). Every gate takes the size whose delay comes nearest that of the slowest gate at
+# the largest SLVT size. The clock pin has the same capacitance at every size, so the gate
+# row's driver sees no change, every size fits the gate column's width, and a gate's
+# delay does not depend on the others' sizes. All gates take one size at a time, and the
+# wires are estimated again before the delays are read, since a swapped cell's nets lose
+# their parasitics until then. The LVT ICGx2 of the RTL is there for cg_in, which with
+# its one head is faster than the others even at the smallest SLVT size. RVT is left out,
+# because its enable setup (72.6 ps on cg_in in run cts-15) exceeds the 52 ps that the
+# cg_in budget allows.
+set gate_sizes {ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
 proc gate_delay {gate} {
   set name [$gate getName]
   return [expr {[get_property [sta::find_pin $name/GCLK] arrival_max_rise] \
@@ -140,20 +144,22 @@ set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
 }
-foreach gate $gates {
-  $gate swapMaster [[ord::get_db] findMaster [lindex $gate_sizes end]]
+set gate_delays [dict create]
+foreach size $gate_sizes {
+  foreach gate $gates { $gate swapMaster [[ord::get_db] findMaster $size] }
+  estimate_parasitics -placement
+  foreach gate $gates { dict set gate_delays $gate $size [gate_delay $gate] }
 }
-estimate_parasitics -placement
-set gate_target [tcl::mathfunc::max {*}[lmap gate $gates {gate_delay $gate}]]
+set gate_target [tcl::mathfunc::max {*}[lmap gate $gates {dict get $gate_delays $gate [lindex $gate_sizes end]}]]
 foreach gate $gates {
   set best {}
   foreach size $gate_sizes {
-    $gate swapMaster [[ord::get_db] findMaster $size]
-    set miss [expr {abs([gate_delay $gate] - $gate_target)}]
+    set miss [expr {abs([dict get $gate_delays $gate $size] - $gate_target)}]
     if {![llength $best] || $miss < [lindex $best 0]} { set best [list $miss $size] }
   }
   $gate swapMaster [[ord::get_db] findMaster [lindex $best 1]]
 }
+estimate_parasitics -placement
 set gate_delays [lmap gate $gates {gate_delay $gate}]
 utl::info FLW 928 [format "gate sizes: %d gates at %.1f to %.1f ps at SS against %.1f ps" [llength $gates] \
   [tcl::mathfunc::min {*}$gate_delays] [tcl::mathfunc::max {*}$gate_delays] $gate_target]
