@@ -166,7 +166,9 @@ Findings from the layout runs
 -----------------------------
 
 The plan's floorplan and trunk were changed where layout runs showed a failing case. These rows record them in
-the same form.
+the same form. The trunk changes of runs cts-12 to cts-16 (gates sized for their loads, a branch trim on the
+global routes, leaves sized for their loads, no gate row driver) were read against the requirements and the
+specification by a reviewer who had no part in them, and L3 to L6 are that review's findings.
 
 .. list-table::
    :header-rows: 1
@@ -190,3 +192,33 @@ the same form.
      - high
      - Trims stand after the head, beside the loads it drives.
      - runs route-2 and cts-3
+   * - L3
+     - Without the gate row driver the gclk root buffer drove 11 gate clock pins, 2 heads and 100 um of wire: 201
+       ps of slew at the gate clock pins (28.6 ps with the driver), gate outputs at 175.7 to 194.2 ps (150.9 to
+       157.8 ps), the latest gclk pin at 405.0 ps (375.4 ps) on the tree and 366.7 ps (361.5 ps) on the global
+       routes, and setup repair from -126.4 ps (-46.0 ps) at the ``cg_tail[0]`` enable.
+     - high
+     - The driver stays in the gate row (the change was reverted).
+     - runs cts-15 and cts-16 on one placement; ``scripts/measure_clocks.tcl``
+   * - L4
+     - Gate and branch sizes were chosen from timing read right after a cell swap, while the swapped cell's nets
+       had no wire: the gate sizing of cts-16 reported 29.0 to 49.0 ps against 46.6 ps where the database held
+       50.9 to 69.4 ps, and a branch middle read 18 to 22 ps early after a swap and back.
+     - medium
+     - The gates are sized from one estimate per size for all gates at once (commit 85a2354). The branch trim's
+       sizing still reads timing between estimates; open.
+     - gate figures of the tree step against ``scripts/measure_clocks.tcl`` on the same database
+   * - L5
+     - Gates sized by delay alone took RVT cells: the enable setup of ``cg_in`` grew from the 52 ps of its
+       budget to 72.6 ps (cts-15), and its enable slack fell from +183.0 ps to +60.4 ps (cts-16).
+     - medium
+     - No RVT gate; ``cg_in`` keeps the LVT ICGx2 of the RTL or an SLVT size.
+     - the ``cg_in`` gating check at SS with the built tree; setup repair of the tree step
+   * - L6
+     - With the branches trimmed again on the global routes, gclk still reached 403.0 ps of insertion delay and
+       116.8 ps of skew at SS there (cts-12): up to 84 ps of spread inside a branch and 33 ps of derate below
+       the common point.
+     - medium
+     - Leaves sized for their loads and level buffers at the centre of theirs (cts-15: 379.8 ps and 108.7 ps);
+       R11 stays open.
+     - ``scripts/measure_clocks.tcl`` with ``MEASURE_PARASITICS=global_route``
