@@ -11,8 +11,9 @@ Structure
 ---------
 
 gclk enters at the middle of the west edge and fclk on the south edge beside the FIFO. Every clock buffer is
-SLVT for the insertion delay, since the first trunk, with LVT buffers, reached 431 ps at SS. The root muxes and
-gates are the LVT cells that the RTL wrappers name, and they stay as they are.
+SLVT for the insertion delay, since the first trunk, with LVT buffers, reached 431 ps at SS. The root muxes are
+the LVT cells that the RTL wrappers name. The gates are the RTL's LVT ICGx2 until the tree step sizes them for
+their loads (below).
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +32,7 @@ gates are the LVT cells that the RTL wrappers name, and they stay as they are.
      - BUFx16f
      - middle row of the gate column, the one driver of every gate
    * - regional gates
-     - ICGx2 (RTL)
+     - ICGx2 (RTL), sized LVT ICGx2 or SLVT ICGx2 to ICGx5 for their loads
      - one column, one gate a row, centred on the gclk pin's row
    * - register heads
      - BUFx10, sized BUFx6f to BUFx16f by the trim
@@ -43,7 +44,7 @@ gates are the LVT cells that the RTL wrappers name, and they stay as they are.
      - BUFx6f, ends sized by the trim
      - head beside the register heads, end beside the macro clock pin
    * - local trees
-     - BUFx8 to BUFx16f
+     - BUFx16f levels, leaves sized BUFx8 to BUFx16f for their loads
      - built by ``clock_tree_synthesis`` below each register head or last repeater
 
 The gate column stands at the centroid of the L in x, but no further than 100 um from the west pins, since
@@ -81,7 +82,9 @@ The tool balances each local tree, but not the trees against one another, and a 
 the tree, ``cts_post.tcl`` brings every branch to the middle of the latest branch of its clock at SS, in
 functional mode, where a branch's arrival is the middle of the late arrivals at its clock pins. No branch may
 pass the latest pin of the clock as built, so the trim costs no insertion delay. LVT BUFx2 stages (about 21 ps
-each) go in after a head, the last repeater of a long branch or a macro end buffer, beside the loads it drives,
+each) go in after a head or the last repeater of a long branch, beside the loads it drives, and ahead of a macro
+end buffer, which keeps BUFx6f or more at the 25 fF clock pin (trims after it left SRAM clock pins at up to 77.8 ps
+of slew at TT on route-9),
 where more than half a stage is missing, and then the stage next to that buffer and the buffer itself are sized
 for the best match: a head or last repeater from BUFx6f to BUFx16f, since it drives up to 100 um of branch (down
 to BUFx4 until run route-6, when 34 of 51 heads ended as BUFx4 on branches of up to 200 um). The first trims
@@ -98,9 +101,12 @@ During the tree step every trunk and branch net has the rule ``clock_trunk``: tw
 spacing on M5 to M7 (0.048 um on M5, 0.064 um on M6 and M7). The global router of this release could not route
 the block with the rule (runs route-1 to route-3): it charged single grid cells about 200 for one rule net and
 took the rule off one net per thirty iterations. ``flow/route_setup.tcl`` therefore takes the rule off every
-net before global routing, and the trunk is routed at the default width and spacing. The flow and the
-measurement estimate clock nets with the M5 and M6 resistance at the minimum width before routing, so the
-figures measured on the tree already stand for such wires. Clock nets above the leaves stay on M5 to M7, the
+net before global routing, and the trunk is routed at the default width and spacing. The tree step
+estimates every clock wire at 22.3 ohm and 0.25 fF a micron: 22.3 ohm is the length-weighted resistance of the
+level nets' global routes on route-9, and 0.25 fF fits the local trees' delays on those routes with no mean bias
+(0.5 ps, 10.0 ps rms over the gclk branches, against 12.9 ps early and 17.5 ps rms with the M5 and M6 average that
+the platform gives). The measurement keeps the M5 and M6 average for the tree database, so its figures there are
+comparable with earlier runs. Clock nets above the leaves stay on M5 to M7, the
 clock layer range that the tree step sets.
 
 Place in the flow
@@ -119,8 +125,11 @@ Place in the flow
      - ``clock_trunk.tcl`` builds the trunk, heads and macro branches, legalises and fixes them, sets the wire
        rule and the clock layers, and hands the heads' nets to the tool through ``CTS_ARGS``
    * - ``POST_CTS_TCL``
-     - ``cts_post.tcl`` trims the branches, reads the SDC again with the tree built, repairs timing and
-       legalises
+     - ``cts_post.tcl`` splits the leaves, sizes them and the gates, trims the branches, reads the SDC again
+       with the tree built, repairs timing and legalises
+   * - ``make cts``, after the tree step
+     - ``clock_balance.tcl``, in a session of its own, takes the trims out, routes the design globally, trims
+       the branches again on those routes and writes the tree step's database again
    * - ``SKIP_CTS_REPAIR_TIMING = 1``
      - timing repair waits for the SDC that sees the built tree
 
@@ -319,20 +328,41 @@ there, against 389.9 ps and 125.8 ps extracted after detailed routing, so the ro
 placement estimate, but the local trees below them by 10 to 50 ps, differently for each branch, so the branch
 middles that the trim had brought within 27 ps spread from 313 to 392 ps at SS (cts-11).
 
-A second branch trim on the global routes was tried, in the global route step's hook before the flow's own
-global route: the design routed globally, the tree step's trim rule applied on those routes, the new stages
-legalised. On cts-11's tree it brought the gclk branch middles to 361 to 385 ps at SS with incremental global
-routes between the trim rounds, and to 365 to 403 ps with a whole global route for each round, whose routes
-differ from round to round. Both trials then stopped in the flow's repair with ``EST-0104`` (inconsistent
-parasitics state), so the trim is not in the flow. A stage of its own between the tree and the global route,
-in a session of its own, is the next attempt. Since the trim only adds delay, the insertion delay stays where
-the latest branch is (392.5 ps on cts-11's global routes), and the trunk itself has to become shorter to meet
-350 ps.
+Since commit 6d3d59a the second trim is a stage of its own (``flow/clock_balance.tcl``), run by ``make cts``
+after the tree step in a session of its own, which writes the tree step's database again. It takes out the
+placement trims, routes the whole design globally as the flow's global route does (no wire rule, clock nets on
+M5 to M7), and trims every branch again on those routes, with an incremental global route of the changed nets
+after each round. The flow's global route then starts afresh from that database, so its repair sees no
+incremental state (the ``EST-0104`` of the two earlier trials in the global route's hook).
+
+Gate sizes and leaves
+---------------------
+
+The gates differ in their loads: ``cg_in`` drives one head and a tail gate up to nine heads and a macro head, so
+at one size their outputs spread 31 ps at SS on route-9's global routes. After the leaf split, ``cts_post.tcl``
+gives every gate the size whose delay comes nearest that of the slowest gate at the largest SLVT size: the LVT
+ICGx2 of the RTL or an SLVT ICGx2 to ICGx5. The ICG's clock pin has the same capacitance at every size, so the
+driver sees no change. All gates take one size at a time and the wires are estimated again before their delays
+are read. RVT is left out, because its enable setup (72.6 ps on ``cg_in``) exceeds the 52 ps of the ``cg_in``
+budget.
+
+The tree builder makes every local tree buffer a BUFx16f, whose input takes 2.34 fF. After the leaf split a
+level net carries up to seventeen leaves, and on the global routes such nets added up to 46 ps of wire with slews
+of 130 to 160 ps at the far leaf. Every leaf is now sized to the smallest of BUFx8, BUFx10, BUFx12f and BUFx16f
+that keeps 35 ps of slew at its clock pins at SS (BUFx8, 0.85 fF of input, for 1,111 leaves of cts-15), and every
+level buffer keeps its BUFx16f and stands at the centre of its loads.
+
+runs/cts-12.rst has the probes and the six runs behind these changes (cts-12 to cts-17), including two that were
+dropped: branch stages of 60 um, and every tree buffer sized down.
 
 Open points
 -----------
 
-* Routed and extracted, gclk misses its insertion delay and skew limits at SS (389.9 ps and 125.8 ps in
-  route-8) and its skew at TT and FF, while the tree meets them on placement estimates.
-* The branch trim on the global routes stopped the flow's repair (``EST-0104``) and is not in the flow.
-* Hold repair after the tree adds about 3,300 buffers, most on scan paths between regions.
+* On cts-15's global routes gclk is 379.8 ps and 108.7 ps at SS (98.5 ps and 92.2 ps of skew at TT and FF), against
+  350 ps and 80 ps. The far tail branches, 200 to 300 um from the gate row, reach their local trees 30 to 65 ps after
+  the near ones, and three local trees still spread 45 to 52 ps on the global routes.
+* A trim on one global route holds to about 20 ps: the flow's own global route gave the latest pin of cts-15 18 ps
+  later than the balance stage's route, with the tree's cells in the same places.
+* The branch trim's sizing reads timing right after a cell swap, before the wires are estimated again (review
+  L4).
+* Hold repair after the tree adds about 3,400 buffers, most on scan paths between regions.
