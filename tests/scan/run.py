@@ -253,6 +253,9 @@ def cell_model(name, cell):
     return "\n".join(lines) + "\n"
 
 
+GATE_MODEL = "ICGx2_ASAP7_75t_L"
+
+
 def write_models(netlist, cells, path):
     own = {}
     for model in sorted((ROOT / "models").glob("*.sv")):
@@ -265,6 +268,11 @@ def write_models(netlist, cells, path):
     for cell in sorted(used):
         if cell in own:
             files.add(own[cell])
+        elif re.fullmatch(r"ICGx\w+_ASAP7_75t_\w+", cell) and GATE_MODEL in own:
+            # the flow sizes the clock gates; every size and flavour behaves as the RTL's own gate
+            files.add(own[GATE_MODEL])
+            generated.append(f"module {cell} (input CLK, input ENA, input SE, output GCLK);\n"
+                             f"  {GATE_MODEL} u_gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));\nendmodule\n")
         elif cell in cells:
             generated.append(cell_model(cell, cells[cell]))
         elif not used[cell]:
