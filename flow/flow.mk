@@ -128,10 +128,13 @@ signoff: eco
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_WORK) --record
 
-# Insertion delay, skew, gate spread and gated share at SS, TT and FF
+# Insertion delay, skew, gate spread and gated share at SS, TT and FF, and the trunk plan's
+# table of them (doc/trunk_plan_table.rst is that table from a recorded run)
+MEASURE_RUN ?= of commit $(shell git rev-parse --short HEAD)
+
 signoff-clocks:
-	MEASURE_ODB=$(FLOW_FINAL)/6_final.odb $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/measure_clocks.tcl \
-		RUN_LOG_NAME_STEM=measure_clocks
+	MEASURE_ODB=$(FLOW_FINAL)/6_final.odb MEASURE_TABLE=$(FLOW_WORK)/trunk_plan_table.rst MEASURE_RUN=$(MEASURE_RUN) \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/measure_clocks.tcl RUN_LOG_NAME_STEM=measure_clocks
 
 # Utilisation of the L and the SLVT share of the routed design, with its SS timing
 signoff-targets:
