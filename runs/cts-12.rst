@@ -100,10 +100,10 @@ Changes and figures
      - as cts-15 without the gate row driver
      - 401.2 / 405.0
      - 361.4 / 366.7
-     - see below
-     - ..
-     - ..
-     - ..
+     - 411.7 / 130.7, 116.1 / 108.1
+     - 13.2
+     - 1, worst 85.9
+     - 3,878 / 478
 
 The columns "tree trim" and "balance stage" are the branch trims' own log lines (``FLW-0925``): the middle of the
 latest branch that every other branch is trimmed to, and the latest clock pin. The other columns come from
@@ -132,7 +132,8 @@ What each change gave
   (tail bank 0's heads 3 and 4, lane head 2). The macro trims ahead of the end buffers took the
   SRAM and register-file clock pins from up to 77.8 ps to under 56 ps at TT.
 * No gate row driver (cts-16). The root buffer drove 100 um of trunk and 13 pins itself: 201 ps of slew at the gate
-  clock pins, slower gates, and branches 5 ps later on the global routes than with the driver. It was reverted.
+  clock pins, slower gates, branches 5 ps later on the balance stage's routes than with the driver, and 411.7 ps
+  and 130.7 ps on the flow's global route. It was reverted (commit d0e1a17).
 
 Open
 ----
