@@ -104,6 +104,14 @@ Changes and figures
      - 13.2
      - 1, worst 85.9
      - 3,878 / 478
+   * - cts-17 (85a2354)
+     - as cts-15, gate sizes read from one estimate per size, no RVT gate
+     - 370.7 / 375.4
+     - 372.3 / 376.7
+     - 408.4 / 112.9, 101.3 / 94.8
+     - 11.4
+     - 2, worst 102.6 (tail bank 0)
+     - 3,516 / 527
 
 The columns "tree trim" and "balance stage" are the branch trims' own log lines (``FLW-0925``): the middle of the
 latest branch that every other branch is trimmed to, and the latest clock pin. The other columns come from
@@ -134,6 +142,13 @@ What each change gave
 * No gate row driver (cts-16). The root buffer drove 100 um of trunk and 13 pins itself: 201 ps of slew at the gate
   clock pins, slower gates, branches 5 ps later on the balance stage's routes than with the driver, and 411.7 ps
   and 130.7 ps on the flow's global route. It was reverted (commit d0e1a17).
+
+* Gate sizes from proper estimates (cts-17, the configuration of the release run). The gates came out the same
+  but ``cg_in``, which kept the LVT ICGx2 instead of an RVT one. The tree step and the balance stage read within 2
+  and 16 ps of cts-15, but on the flow's global route the latest pin, in tail bank 0, came out 28.6 ps later than
+  in cts-15, and a tail bank 0 register's clock pin reached 102.6 ps of slew at TT (55.9 ps in cts-15). The two
+  runs share the placement and the tree, so this is how far the global routes of one congested bank move between
+  runs whose repairs differ.
 
 Open
 ----

@@ -33,3 +33,9 @@ route-8,b7a5b68,1,GDS,89215,,12713,58.1,6.4,28.0,0,,,,-0.25,0,0,"placement of th
 route-9,bfadf41,1,GDS,89334,,12742,58.2,6.4,22.1,0,,,,3.0,0,0,"make signoff on a clean clone, 8 threads, beside other runs: synthesis to GDS in 87 min (tree of cts-11, global route 13.6 min no overflow 780.0 mm, detailed route 48.6 min 32.3 GB, 0 violations), then the ECO (eco-3) and the whole sign-off of the ECO variant: SIGNOFF OPEN, 26 groups pass, setup +22.1 ps, hold +3.0 ps, clock slew 68.5 ps at TT on 2 pins (route-8: 139), IR 2.23% VDD 1.65% VSS; routed SS gclk insertion 391.8 ps skew 130.5 ps, gate spread 30.2 ps (28.9 before the ECO route), fclk 170.0/40.2 ps; scan shift 8 of 8 chains; make signoff fails on the clock measurement's misses"
 eco-3,bfadf41,1,post-route repair,,,,,,28.6,0,,,,3.0,,0,"flow/eco.tcl on route-9's base: its extraction read setup +28.6 ps, hold +2.2 ps, no slew miss; with 3 ps hold and 5% slew margins it inserted 8 slew buffers in 9 nets and 1 hold buffer (65 nets changed); flow/eco_route.tcl routed all 90,830 signal nets again in 45.6 min, 32.0 GB, 0 violations"
 synth-units,caf2a7b,1,synthesis,95193,15674,11832,,,,,,,,,,,"make unit-cells on the frozen RTL (4228c9e): the flow's synthesis with every module kept, for the cells of each unit; a flat generic synthesis of the same RTLIL has 14855 flops, as the flow's flat netlist (87544 cells in route-9); the size in the specification"
+cts-12,6d3d59a,1,global route,,,,,,,,,,,,0,,"route-9's placement; gates sized by load, balance stage (placement trims out, branches trimmed again on a global route); balance: target 366.2 ps, latest pin 398.3 ps; flow's global route: SS gclk 403.0 / 116.8 ps, TT skew 98.4, FF 93.0, gate spread 14.8 ps, 10 clock pins over 60 ps at TT; hold buffers 3153 + 810"
+cts-13,7ee2f51,1,clock balance,,,,,,,,,,,,,,"as cts-12 with 60 um branch stages and every tree buffer sized down: tree trim 352.2 / 357.0 ps, balance 405.7 / 412.1 ps; stopped before global route"
+cts-14,eb97b14,1,clock balance,,,,,,,,,,,,,,"as cts-13 with clock wires estimated at 22.3 ohm and 0.25 fF a micron: tree trim 402.3 / 411.2 ps, balance 398.8 / 405.9 ps; stopped before global route"
+cts-15,422af64,1,global route,,,,,,,,,,,,0,,"as cts-12 with the wire estimate of cts-14, leaves sized, level buffers centred, macro trims ahead of the end buffer: balance 356.1 / 361.5 ps; flow's global route SS gclk 379.8 / 108.7 ps, TT skew 98.5, FF 92.2, gate spread 6.3 ps, 0 clock pins over 60 ps at TT; hold buffers 3388 + 568"
+cts-16,b79965d,1,global route,,,,,,,,,,,,0,,"as cts-15 without the gate row driver: balance 361.4 / 366.7 ps; flow's global route SS gclk 411.7 / 130.7 ps, gate spread 13.2 ps, 1 clock pin over 60 ps at TT (85.9); hold buffers 3878 + 478; reverted"
+cts-17,85a2354,1,global route,,,,,,,,,,,,0,,"as cts-15 with gate sizes from one estimate per size and no RVT gate: balance 372.3 / 376.7 ps; flow's global route SS gclk 408.4 / 112.9 ps, TT skew 101.3, FF 94.8, gate spread 11.4 ps, 2 clock pins over 60 ps at TT (102.6, tail bank 0); hold buffers 3516 + 527; the configuration of the release run"
