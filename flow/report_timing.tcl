@@ -7,6 +7,37 @@ set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "pla
 read_db $::env(RESULTS_DIR)/[dict get {place 3_place.odb final 6_final.odb} $stage]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# EXTRACTION
+# extract_parasitics alone leaves the timer without wires, so the SPEF is written and read
+# back. It is read before the constraints, because the port budgets pick their reference
+# register from the clock arrivals that the SDC sees. The cuts get the same resistance as
+# in the ECO's extraction, since the technology LEF gives them none.
+if {$stage eq "final"} {
+  source [file join [file dirname [info script]] final_setup.tcl]
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  close [file tempfile spef final_timing.spef]
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+
+  # Only the drivers of nets without a load (the unused record bits) may stay unannotated.
+  set unloaded 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { incr unloaded }
+  }
+  with_output_to_variable annotation { report_parasitic_annotation }
+  if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated} $annotation -> unannotated partial]
+      || $unannotated > $unloaded || $partial > 0} {
+    puts $annotation
+    puts "MISS parasitics: drivers without extracted parasitics beyond the $unloaded unloaded nets"
+    exit 1
+  }
+}
+
 set mode $::env(REPORT_MODE)
 set ::SIGNOFF_MODE $mode
 if {$stage eq "final"} {
@@ -14,8 +45,6 @@ if {$stage eq "final"} {
 }
 read_sdc $::env(PROJECT_ROOT)/constraints/[expr {$mode eq "func" ? "bergamot_psw" : "shift"}].sdc
 if {$stage eq "final"} {
-  source [file join [file dirname [info script]] final_setup.tcl]
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
   set_propagated_clock [all_clocks]
 } else {
   estimate_parasitics -placement

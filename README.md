@@ -50,7 +50,8 @@ holds route-9's figures. Each figure below names its run; runs/runs.csv lists ev
 The clock figures come from `scripts/measure_clocks.tcl` with the 5% derates, on the routed database with
 extracted parasitics, on a globally routed database with its global-route parasitics, and on the clock tree
 database with placement parasitics. The utilisation and SLVT share come from `flow/report_timing.tcl`
-(`REPORT_STAGE=final`), whose own slack figures leave out the derates and are not sign-off figures.
+(`REPORT_STAGE=final`). Its `func` slack figures at SS equal sign-off's since it reads its extracted SPEF
+(runs/hold-compare.rst); its `shift` figures read the kit's clock gate arcs and are not sign-off figures.
 
 RTL freeze: the RTL is frozen at commit 4228c9e, the last commit that changed `rtl/`. Later RTL changes need a
 reason from a report, a review or a failing test. The outline that 54% starting utilisation gives, from
@@ -121,8 +122,9 @@ Open:
   it is not in the flow (doc/clocking.rst); the insertion delay needs a shorter trunk besides;
 - the ECO's routing session routes every signal net again (45.6 minutes and 32 GB on route-9 for 65 changed
   nets), because the router of this release sees about 1.1 million violations on a routed database (route-6);
-- `flow/report_timing.tcl`'s own slack summary, without the derates, reads hold -37.4 ps on 8 gclk endpoints
-  at SS on route-9 where sign-off's hold passes; the difference has not been looked into;
+- `flow/report_timing.tcl` in `shift` reads hold +6.7 ps at SS on route-9 where sign-off reads +25.0 ps,
+  because sign-off reads the clock gates' arcs without their `when` conditions (runs/hold-compare.rst); its
+  -37.4 ps on 8 gclk endpoints in `func` came from timing without wires and is fixed;
 - the ECO's flavour trim of the clock branches made timing worse on both routed runs and is left out unless
   `ECO_BRANCH_TRIM` is 1;
 - the size: 79,586 cells at sign-off (buffers and ties aside) against the planned 50,000, mostly registers;
