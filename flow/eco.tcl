@@ -1,32 +1,23 @@
 # Runs as an ORFS run script with FLOW_VARIANT=eco, on the finished database of the base
-# variant. flow/eco_route.tcl routes the result in a session of its own, since the
-# extracted parasitics of both corners and the router do not fit in memory together.
+# variant and the SPEF that flow/eco_extract.tcl wrote from it. flow/eco_route.tcl routes
+# the result in a session of its own, since the parasitics of both corners and the router
+# do not fit in memory together.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] clock_branches.tcl]
 load_design ../base/6_final.odb ../base/6_final.sdc
 set block [ord::get_db_block]
 
+# PARASITICS
+# They are read ahead of the constraints, because the port budgets pick their reference
+# register from the clock arrivals that the SDC sees.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/7_eco_before.spef
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-
-# EXTRACTION
-# The technology LEF gives the cuts no resistance, so they take the platform's estimate
-# values (V9 as V8). One set of rules serves both corners.
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-
-proc extract {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/$name.spef
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
 
 proc report_state {label} {
   set slew_misses [sta::max_slew_violation_count]
@@ -34,7 +25,6 @@ proc report_state {label} {
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] $slew_misses]
 }
 
-extract 7_eco_before
 report_state "routed"
 
 # BRANCH TRIM

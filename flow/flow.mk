@@ -50,11 +50,15 @@ finish: route
 	$(ORFS) finish
 
 # The post-route ECO works on the base variant's final database and writes the eco
-# variant's filled database, which the flow's final report and GDS merge then take.
+# variant's filled database, which the flow's final report and GDS merge then take. When
+# the incremental route of the changed nets fails, every signal net is routed again.
 eco: finish
 	mkdir -p $(FLOW_FINAL)
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=7_0_eco_extract
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_1_eco
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=7_2_eco_route
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=7_2_eco_route || \
+		ECO_ROUTE_ALL=1 $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
+			RUN_LOG_NAME_STEM=7_2_eco_route_all
 	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_FINAL)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
