@@ -32,3 +32,4 @@ cts-11,052b6d5,1,global route,,,,,,,,,,,,,,"route-9's tree: leaf split and every
 route-8,b7a5b68,1,GDS,89215,,12713,58.1,6.4,28.0,0,,,,-0.25,0,0,"placement of the CI run of 72f7834, tree and routing at b7a5b68 (slew and capacitance margin 20% at global route, synchroniser hold margin in shift): global route 14.9 min no overflow 782.8 mm, 354 slew buffers, 539 hold buffers; detailed route 42.8 min 31.7 GB, 0 violations; sign-off: 23 groups pass, signal slew and routing pass, setup +28.0 ps, hold -0.25 ps at FF on 1 endpoint (both modes), clock slew 161.7 ps at TT on 139 pins, IR 2.23% VDD 1.65% VSS; routed SS gclk insertion 389.9 ps skew 125.8 ps, fclk 170.6/40.8 ps, gate spread 28.7 ps; scan shift 8 of 8 chains"
 route-9,bfadf41,1,GDS,89334,,12742,58.2,6.4,22.1,0,,,,3.0,0,0,"make signoff on a clean clone, 8 threads, beside other runs: synthesis to GDS in 87 min (tree of cts-11, global route 13.6 min no overflow 780.0 mm, detailed route 48.6 min 32.3 GB, 0 violations), then the ECO (eco-3) and the whole sign-off of the ECO variant: SIGNOFF OPEN, 26 groups pass, setup +22.1 ps, hold +3.0 ps, clock slew 68.5 ps at TT on 2 pins (route-8: 139), IR 2.23% VDD 1.65% VSS; routed SS gclk insertion 391.8 ps skew 130.5 ps, gate spread 30.2 ps (28.9 before the ECO route), fclk 170.0/40.2 ps; scan shift 8 of 8 chains; make signoff fails on the clock measurement's misses"
 eco-3,bfadf41,1,post-route repair,,,,,,28.6,0,,,,3.0,,0,"flow/eco.tcl on route-9's base: its extraction read setup +28.6 ps, hold +2.2 ps, no slew miss; with 3 ps hold and 5% slew margins it inserted 8 slew buffers in 9 nets and 1 hold buffer (65 nets changed); flow/eco_route.tcl routed all 90,830 signal nets again in 45.6 min, 32.0 GB, 0 violations"
+eco-4,075abb8,1,post-route repair and routing,89334,,12735,58.2,6.4,28.7,0,125.7,0,5319.9,36.2,,0,"copy of route-9 base: flow/eco_extract.tcl, flow/eco.tcl (65 nets changed as in eco-3) and flow/eco_route.tcl with 4 threads: 65 nets routed among the kept wires of 90765, 389 violations after the first pass, 0 after the 5th, 45.2 min, 30.7 GB; flow/report_timing.tcl at SS (hold column is SS, not sign-off), gate spread 28.9 ps, gclk 390.8/130.5 ps; sign-off not run"

@@ -112,7 +112,7 @@ Open:
   clock pins in the project's measurement are macro clock pins at the ends of their own branches (up to 77.8 ps
   at TT), whose end buffers the trim sizes from BUFx2 to BUFx8;
 - the regional gate output spread: 30.2 ps at SS against 30 ps after the ECO's whole detailed route (28.9 ps
-  before it, route-9);
+  before it, route-9); the incremental ECO route kept 28.9 ps on a copy, to be confirmed by a full run;
 - the gclk trunk misses its limits once routed: 391.8 ps of insertion delay and 130.5 ps of skew at SS on
   route-9 (route-8: 389.9 and 125.8), although the tree meets them (341.3 and 70.5, cts-11). On the global
   routes the local trees below the branch ends run 10 to 50 ps slower than their estimate, branch by branch,
@@ -120,8 +120,10 @@ Open:
   cts-5, cts-7, cts-11) have missed the routed limits. A second branch trim on the global routes brought the
   gclk branch middles to 361-385 ps at SS there, but both trials stopped the flow's repair with `EST-0104`, so
   it is not in the flow (doc/clocking.rst); the insertion delay needs a shorter trunk besides;
-- the ECO's routing session routes every signal net again (45.6 minutes and 32 GB on route-9 for 65 changed
-  nets), because the router of this release sees about 1.1 million violations on a routed database (route-6);
+- the ECO now routes only its changed nets among the kept wires (commit 075abb8, runs/eco-route.rst): on a
+  copy of route-9 it gave 0 violations in 45.2 minutes with 4 threads and kept the gate output spread at
+  28.9 ps, but it has not been through `make signoff`; its first two passes still visit every tile, so it
+  needs about 30 GB like the whole re-route, which stays as the fallback;
 - `flow/report_timing.tcl` in `shift` reads hold +6.7 ps at SS on route-9 where sign-off reads +25.0 ps,
   because sign-off reads the clock gates' arcs without their `when` conditions (runs/hold-compare.rst); its
   -37.4 ps on 8 gclk endpoints in `func` came from timing without wires and is fixed;
