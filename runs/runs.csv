@@ -39,3 +39,4 @@ cts-14,eb97b14,1,clock balance,,,,,,,,,,,,,,"as cts-13 with clock wires estimate
 cts-15,422af64,1,global route,,,,,,,,,,,,0,,"as cts-12 with the wire estimate of cts-14, leaves sized, level buffers centred, macro trims ahead of the end buffer: balance 356.1 / 361.5 ps; flow's global route SS gclk 379.8 / 108.7 ps, TT skew 98.5, FF 92.2, gate spread 6.3 ps, 0 clock pins over 60 ps at TT; hold buffers 3388 + 568"
 cts-16,b79965d,1,global route,,,,,,,,,,,,0,,"as cts-15 without the gate row driver: balance 361.4 / 366.7 ps; flow's global route SS gclk 411.7 / 130.7 ps, gate spread 13.2 ps, 1 clock pin over 60 ps at TT (85.9); hold buffers 3878 + 478; reverted"
 cts-17,85a2354,1,global route,,,,,,,,,,,,0,,"as cts-15 with gate sizes from one estimate per size and no RVT gate: balance 372.3 / 376.7 ps; flow's global route SS gclk 408.4 / 112.9 ps, TT skew 101.3, FF 94.8, gate spread 11.4 ps, 2 clock pins over 60 ps at TT (102.6, tail bank 0); hold buffers 3516 + 527; the configuration of the release run"
+eco-4,075abb8,1,post-route repair and routing,89334,,12735,58.2,6.4,28.7,0,125.7,0,5319.9,36.2,,0,"copy of route-9 base: flow/eco_extract.tcl, flow/eco.tcl (65 nets changed as in eco-3) and flow/eco_route.tcl with 4 threads: 65 nets routed among the kept wires of 90765, 389 violations after the first pass, 0 after the 5th, 45.2 min, 30.7 GB; flow/report_timing.tcl at SS (hold column is SS, not sign-off), gate spread 28.9 ps, gclk 390.8/130.5 ps; sign-off not run"
