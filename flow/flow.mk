@@ -113,38 +113,45 @@ signoff-targets:
 	done
 
 # HAND-OFF VIEWS
-# One session for each corner's timing model and SPEF, then one for each mode's
-# constraints. The model's constraints leave out the drivers, because write_timing_model
-# counts the clock port's driving cell into every arc.
+# One session for each mode and corner writes the timing model and the constraints; the
+# first also extracts the SPEF and writes the abstract and the netlists.
 VIEWS_ODB ?= $(FLOW_FINAL)/6_final.odb
 VIEWS_GDS ?= $(FLOW_FINAL)/6_final.gds
 VIEWS_DIR ?= build/views
 VIEWS_CORES ?= 4
+# A Python with KLayout's module
+LAYOUT_PYTHON ?= $(PYTHON_EXE)
 VIEWS_CORNERS = slow fast typical
-VIEWS_MODEL_SDC = $(FLOW_WORK)/views_model.sdc
-VIEWS_FILES = bergamot_psw.gds bergamot_psw.lef bergamot_psw.v bergamot_psw_physical.v \
-	bergamot_psw_func.sdc bergamot_psw_shift.sdc \
-	$(foreach corner,$(VIEWS_CORNERS),bergamot_psw_$(corner).lib bergamot_psw_$(corner).spef)
+VIEWS_MODES = func shift
+VIEWS_SDC_func = constraints/bergamot_psw.sdc
+VIEWS_SDC_shift = constraints/shift.sdc
+VIEWS_FILES = bergamot_psw.gds bergamot_psw.lef bergamot_psw.v bergamot_psw_physical.v bergamot_psw.spef \
+	bergamot_psw_chains.txt \
+	$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),bergamot_psw_$(mode)_$(corner).lib bergamot_psw_$(mode)_$(corner).sdc))
 # The paths go on the flow's command line, made absolute, because a path set on make's
 # own command line reaches the flow as well and would override one in the environment.
-VIEWS_RUN = $(ORFS) NUM_CORES=$(VIEWS_CORES) VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
-	run RUN_SCRIPT=$(CURDIR)/flow/views.tcl
+VIEWS_RUN = $(ORFS) NUM_CORES=$(VIEWS_CORES) VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) run
 
 .PHONY: views
 
 views:
 	rm -f $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES))
 	mkdir -p $(VIEWS_DIR) $(FLOW_WORK)
-	grep -v '^set_driving_cell' constraints/bergamot_psw.sdc > $(VIEWS_MODEL_SDC)
-	for corner in $(VIEWS_CORNERS); do \
-		VIEWS_CORNER=$$corner VIEWS_MODE=model VIEWS_SDC=$(VIEWS_MODEL_SDC) $(VIEWS_RUN) \
-			RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	for mode in $(VIEWS_MODES); do \
+		case $$mode in func) sdc=$(VIEWS_SDC_func);; shift) sdc=$(VIEWS_SDC_shift);; esac; \
+		grep -v -e '^set_driving_cell' -e '^set_load' $$sdc > $(FLOW_WORK)/views_$${mode}_model.sdc; \
+		grep -e '^set_driving_cell' -e '^set_load' $$sdc > $(FLOW_WORK)/views_$${mode}_drivers.sdc || exit 1; \
 	done
-	VIEWS_CORNER=slow VIEWS_MODE=func VIEWS_SDC=$(CURDIR)/constraints/bergamot_psw.sdc $(VIEWS_RUN) \
-		RUN_LOG_NAME_STEM=views_func
-	VIEWS_CORNER=slow VIEWS_MODE=shift VIEWS_SDC=$(CURDIR)/constraints/shift.sdc $(VIEWS_RUN) \
-		RUN_LOG_NAME_STEM=views_shift
-	cp $(VIEWS_GDS) $(VIEWS_DIR)/bergamot_psw.gds
+	for corner in $(VIEWS_CORNERS); do \
+		for mode in $(VIEWS_MODES); do \
+			VIEWS_CORNER=$$corner VIEWS_MODE=$$mode VIEWS_SDC=$(FLOW_WORK)/views_$${mode}_model.sdc \
+				VIEWS_DRIVERS=$(FLOW_WORK)/views_$${mode}_drivers.sdc \
+				$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$${mode}_$$corner || exit 1; \
+		done; \
+	done
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/scan_chains.tcl RUN_LOG_NAME_STEM=views_chains
+	$(LAYOUT_PYTHON) flow/views_gds.py $(VIEWS_GDS) $(VIEWS_DIR)/bergamot_psw.gds $(FLOW_PLATFORM)/KLayout/asap7.lyp
 	cd $(VIEWS_DIR) && for file in $(VIEWS_FILES); do \
 		if test -s $$file; then ls -l $$file; else echo "views: $$file is missing or empty"; missing=1; fi; \
 	done; test -z "$$missing"
+
