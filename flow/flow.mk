@@ -90,7 +90,7 @@ flow-image:
 # project's own measurements of what the command does not judge. Every step runs even
 # when an earlier one fails, and make signoff fails if any did. The steps read the
 # databases that make eco left and do not run the flow again themselves.
-SIGNOFF_STEPS := signoff-run signoff-clocks signoff-targets scan fourstate views
+SIGNOFF_STEPS := signoff-run signoff-clocks signoff-targets scan fourstate views views-check
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 
@@ -155,3 +155,38 @@ views:
 		if test -s $$file; then ls -l $$file; else echo "views: $$file is missing or empty"; missing=1; fi; \
 	done; test -z "$$missing"
 
+# HAND-OFF VIEW CHECKS
+# The LEF and GDS are read back against the floorplan, and the SS Liberty view is timed
+# in a wrapper against the routed database with its SPEF. Both run even when one fails.
+VIEWS_CHECK_DIR ?= build/views_check
+CHECK_VIEWS = $(LAYOUT_PYTHON) scripts/check_views.py $(VIEWS_DIR) $(FLOW_WORK)/floorplan.mk
+CHECK_LIBERTY = $(PYTHON) scripts/check_liberty.py $(VIEWS_DIR)/bergamot_psw_func_slow.lib $(VIEWS_DIR)/bergamot_psw_func_slow.sdc \
+	$(VIEWS_ODB) $(VIEWS_DIR)/bergamot_psw.spef
+
+.PHONY: views-check views-case
+
+views-check:
+	status=0; \
+	$(CHECK_VIEWS) --out $(VIEWS_CHECK_DIR)/views || status=1; \
+	$(CHECK_LIBERTY) --out $(VIEWS_CHECK_DIR)/liberty || status=1; \
+	exit $$status
+
+# Each check must fail on the bad input that it makes itself, at the item that the fault
+# breaks, with its own summary and status 1.
+VIEWS_CASES = views:north-pin:'^FAIL lef pin sides' views:notch-obstruction:'^FAIL lef notch free' \
+	liberty:remove:'^FAIL +bin_valid\[0\] +setup' liberty:scale:'^FAIL +bin_ready +setup'
+
+views-case:
+	mkdir -p $(VIEWS_CHECK_DIR)/case
+	for case in $(VIEWS_CASES); do \
+		check=$${case%%:*}; rest=$${case#*:}; fault=$${rest%%:*}; expected=$${rest#*:}; \
+		log=$(VIEWS_CHECK_DIR)/case/$$fault.log; \
+		if test $$check = views; then \
+			$(CHECK_VIEWS) --out $(VIEWS_CHECK_DIR)/case/$$fault --fault $$fault > $$log 2>&1; status=$$?; \
+		else \
+			$(CHECK_LIBERTY) --out $(VIEWS_CHECK_DIR)/case/$$fault --fault $$fault > $$log 2>&1; status=$$?; \
+		fi; \
+		cat $$log; \
+		grep -qE "$$expected" $$log && grep -qE "^check_$$check: [0-9]+ passed, [1-9][0-9]* failed" $$log \
+			&& test $$status -eq 1 || { echo "views-case: $$fault did not fail as expected"; exit 1; }; \
+	done
