@@ -114,7 +114,12 @@ signoff-targets:
 
 # HAND-OFF VIEWS
 # One session for each mode and corner writes the timing model and the constraints; the
-# first also extracts the SPEF and writes the abstract and the netlists.
+# first also extracts the SPEF and writes the abstract and the netlists. The shift model
+# leaves scan_en free, because the kit's ICG gives GCLK the function "(!VDD) + (VSS)":
+# once its SE pin is constant, OpenSTA holds every gated clock still, and 13,923 of the
+# 14,851 SI pins went untimed on route-9's ECO. Free, scan_en and the D pins are timed
+# against scan_clk as well. The case is set again before the mode's constraints are
+# written, after the reference registers have been chosen on the running clocks.
 VIEWS_ODB ?= $(FLOW_FINAL)/6_final.odb
 VIEWS_GDS ?= $(FLOW_FINAL)/6_final.gds
 VIEWS_DIR ?= build/views
@@ -138,14 +143,16 @@ views:
 	rm -f $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES))
 	mkdir -p $(VIEWS_DIR) $(FLOW_WORK)
 	for mode in $(VIEWS_MODES); do \
-		case $$mode in func) sdc=$(VIEWS_SDC_func);; shift) sdc=$(VIEWS_SDC_shift);; esac; \
-		grep -v -e '^set_driving_cell' -e '^set_load' $$sdc > $(FLOW_WORK)/views_$${mode}_model.sdc; \
+		case $$mode in func) sdc=$(VIEWS_SDC_func); free=;; shift) sdc=$(VIEWS_SDC_shift); free=scan_en;; esac; \
+		grep -v -e '^set_driving_cell' -e '^set_load' -e "^set_case_analysis .*$${free:-none}\]$$" $$sdc \
+			> $(FLOW_WORK)/views_$${mode}_model.sdc; \
 		grep -e '^set_driving_cell' -e '^set_load' $$sdc > $(FLOW_WORK)/views_$${mode}_drivers.sdc || exit 1; \
+		grep -e "^set_case_analysis .*$${free:-none}\]$$" $$sdc > $(FLOW_WORK)/views_$${mode}_cases.sdc; \
 	done
 	for corner in $(VIEWS_CORNERS); do \
 		for mode in $(VIEWS_MODES); do \
 			VIEWS_CORNER=$$corner VIEWS_MODE=$$mode VIEWS_SDC=$(FLOW_WORK)/views_$${mode}_model.sdc \
-				VIEWS_DRIVERS=$(FLOW_WORK)/views_$${mode}_drivers.sdc \
+				VIEWS_DRIVERS=$(FLOW_WORK)/views_$${mode}_drivers.sdc VIEWS_CASES=$(FLOW_WORK)/views_$${mode}_cases.sdc \
 				$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$${mode}_$$corner || exit 1; \
 		done; \
 	done

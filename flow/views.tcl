@@ -81,52 +81,46 @@ write_timing_model -scene $corner -library_name ${design}_${mode}_$corner -cell_
   $views/${design}_${mode}_$corner.lib
 
 # CONSTRAINTS
+# Every port budget is tied to the register whose clock arrival is nearest the mean,
+# which the top cannot see through the Liberty view. The register is chosen again once
+# the drivers are set, as the mode's own file does, and its late arrival goes into
+# every -max budget and its early arrival into every -min budget, as OpenSTA takes
+# them, so that the file holds plain numbers.
 read_sdc $::env(VIEWS_DRIVERS)
+report_worst_slack -max
+report_worst_slack -min
+set arrival {}
+foreach clock [all_clocks] {
+  set words [at_mean_arrival [get_name $clock]]
+  if {"-reference_pin" ni $words} continue
+  set pin [lindex $words end]
+  foreach side {max min} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $side]
+    if {$path eq "NULL"} {
+      utl::error FLW 962 "views: no clock arrival at [get_full_name $pin]"
+    }
+    dict set arrival [get_name $clock] $side [sta::time_sta_ui [$path arrival]]
+  }
+  dict set arrival [get_name $clock] pin [get_full_name $pin]
+}
+
+read_sdc $::env(VIEWS_CASES)
 set written $::env(OBJECTS_DIR)/views_${mode}_$corner.sdc
 write_sdc -no_timestamp $written
 set stream [open $written]
 set text [read $stream]
 close $stream
 
-# Every port budget is tied to the register whose clock arrival is nearest the mean,
-# which the top cannot see through the Liberty view. The pin's late arrival goes into
-# every -max budget and its early arrival into every -min budget, as OpenSTA takes
-# them, so that the file holds plain numbers. The drivers move every arrival of a
-# clock alike, so the register chosen without them must stay the nearest.
-report_worst_slack -max
-report_worst_slack -min
-set arrival {}
-foreach {- clock name} [regexp -all -inline {\-clock \[get_clocks \{(\S+)\}\] [^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
-  if {[dict exists $arrival $name]} continue
-  set vertex [lindex [[get_pins $name] vertices] 0]
-  foreach side {max min} {
-    set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
-    if {$path eq "NULL"} {
-      utl::error FLW 962 "views: no clock arrival at $name"
-    }
-    dict set arrival $name $side [sta::time_sta_ui [$path arrival]]
-  }
-  dict set arrival $name clock $clock
-}
-foreach clock [all_clocks] {
-  set words [at_mean_arrival [get_name $clock]]
-  if {"-reference_pin" ni $words} continue
-  set nearest [get_full_name [lindex $words end]]
-  if {$nearest ni [dict keys $arrival]} {
-    utl::error FLW 963 "views: [get_name $clock] is nearest its mean at $nearest once the drivers are set"
-  }
-}
-
 set lines [list "# Written by flow/views.tcl from [file tail $::env(VIEWS_ODB)], $mode mode, $corner corner." \
   "# Port budgets include the clock arrival at the register nearest the mean arrival:"]
-dict for {name times} $arrival {
-  lappend lines [format "#   %s at %s, late %.3f ps, early %.3f ps" [dict get $times clock] $name \
+dict for {clock times} $arrival {
+  lappend lines [format "#   %s at %s, late %.3f ps, early %.3f ps" $clock [dict get $times pin] \
     [dict get $times max] [dict get $times min]]
 }
-set pattern {^(set_(input|output)_delay) (\S+) (.*-(min|max) -add_delay) -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$}
+set pattern {^(set_(input|output)_delay) (\S+) (-clock \[get_clocks \{(\S+)\}\] .*-(min|max) -add_delay) -reference_pin \[get_pins \{[^\}]+\}\] (.*)$}
 foreach line [split $text \n] {
-  if {[regexp $pattern $line -> command kind budget options side name ports]} {
-    set latency [dict get $arrival $name $side]
+  if {[regexp $pattern $line -> command kind budget options clock side ports] && [dict exists $arrival $clock]} {
+    set latency [dict get $arrival $clock $side]
     set budget [expr {$kind eq "input" ? $budget + $latency : $budget - $latency}]
     set line [format "%s %.4f %s %s" $command $budget $options $ports]
   } elseif {[string match *reference_pin* $line]} {
