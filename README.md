@@ -99,10 +99,12 @@ Closed:
 - clock leaves split to 20 um with their buffers at the centre of their registers (commit 052b6d5): clock pins
   over 60 ps at TT from 149 to 12 at global route (cts-8 against cts-11), and from 139 to 2 at sign-off
   (route-8 against route-9);
-- the hand-off views on the routed design (`make views`, one corner a session, in route-9's `make signoff`):
-  GDS, LEF, netlists, constraints of both modes, Liberty and SPEF at three corners; the LEF abstract leaves
-  the notch free (checked on route-6's database); the Liberty sessions reported 24 unannotated drivers, not
-  looked into;
+- the hand-off views (`make views`, one mode and corner a session): GDS, LEF, netlists, SPEF, the scan chain
+  list, and Liberty and constraints of both modes at SS, TT and FF, with every port budget as a number; the 24
+  unannotated drivers are the unread inputs `bin_rec0[83:72]` and `bin_rec1[83:72]`; on route-9's ECO database
+  (commit bfadf41) the LEF and GDS read back clean (`make views-check`, 13 of 13) and the SS Liberty model
+  matches the flat routed timing within 3 ps in setup at every checked port and in hold at every input
+  (doc/integration.rst); both checks fail on their broken inputs (`make views-case`);
 - the SLVT limit in the timing report, seen to fail on a database with 52.6% SLVT
   (runs/ci-checks-failing-cases.rst).
 
@@ -126,6 +128,13 @@ Open:
 - the ECO's flavour trim of the clock branches made timing worse on both routed runs and is left out unless
   `ECO_BRANCH_TRIM` is 1;
 - the size: 79,586 cells at sign-off (buffers and ties aside) against the planned 50,000, mostly registers;
+- the Liberty models carry only the late clock-to-output delay (`write_timing_model`), so hold at the top's
+  registers that capture the block's outputs is 14.5 to 88.3 ps optimistic at SS (all 13 checked outputs,
+  `bin_ready` worst; `scripts/check_liberty.py` on route-9's ECO); those registers need the netlist and SPEF;
+- with `scan_en` held at 1, OpenSTA stops every clock behind the regional gates, because the kit's ICG gives
+  `GCLK` the function `(!VDD) + (VSS)`: with the shift constraints 16,185 endpoints, among them 13,923 of the
+  14,851 `SI` pins, are unconstrained in plain OpenSTA on route-9's ECO, while sign-off reports none; the shift
+  Liberty models are written with `scan_en` free to avoid it, and the constraints are unchanged;
 - the unit bench of the write side (`tests/unit/run_write_side.sh`) is not in `make test`;
 - the RTL's own assertions run only in Verilator with `--assert`, which the sign-off bench does not set;
 - the four-state simulation runs on a rewritten copy of the RTL, because Icarus 13 cannot read some of it;
@@ -158,7 +167,8 @@ placed timing summary.
 `make signoff` runs the flow from synthesis through the ECO to GDS, then `signoff run --record` over every
 check, and the project's own measurements: the clock figures at SS, TT and FF (`scripts/measure_clocks.tcl`), the utilisation of the L
 and the SLVT share with the routed timing at SS (`flow/report_timing.tcl`), the scan shift simulation, the
-four-state simulation and the hand-off views (`make views`, into `build/views/`). It runs outside CI; on a
+four-state simulation, the hand-off views (`make views`, into `build/views/`) and their checks (`make
+views-check`). It runs outside CI; on a
 clean clone of commit bfadf41 it took 3 hours 8 minutes with 8 threads (run route-9).
 
 ## Layout of the repository
@@ -173,6 +183,6 @@ clean clone of commit bfadf41 it took 3 hours 8 minutes with 8 threads (run rout
 | `tests/` | model tests, generated cases, unit benches, the four-state and scan shift simulations |
 | `constraints/` | SDC by mode |
 | `flow/` | flow settings and hooks: floorplan, pins, macros, power grid, scan, placement, clock trunk, repair |
-| `scripts/` | the floorplan check and the clock measurement |
+| `scripts/` | the floorplan check, the clock measurement and the checks of the hand-off views |
 | `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | run table and run records |
