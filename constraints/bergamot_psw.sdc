@@ -93,6 +93,18 @@ if {$flow_run} {
   set_input_delay {*}$scan_outside -min 0 $scan_in
   set_output_delay {*}$scan_outside -max 4000 [get_ports scan_out*]
   set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
+
+  # The shift constraints time every port against scan_clk. They are added to the
+  # functional ports here, so that the flow's hold repair sees them: without them,
+  # route-10 met output hold in func and missed it in shift on up to 118 of the AXI
+  # outputs (5.4 ps at FF), whose fclk registers are clocked before the mean register.
+  set shift_in [get_ports {bin_valid* bin_rec0* bin_rec1* axi_awready axi_wready axi_bvalid axi_bresp*}]
+  set shift_out [get_ports {bin_ready cp_flush_req cp_status* axi_awvalid axi_awaddr* axi_awlen* axi_awsize*
+    axi_awburst* axi_awcache* axi_awprot* axi_wvalid axi_wdata* axi_wstrb* axi_wlast axi_bready}]
+  set_input_delay {*}$scan_outside -max 4000 -add_delay $shift_in
+  set_input_delay {*}$scan_outside -min 0 -add_delay $shift_in
+  set_output_delay {*}$scan_outside -max 4000 -add_delay $shift_out
+  set_output_delay {*}$scan_outside -min 0 -add_delay $shift_out
 } else {
   # scan_clk reaches no register in this mode and is timed as a static input. Chain 7
   # holds the fclk registers, so its ends are timed against fclk.

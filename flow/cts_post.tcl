@@ -26,6 +26,36 @@ proc span_of {iterms} {
   return [list $width $height]
 }
 
+# A leaf whose registers stand on both sides of a macro is split as well, however narrow:
+# its buffer cannot stand between them, and the wire to the far side goes over or round
+# the macro. On route-10 a 19 um leaf across tail bank 0's SRAM, with its buffer on the
+# east side, gave its two west registers 92.2 ps of clock slew at TT.
+set ::macro_boxes [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]
+}]
+proc straddles_macro {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+  }
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  foreach box $::macro_boxes {
+    lassign $box mx0 my0 mx1 my1
+    # registers west and east of the macro, beside it, or south and north, above or below it
+    if {$x0 < $mx0 && $x1 > $mx1 && $y0 < $my1 && $y1 > $my0} { return 1 }
+    if {$y0 < $my0 && $y1 > $my1 && $x0 < $mx1 && $x1 > $mx0} { return 1 }
+  }
+  return 0
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} continue
@@ -41,7 +71,7 @@ while {[llength $leaves]} {
   set leaves [lrange $leaves 0 end-1]
   set loads [loads_of [[$inst findITerm Y] getNet]]
   lassign [span_of $loads] width height
-  if {[llength $loads] < 2 || max($width, $height) <= $leaf_span} {
+  if {[llength $loads] < 2 || (max($width, $height) <= $leaf_span && ![straddles_macro $loads])} {
     lassign [center_of $loads] x y
     $inst setLocation [grid_x [expr {round($x)}]] [grid_y [expr {round($y)}]]
     continue
@@ -62,7 +92,7 @@ while {[llength $leaves]} {
   lappend leaves $inst $copy
   incr splits
 }
-utl::info FLW 927 "leaf split: $splits leaf buffers added, every leaf within $leaf_span um"
+utl::info FLW 927 "leaf split: $splits leaf buffers added, every leaf within $leaf_span um and on one side of each macro"
 
 # LEAF SIZES AND LEVEL PLACES
 # The tree builder made every local tree buffer a BUFx16f, whose input takes 2.3 fF

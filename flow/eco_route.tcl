@@ -4,11 +4,12 @@
 # global route instead; make falls back to that when this session fails.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 7_1_eco_repair.odb ../base/6_final.sdc
+set block [ord::get_db_block]
 
 set route_all [expr {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)}]
 set nets {}
 set open 0
-foreach net [[ord::get_db_block] getNets] {
+foreach net [$block getNets] {
   if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
   lappend nets $net
   if {[$net getWire] eq "NULL"} { incr open }
@@ -55,6 +56,74 @@ if {$open == 0} {
   }
   set violations [drt::detailed_route_num_drvs]
   utl::info FLW 956 "ECO route: $violations violations after [expr {([clock seconds] - $start) / 60.0}] min"
+
+  # SECOND PASS
+  # Where the router cannot mend a violation between a changed net and the kept wires
+  # around it (eco-5 on route-10: a new wire beside tail bank 0's SRAM shorted a kept
+  # net, and stayed so through 60 more iterations), both nets named in each violation
+  # lose their wires, take back the global route that this session started from, and
+  # are routed again among the rest.
+  if {!$route_all && $violations > 0} {
+    set report $::env(REPORTS_DIR)/7_eco_drc.rpt
+    set stuck {}
+    set channel [open $report]
+    foreach line [split [read $channel] "\n"] {
+      if {![string match "*srcs:*" $line]} continue
+      foreach word [split [string trim $line]] {
+        if {[string match net:* $word]} {
+          set name [string map {\\ {}} [string range $word 4 end]]
+          if {$name ni $stuck} { lappend stuck $name }
+        }
+      }
+    }
+    close $channel
+    file copy -force $report $::env(REPORTS_DIR)/7_eco_drc_first.rpt
+    set routed_db [odb::dbDatabase_create]
+    odb::read_db $routed_db $::env(RESULTS_DIR)/7_1_eco_repair.odb
+    set routed_block [[$routed_db getChip] getBlock]
+    set tech [[ord::get_db] getTech]
+    set again {}
+    foreach name $stuck {
+      set net [$block findNet $name]
+      set source [$routed_block findNet $name]
+      if {$net eq "NULL" || $source eq "NULL" || [$net isSpecial]} continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      $net clearGuides
+      foreach guide [$source getGuides] {
+        set via_layer [$guide getViaLayer]
+        if {$via_layer ne "NULL"} { set via_layer [$tech findLayer [$via_layer getName]] }
+        odb::dbGuide_create $net [$tech findLayer [[$guide getLayer] getName]] $via_layer \
+          [$guide getBox] [$guide isCongested]
+      }
+      if {[llength [$net getGuides]] == 0} {
+        utl::error FLW 958 "ECO route: net $name has no global route to route it again"
+      }
+      lappend again $name
+    }
+    odb::dbDatabase_destroy $routed_db
+    # The nets that the first pass routed keep their wires as the kept nets do.
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} { $net clearGuides }
+    }
+    if {[llength $again] == 0} {
+      utl::error FLW 959 "ECO route: no signal net found in the $violations violations of $report"
+    }
+    utl::info FLW 960 "ECO route: [llength $again] nets of the $violations violations routed again: $again"
+    set start [clock seconds]
+    if {[catch {
+      detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/7_eco_maze.log \
+        -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+    } message]} {
+      utl::error FLW 955 "the ECO's detailed route stopped: $message"
+    }
+    if {![design_is_routed]} {
+      utl::error FLW 952 "the ECO's detailed route left nets unrouted"
+    }
+    set violations [drt::detailed_route_num_drvs]
+    utl::info FLW 956 "ECO route, second pass: $violations violations after [expr {([clock seconds] - $start) / 60.0}] min"
+  }
   if {!$route_all && $violations > 0} {
     utl::error FLW 957 "the incremental route left $violations violations"
   }
