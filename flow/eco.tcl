@@ -4,7 +4,12 @@
 # do not fit in memory together.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] clock_branches.tcl]
-load_design ../base/6_final.odb ../base/6_final.sdc
+# The base variant's written constraints are left out. The project's constraints, read over
+# them, redefine scan_clk under the shift budgets that the written copy ties to reference
+# registers, and OpenSTA then stopped with ORD-2018 (route-11).
+set no_constraints $::env(RESULTS_DIR)/7_eco_none.sdc
+close [open $no_constraints w]
+load_design ../base/6_final.odb [file tail $no_constraints]
 set block [ord::get_db_block]
 
 # PARASITICS
