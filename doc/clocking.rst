@@ -318,6 +318,13 @@ leaf buffer driven from the same net, and sets every leaf buffer at the centre o
 that this adds lies above the leaf, on the clock layers. On the global routes of run cts-11 that left 12 clock
 pins over 60 ps at TT (149 before), the worst a tail SRAM's clock pin at 78.3 ps.
 
+A leaf narrower than 20 um can still have registers on both sides of a macro. Its buffer cannot stand between
+them, and the wire to the far side goes round the macro on M2 and M3. On route-10 one such leaf of tail bank 0
+(19 um across the SRAM, its BUFx8 on the east side) gave its two west registers 92.2 ps of clock slew at TT, the
+only clock pins over the limit at sign-off. Since commit 02a1f47 ``cts_post.tcl`` also splits every leaf whose
+registers stand west and east of a macro beside it, or south and north of it, until each part is on one side
+(7 leaves on route-10's database).
+
 Routed behaviour
 ----------------
 

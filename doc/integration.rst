@@ -57,6 +57,65 @@ Test
   gclk registers and chain 7 on fclk registers. The chains invert, because the scan flops have only an inverting
   output.
 
+Port budgets
+------------
+
+The budgets are the specification's, counted from the mean clock arrival at the block's registers of the clock
+named (the reference register of each view's constraints, under Constraints below). Hold budgets are 0 everywhere.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - func: clock, max budget (ps)
+     - shift: clock, max budget (ps)
+   * - ``bin_valid``, ``bin_rec0``, ``bin_rec1`` (inputs)
+     - ``gclk``, 450
+     - ``scan_clk``, 4000
+   * - ``bin_ready`` (output)
+     - ``gclk``, 500
+     - ``scan_clk``, 4000
+   * - ``cp_flush_req``, ``cp_status`` (outputs)
+     - ``gclk``, 390
+     - ``scan_clk``, 4000
+   * - ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_bresp`` (inputs)
+     - ``fclk``, 640
+     - ``scan_clk``, 4000
+   * - AXI outputs
+     - ``fclk``, 570
+     - ``scan_clk``, 4000
+   * - ``scan_mode``, ``scan_en``, ``scan_in[0]`` to ``scan_in[6]``
+     - ``gclk``, 450 (static in this mode)
+     - ``scan_clk``, 4000
+   * - ``scan_in[7]``
+     - ``fclk``, 450 (static in this mode)
+     - ``scan_clk``, 4000
+   * - ``scan_out[0]`` to ``scan_out[6]`` / ``scan_out[7]``
+     - ``gclk`` / ``fclk``, 500
+     - ``scan_clk``, 4000
+   * - ``g_rst_n`` / ``f_rst_n``
+     - pin to synchroniser within 1111 / 1428 ps, no hold
+     - ``scan_clk``, 4000
+
+In shift mode the reference register of ``scan_clk`` lies on the gclk trees, about 50 ps after the fclk
+registers that drive the AXI outputs, so hold at those outputs is the closest budget of the mode (route-10 missed
+it by up to 5.4 ps at FF before the flow's constraints carried the shift budgets).
+
+Resets at the ports
+-------------------
+
+*Bergamot-PSW interface*, section Resets, gives the full behaviour. At the ports:
+
+- ``g_rst_n`` low: ``bin_ready`` falls at once, through the asynchronous first stage of the reset synchroniser,
+  and ``cp_flush_req`` and ``cp_status`` clear a few ``gclk`` cycles later with the synchronous resets.
+  ``bin_ready`` stays low through the 256-cycle clearing sweep after the release. Bursts already handed to the
+  fclk side still complete on AXI.
+- ``f_rst_n`` low: ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` fall at once, and bursts in flight are
+  abandoned. The gclk side holds its pipeline until the fclk side is out of reset, so the binner link stalls,
+  and ``DATA_LOST`` is set in ``cp_status``.
+- In the first cycle after either reset ends, no transfer is accepted until the block raises ``bin_ready`` or
+  the AXI valids.
+
 Physical
 --------
 

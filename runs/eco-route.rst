@@ -191,3 +191,39 @@ limits, as on route-9.
 Not run: sign-off on the copy, so hold at FF (the binding corner, +3.0 ps after route-9's ECO) is not known
 for the incremental route; the GDS of the copy; the whole ``make eco`` target, whose three sessions were run
 one by one with the project's ORFS arguments and 4 threads.
+
+Run eco-5: the incremental route on route-10
+--------------------------------------------
+
+Eco-5 ran the three ECO sessions of commit dc3b748 with 8 threads on a copy of route-10's base variant (route-10
+itself had used the whole re-route of commit 85a2354). The repair was route-10's own: 79 nets changed, hold
++3.6 ps and 0 slew misses on the estimate. The incremental route came down to 2 violations by its third pass and
+kept them through the remaining 61 passes:
+
+.. code-block:: text
+
+   [INFO FLW-0954] ECO route: 79 changed nets routed, 91199 nets keep their wires
+   [INFO DRT-0199]   Number of violations = 541.
+   [INFO DRT-0199]   Number of violations = 28.
+   [INFO DRT-0199]   Number of violations = 17.
+   [INFO DRT-0199]   Number of violations = 2.
+   ...
+   [INFO FLW-0956] ECO route: 2 violations after 38.56666666666667 min
+   [ERROR FLW-0957] the incremental route left 2 violations
+
+   violation type: Metal Spacing
+       srcs: inst:g_bank\[0\].u_tail.u_sram.u_ram net:net9676
+       bbox = (198.2880, 85.1040) - (198.3060, 85.1170) on Layer M3
+   violation type: Short
+       srcs: net:net9905 net:net9676
+       bbox = (209.7000, 85.0810) - (209.7180, 85.1450) on Layer M3
+
+Net9676 is a changed net (16 pins, no wire in the repaired database) and net9905 a kept net, both along the north
+edge of tail bank 0's SRAM. The router could not move the kept net's wire, so the short stayed. Pin access and
+the first two passes took 25 minutes of the 38.6; the passes at 2 violations about 12 s each.
+
+Fix (commit 02a1f47): when the incremental route leaves violations, ``flow/eco_route.tcl`` takes every signal
+net named in them, removes its wires, gives it back its global route from the database that the session started
+from (``7_1_eco_repair.odb``, read into a second database), clears the guides of every net that has wires, and
+routes again. The guide copy was tried on eco-5's database for the two nets above (54 and 70 guides copied).
+Make keeps the whole re-route as its fallback if the second pass fails too. Run eco-6 below is its first use.
