@@ -138,7 +138,7 @@ signoff-run:
 MEASURE_RUN ?= of commit $(shell git rev-parse --short HEAD)
 
 signoff-clocks:
-	MEASURE_ODB=$(FLOW_FINAL)/6_final.odb MEASURE_TABLE=$(FLOW_WORK)/trunk_plan_table.rst MEASURE_RUN=$(MEASURE_RUN) \
+	MEASURE_ODB=$(FLOW_FINAL)/6_final.odb MEASURE_TABLE=$(FLOW_WORK)/trunk_plan_table.rst MEASURE_RUN="$(MEASURE_RUN)" \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/measure_clocks.tcl RUN_LOG_NAME_STEM=measure_clocks
 
 # Utilisation of the L and the SLVT share of the routed design, with its SS timing
