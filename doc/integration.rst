@@ -125,6 +125,22 @@ Physical
 - Signals use M1 to M7. M9 carries the block's supply pins; the top connects its grid to them.
 - The static drop limit of the block's own grid is shared with the top's grid, since their drops add.
 
+Power and IR drop
+-----------------
+
+On the sustained workload of the testbench (two records a cycle for 5.8 us, ``gclk`` at 900 MHz and ``fclk`` at
+700 MHz, TT) the block draws 79.9 mW, of which 50.2 mW are the macros and 11.0 mW the clock network (sign-off's
+``power`` on route-11). The activity comes from a simulation without cell delays, so glitch power is not in it.
+
+The static drop of the block's own grid is 2.23% on VDD and 1.65% on VSS of the 3% limit, fed at the block's M9
+pins (sign-off's ``ir`` on route-11, worst at the FIFO's register files). The top's grid may therefore add at
+most 0.77% on VDD and 1.35% on VSS at the block's pins, since the two drops add.
+
+The SRAM and register-file views are typical only, and their power comes from those views and from the 3 mW a
+context or tail macro and 2 mW a FIFO macro that the specification gives. Every figure that rests on them is an estimate: the macro paths in
+the timing views and sign-off slacks (derated by 10% either way at every corner), the macro power and the IR
+drop near the macros.
+
 Hand-off views
 --------------
 
@@ -136,7 +152,7 @@ clock-to-output, and OpenSTA would time the FF cells with the arcs of the SS lib
 differ (STA-1111), which moved hold at FF by 2.8 ps. The first session also
 extracts the SPEF and writes the abstract and the netlists. ``flow/scan_chains.tcl`` then writes the chain list,
 and ``flow/views_gds.py`` copies the GDS. The target fails if a file below is missing or empty. With
-``VIEWS_CORES=4`` it took 8 minutes on route-9's ECO database (commit bfadf41). The sessions log to ``views_*.log``
+``VIEWS_CORES=4`` it took 8 minutes on route-9's ECO database. The sessions log to ``views_*.log``
 beside the flow's own logs.
 
 .. list-table::
@@ -194,7 +210,9 @@ Some pins have no arcs, on purpose:
 - ``scan_clk``, ``scan_mode`` and ``scan_en`` are constant in the functional model, and ``scan_mode`` in the shift
   model.
 
-Clock insertion delay in the functional model, rising edge, without derates:
+Clock insertion delay in the functional models of route-11 (clock-tree-path arcs, rising edge, without
+derates). The top must assume these at each corner. With the 5% derates the latest gclk register is at 402.1 ps
+at SS, 311.2 ps at TT and 262.0 ps at FF (*Bergamot-PSW trunk plan*, Measured arrivals).
 
 .. list-table::
    :header-rows: 1
@@ -204,20 +222,20 @@ Clock insertion delay in the functional model, rising edge, without derates:
      - TT min / max (ps)
      - FF min / max (ps)
    * - ``gclk``
-     - 255.1 / 370.4
-     - 197.4 / 297.3
-     - 166.4 / 259.4
+     - 283.1 / 380.2
+     - 222.8 / 294.7
+     - 185.5 / 248.5
    * - ``fclk``
-     - 127.4 / 159.1
-     - 98.0 / 114.5
-     - 79.9 / 97.6
+     - 131.8 / 153.3
+     - 99.5 / 116.2
+     - 82.1 / 97.8
 
 Notes on the models:
 
 - The arcs carry no OCV derate. ``write_timing_model`` takes the derates out before it times the block, so the top
   must derate the block's arcs itself. The table below shows what the 5% derates cost at each port.
 - The clock-to-output arcs hold the late delay only, so hold at the top's registers that capture the block's
-  outputs is optimistic (up to 88.3 ps at ``bin_ready`` at SS). Until the model carries early delays, hold at those
+  outputs is optimistic (up to 95.7 ps at ``bin_ready`` at SS on route-11). Until the model carries early delays, hold at those
   registers must be timed on the netlist with the SPEF.
 - The models are written from each mode's constraints without driving cells and port loads.
   ``write_timing_model`` counts the clock port's driving cell into every arc, and it adds the table's load to a
@@ -249,30 +267,30 @@ lines, so there is one file for each mode and corner.
      - late / early arrival (ps)
    * - func, SS
      - ``gclk``
-     - ``u_burst_builder.u_seal_queue.bank1[10][128]``
-     - 324.239 / 269.768
+     - ``u_async_fifo.hdr_mem[1][3]``
+     - 359.139 / 303.346
    * - func, SS
      - ``fclk``
-     - ``u_axi_writer.prefetch_data[1][25]``
-     - 155.247 / 129.701
+     - ``u_axi_writer.prefetch_data[1][30]``
+     - 160.423 / 134.599
    * - func, FF
      - ``gclk``
-     - ``u_async_fifo.hdr_mem[1][22]``
-     - 207.960 / 176.095
+     - ``g_bank[2].u_context.entry_position[3][4]``
+     - 226.358 / 194.511
    * - func, FF
      - ``fclk``
-     - ``u_axi_writer.axi_wdata[80]``
-     - 98.432 / 83.088
+     - ``u_axi_writer.prefetch_data[1][65]``
+     - 100.506 / 85.374
    * - shift, SS
      - ``scan_clk``
-     - ``g_bank[1].u_context.source_values[48]``
-     - 335.674 / 281.930
+     - ``u_parser.skid_rec1[0][34]``
+     - 368.919 / 313.809
    * - shift, FF
      - ``scan_clk``
-     - ``g_bank[3].u_context.entry_position[0][17]``
-     - 209.187 / 179.417
+     - ``u_burst_builder.u_seal_queue.bank1[2][66]``
+     - 228.602 / 195.686
 
-We checked the functional files against the project's constraints on route-9's ECO database: at SS and at FF the
+The registers and arrivals above are those of route-11's views. We checked the functional files against the project's constraints on route-9's ECO database: at SS and at FF the
 40 worst setup and hold paths of every path group, with their slacks, were identical. The shift files take their
 reference register with every clock running (above), so they differ from an OpenSTA run of the project's shift
 constraints, which sees only the ungated registers. Note that in shift at FF, the D pins of the skid buffer
@@ -376,178 +394,62 @@ status 1: a LEF with ``gclk`` moved to the north edge, a LEF with an M3 obstruct
 with the setup arc of ``bin_valid[0]`` removed, and one with the clock-to-output delays of ``bin_ready`` scaled by
 1.25. All four failed as expected.
 
-On route-9's ECO database (commit bfadf41), the read-back passed all 13 items. The Liberty check passed setup at
-every port and hold at every input, and failed hold at all 13 outputs, for the reason given above. This miss
-stands in ``signoff/pending``. Slacks at SS in ps, port budgets counted from the mean clock arrival:
+On route-11's ECO database, the read-back passed all 13 items. The Liberty check passed setup at every port
+and hold at every input, and failed hold at all 13 outputs, for the reason given above. This miss stands in
+``signoff/pending``. The check's report, slacks at SS in ps with the port budgets counted from the mean clock
+arrival (``make views-check``, route-11):
 
-.. list-table::
-   :header-rows: 1
+.. code-block:: text
 
-   * - port
-     - setup, flat
-     - setup, Liberty
-     - setup, flat with 5% OCV
-     - hold, flat
-     - hold, Liberty
-     - hold, flat with 5% OCV
-   * - ``bin_valid[0]``
-     - 157.0
-     - 157.0
-     - 122.1
-     - 99.5
-     - 99.5
-     - 77.5
-   * - ``bin_valid[1]``
-     - 182.2
-     - 182.2
-     - 170.3
-     - 86.1
-     - 86.1
-     - 65.2
-   * - ``bin_rec0[95]``
-     - 332.3
-     - 332.3
-     - 306.7
-     - 54.0
-     - 54.0
-     - 33.6
-   * - ``bin_rec0[0]``
-     - 442.5
-     - 442.5
-     - 421.8
-     - 65.9
-     - 65.9
-     - 44.8
-   * - ``bin_rec1[93]``
-     - 404.9
-     - 404.9
-     - 382.2
-     - 83.1
-     - 83.1
-     - 60.9
-   * - ``bin_rec1[0]``
-     - 398.3
-     - 398.3
-     - 375.5
-     - 90.3
-     - 90.3
-     - 68.1
-   * - ``bin_ready``
-     - 402.0
-     - 402.2
-     - 376.9
-     - 129.2
-     - 217.5
-     - 108.8
-   * - ``cp_flush_req``
-     - 543.5
-     - 546.2
-     - 520.0
-     - 162.9
-     - 185.0
-     - 140.9
-   * - ``cp_status[0]``
-     - 564.6
-     - 566.6
-     - 542.2
-     - 140.8
-     - 163.2
-     - 119.9
-   * - ``cp_status[7]``
-     - 572.0
-     - 575.0
-     - 550.0
-     - 132.4
-     - 154.1
-     - 111.9
-   * - ``axi_awready``
-     - 195.9
-     - 195.9
-     - 164.7
-     - 64.6
-     - 64.6
-     - 52.9
-   * - ``axi_wready``
-     - 164.0
-     - 164.0
-     - 130.5
-     - 77.3
-     - 77.3
-     - 65.0
-   * - ``axi_bvalid``
-     - 394.2
-     - 394.2
-     - 372.3
-     - 140.0
-     - 140.0
-     - 124.8
-   * - ``axi_bresp[1]``
-     - 544.6
-     - 544.6
-     - 530.2
-     - 108.4
-     - 108.4
-     - 94.4
-   * - ``axi_awvalid``
-     - 630.6
-     - 631.0
-     - 613.6
-     - 147.1
-     - 200.0
-     - 132.9
-   * - ``axi_awaddr[39]``
-     - 691.4
-     - 692.7
-     - 677.4
-     - 118.5
-     - 133.0
-     - 105.7
-   * - ``axi_awlen[0]``
-     - 692.4
-     - 692.8
-     - 678.5
-     - 117.1
-     - 132.6
-     - 104.4
-   * - ``axi_wvalid``
-     - 630.1
-     - 630.7
-     - 613.1
-     - 150.1
-     - 200.3
-     - 135.7
-   * - ``axi_wdata[0]``
-     - 692.7
-     - 693.2
-     - 678.9
-     - 116.3
-     - 133.6
-     - 103.6
-   * - ``axi_wdata[127]``
-     - 690.6
-     - 691.3
-     - 676.7
-     - 119.3
-     - 135.3
-     - 106.5
-   * - ``axi_wstrb[15]``
-     - 669.8
-     - 670.5
-     - 654.8
-     - 135.6
-     - 156.0
-     - 121.9
-   * - ``axi_wlast``
-     - 694.8
-     - 695.5
-     - 681.1
-     - 116.7
-     - 132.6
-     - 104.0
-   * - ``axi_bready``
-     - 629.1
-     - 629.7
-     - 612.1
-     - 137.2
-     - 201.3
-     - 123.5
+         port            check      flat  Liberty    diff  flat with derates
+   # binner
+   PASS  bin_valid[0]    setup     135.2    135.2    +0.0               98.2
+   PASS  bin_valid[0]    hold       78.9     78.9    -0.0               54.8
+   PASS  bin_valid[1]    setup     155.8    155.8    +0.0              144.2
+   PASS  bin_valid[1]    hold       69.5     69.5    +0.0               46.7
+   PASS  bin_rec0[95]    setup     315.8    315.8    +0.0              286.5
+   PASS  bin_rec0[95]    hold       84.5     84.5    +0.0               61.4
+   PASS  bin_rec0[0]     setup     433.6    433.6    +0.0              411.5
+   PASS  bin_rec0[0]     hold       72.8     72.8    -0.0               50.3
+   PASS  bin_rec1[93]    setup     398.9    398.9    -0.0              374.9
+   PASS  bin_rec1[93]    hold       91.6     91.6    +0.0               68.2
+   PASS  bin_rec1[0]     setup     388.5    388.5    -0.0              364.1
+   PASS  bin_rec1[0]     hold      100.6    100.6    +0.0               76.8
+   PASS  bin_ready       setup     385.3    385.6    +0.4              357.7
+   FAIL  bin_ready       hold      140.1    235.8   +95.7              117.5
+   # command processor
+   PASS  cp_flush_req    setup     532.7    535.5    +2.8              507.0
+   FAIL  cp_flush_req    hold      174.9    197.3   +22.3              150.6
+   PASS  cp_status[0]    setup     560.4    562.5    +2.1              536.1
+   FAIL  cp_status[0]    hold      144.8    168.0   +23.2              122.0
+   PASS  cp_status[7]    setup     572.5    575.0    +2.5              548.8
+   FAIL  cp_status[7]    hold      134.2    156.3   +22.1              111.9
+   # AXI inputs
+   PASS  axi_awready     setup     206.5    206.5    -0.0              174.7
+   PASS  axi_awready     hold       71.1     71.1    +0.0               58.8
+   PASS  axi_wready      setup     170.4    170.4    -0.0              137.0
+   PASS  axi_wready      hold       91.3     91.3    +0.0               77.5
+   PASS  axi_bvalid      setup     396.2    396.2    +0.0              373.9
+   PASS  axi_bvalid      hold      134.0    134.0    +0.0              118.3
+   PASS  axi_bresp[1]    setup     544.1    544.1    +0.0              529.3
+   PASS  axi_bresp[1]    hold      110.8    110.8    +0.0               96.3
+   # AXI outputs
+   PASS  axi_awvalid     setup     625.1    625.8    +0.7              607.6
+   FAIL  axi_awvalid     hold      147.6    204.9   +57.3              133.1
+   PASS  axi_awaddr[39]  setup     660.9    662.2    +1.4              645.1
+   FAIL  axi_awaddr[39]  hold      145.7    160.6   +14.9              131.3
+   PASS  axi_awlen[0]    setup     667.0    667.6    +0.6              651.6
+   FAIL  axi_awlen[0]    hold      140.1    155.9   +15.8              126.0
+   PASS  axi_wvalid      setup     626.7    627.1    +0.4              609.2
+   FAIL  axi_wvalid      hold      152.8    203.8   +51.0              138.1
+   PASS  axi_wdata[0]    setup     664.1    664.7    +0.6              648.5
+   FAIL  axi_wdata[0]    hold      141.3    158.8   +17.5              127.1
+   PASS  axi_wdata[127]  setup     670.5    671.1    +0.6              655.3
+   FAIL  axi_wdata[127]  hold      138.2    153.2   +15.0              124.2
+   PASS  axi_wstrb[15]   setup     673.2    673.6    +0.4              658.1
+   FAIL  axi_wstrb[15]   hold      133.0    152.7   +19.8              119.2
+   PASS  axi_wlast       setup     668.5    668.9    +0.4              653.1
+   FAIL  axi_wlast       hold      140.8    156.4   +15.6              126.6
+   PASS  axi_bready      setup     624.6    625.0    +0.4              607.1
+   FAIL  axi_bready      hold      142.1    205.9   +63.8              127.8
+   check_liberty: 33 passed, 13 failed, tolerance 5 ps

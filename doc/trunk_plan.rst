@@ -44,7 +44,7 @@ Each gate drives one head beside it for each part of its region (a region whose 
 80 um is cut in two until each part fits), and the head drives a branch on M5 to M7 to the centre of its
 registers. A branch longer than 100 um gets BUFx16f repeaters at most 100 um apart. Below each branch end the
 clock tree tool builds a local tree of BUFx16f levels and leaves of BUFx8 to BUFx16f, each leaf within 20 um of
-its registers. Each SRAM and register-file clock pin has a branch of its own ending in a buffer beside the pin.
+its registers and on one side of each macro. Each SRAM and register-file clock pin has a branch of its own ending in a buffer beside the pin.
 The gates are sized for their loads, so that their outputs arrive together, and every branch is trimmed twice,
 on placement estimates and again on a global route of the whole design, to the middle of the latest branch.
 Clock nets above the leaves route on M5 to M7 at the default width, the leaves on M2 and M3.
@@ -56,11 +56,16 @@ branch to each register file's ``rclk``. ``scan_clk`` enters on the west edge be
 Measured arrivals
 -----------------
 
-The release figures below are the late arrivals with the 5% derates at each corner, from
+The figures below are from release 1.0 (run route-11). They are the late arrivals with the 5% derates at each corner, from
 ``scripts/measure_clocks.tcl`` on the routed and extracted database, functional mode. The table is written by
 that script (``MEASURE_TABLE``) and is not edited by hand.
 
 .. include:: trunk_plan_table.rst
+
+The gate outputs meet their 30 ps spread at every corner, and fclk meets its limits. gclk misses its insertion
+delay at SS (402.1 against 350 ps) and its skew at SS and TT (114.2 and 85.6 against 80 ps), and meets skew at FF
+(74.7 ps). The latest registers are in the tail banks' local trees, whose branches run from the gate column over
+the tail SRAMs. These two figures stand open in the block's pending list.
 
 The top must assume the insertion delays of the table at each corner; the Liberty views of the block carry the
 same arrivals as clock-tree-path arcs.

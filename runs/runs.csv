@@ -40,3 +40,7 @@ cts-15,422af64,1,global route,,,,,,,,,,,,0,,"as cts-12 with the wire estimate of
 cts-16,b79965d,1,global route,,,,,,,,,,,,0,,"as cts-15 without the gate row driver: balance 361.4 / 366.7 ps; flow's global route SS gclk 411.7 / 130.7 ps, gate spread 13.2 ps, 1 clock pin over 60 ps at TT (85.9); hold buffers 3878 + 478; reverted"
 cts-17,85a2354,1,global route,,,,,,,,,,,,0,,"as cts-15 with gate sizes from one estimate per size and no RVT gate: balance 372.3 / 376.7 ps; flow's global route SS gclk 408.4 / 112.9 ps, TT skew 101.3, FF 94.8, gate spread 11.4 ps, 2 clock pins over 60 ps at TT (102.6, tail bank 0); hold buffers 3516 + 527; the configuration of the release run"
 eco-4,075abb8,1,post-route repair and routing,89334,,12735,58.2,6.4,28.7,0,125.7,0,5319.9,36.2,,0,"copy of route-9 base: flow/eco_extract.tcl, flow/eco.tcl (65 nets changed as in eco-3) and flow/eco_route.tcl with 4 threads: 65 nets routed among the kept wires of 90765, 389 violations after the first pass, 0 after the 5th, 45.2 min, 30.7 GB; flow/report_timing.tcl at SS (hold column is SS, not sign-off), gate spread 28.9 ps, gclk 390.8/130.5 ps; sign-off not run"
+route-10,85a2354,1,sign-off,89782,14855,12646,57.9,6.5,7.2,0,,,,-7.3,0,0,"make signoff on a clean clone, 12 threads, 161 min; SIGNOFF FAIL: hold -7.3 ps at FF and 14 to 33 signal slew misses after the ECO's whole re-route, shift output hold -5.4 ps on 118 AXI ports, clock slew 92.8 ps at TT on 2 pins of a leaf across tail bank 0's SRAM; gclk 400.9 / 117.7 ps at SS, gate spread 11.2 ps; runs/route-10.rst"
+eco-5,dc3b748,1,post-route repair and routing,,,,,,,,,,,,,,"copy of route-10 base, 8 threads: 79 changed nets routed among the kept wires, 2 violations left after 38.6 min (a changed net shorted a kept one at tail bank 0's SRAM); runs/eco-route.rst"
+eco-6,02a1f47,1,post-route repair and routing,,,,,,,,,,,,,,"copy of route-10 base with the shift budgets in the flow's constraints, 6 threads: 37 hold and 10 slew buffers, 186 nets; first pass left 5 violations after 60.8 min, second pass over 4 nets started and was killed for memory when route-11's detailed route began; sign-off not run"
+route-11,3b68366,1,sign-off,90000,14855,12662,58.0,6.6,25.3,0,133.8,0,,5.0,0,0,"make signoff on a clean clone of 02a1f47 (flow to the base GDS), continued at c66cd4e (ECO and checks) and 3b68366 (signoff run), 8 threads; SIGNOFF PASS, 27 groups; gclk 402.1 / 114.2 ps at SS, skew 85.6 at TT and 74.7 at FF, gate spread 13.4 ps, 0 clock pins over 60 ps; ECO route incremental, 42 nets, 0 violations; runs/route-11.rst"
