@@ -217,3 +217,162 @@ proc hold_trunk {held_nets rule} {
     $net setDoNotTouch 1
   }
 }
+
+# ROUTED TRIM
+# On a routed and extracted database, each branch's trim chain is made longer or shorter
+# at its load end, where the stages stand beside the branch's one load (a local tree's
+# root buffer or a macro end buffer), so that the long branch wire keeps its route and its
+# extracted parasitics. The stage that the long wire drives is only resized. The new
+# stage-to-stage nets are a micron or two long and are timed without parasitics until
+# the ECO route gives them wires. Returns the number of stages added and removed.
+
+proc is_trim_of {inst name} {
+  set stage [$inst getName]
+  return [expr {[string first ${name}_ $stage] == 0 \
+    && [regexp {^[a-z]*trim_[0-9]+$} [string range $stage [string length ${name}_] end]]}]
+}
+
+# Trim stages of a branch, from the long wire to the load
+proc trim_chain {inst} {
+  set name [$inst getName]
+  set chain {}
+  if {[string match *_macro_* $name]} {
+    set driver [driver_of [[$inst findITerm A] getNet]]
+    while {$driver ne "NULL" && [is_trim_of $driver $name]} {
+      set chain [linsert $chain 0 $driver]
+      set driver [driver_of [[$driver findITerm A] getNet]]
+    }
+  } else {
+    set net [[$inst findITerm Y] getNet]
+    while 1 {
+      set loads [loads_of $net]
+      if {[llength $loads] != 1} break
+      set next [[lindex $loads 0] getInst]
+      if {![is_trim_of $next $name]} break
+      lappend chain $next
+      set net [[$next findITerm Y] getNet]
+    }
+  }
+  return $chain
+}
+
+proc stage_delay {inst} {
+  return [expr {[get_property [sta::find_pin [$inst getName]/Y] arrival_max_rise] \
+    - [get_property [sta::find_pin [$inst getName]/A] arrival_max_rise]}]
+}
+
+proc remove_stage {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [loads_of $output] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# A stage at the load end of the chain, beside the load
+proc add_load_stage {inst name master} {
+  set chain [trim_chain $inst]
+  if {[string match *_macro_* [$inst getName]]} {
+    set loads [list [$inst findITerm A]]
+    lassign [center_of [list $inst]] x y
+  } else {
+    set last [expr {[llength $chain] ? [lindex $chain end] : $inst}]
+    set loads [loads_of [[$last findITerm Y] getNet]]
+    lassign [center_of [lmap iterm $loads {$iterm getInst}]] x y
+  }
+  return [add_buffer $name $master $loads $x $y]
+}
+
+proc routed_trim {stem} {
+  set trim_buffer BUFx2_ASAP7_75t_L
+  set load_sizes {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+  set first_sizes {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL \
+    BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+  set added 0
+  set removed 0
+  dict for {clock trimmed} [branch_buffers] {
+    # The floor of each branch is its middle with every stage but the first taken out and
+    # the first at its fastest size. The target is the latest floor.
+    set floors [dict create]
+    set steps {}
+    dict for {inst pins} $trimmed {
+      set chain [trim_chain $inst]
+      set middle [branch_arrival $pins]
+      set floor $middle
+      if {[llength $chain]} {
+        set first [lindex $chain 0]
+        foreach stage [lrange $chain 1 end] {
+          set delay [stage_delay $stage]
+          set floor [expr {$floor - $delay}]
+          lappend steps $delay
+        }
+        set before [$first getMaster]
+        set best $middle
+        foreach size $first_sizes {
+          $first swapMaster [[ord::get_db] findMaster $size]
+          set best [expr {min($best, [branch_arrival $pins])}]
+        }
+        $first swapMaster $before
+        set floor [expr {$floor - ($middle - $best)}]
+      }
+      dict set floors $inst $floor
+    }
+    set step [expr {[llength $steps] ? [tcl::mathop::+ {*}$steps] / [llength $steps] : 21.0}]
+    set half_spreads [dict map {inst pins} $trimmed {
+      set late [lmap pin $pins {get_property $pin arrival_max_rise}]
+      expr {([tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]) / 2}
+    }]
+    set target [tcl::mathfunc::max {*}[dict values $floors]]
+    set latest [tcl::mathfunc::max {*}[dict values [dict map {inst floor} $floors {
+      expr {$floor + [dict get $half_spreads $inst]}}]]]
+    set before_middles [dict values [dict map {inst pins} $trimmed {branch_arrival $pins}]]
+
+    dict for {inst pins} $trimmed {
+      set aim [expr {min($target, $latest - [dict get $half_spreads $inst])}]
+      set chain [trim_chain $inst]
+      # whole stages at the load end
+      set miss [expr {$aim - [branch_arrival $pins]}]
+      while {$miss < -$step / 2 && [llength $chain] > 1} {
+        remove_stage [lindex $chain end]
+        incr removed
+        set chain [lrange $chain 0 end-1]
+        set miss [expr {$aim - [branch_arrival $pins]}]
+      }
+      # A first stage on a branch without one takes the long wire's load pin, and the
+      # wire's parasitics with it, so the wire delay that the timer loses is added back.
+      set lost 0.0
+      set round 0
+      while {$miss > $step / 2 && $round < 12} {
+        set empty [expr {[llength $chain] == 0}]
+        if {$empty} {
+          set load [expr {[string match *_macro_* [$inst getName]] ? [$inst findITerm A] \
+            : [lindex [loads_of [[$inst findITerm Y] getNet]] 0]}]
+          set before [get_property [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"] arrival_max_rise]
+        }
+        set stage [add_load_stage $inst [$inst getName]_${stem}_$round $trim_buffer]
+        if {$empty} {
+          set lost [expr {max(0.0, $before - [get_property [sta::find_pin [$stage getName]/A] arrival_max_rise])}]
+        }
+        set chain [trim_chain $inst]
+        incr added
+        incr round
+        set miss [expr {$aim - [branch_arrival $pins] - $lost}]
+      }
+      # sizes: the load-end stage, then the first stage
+      if {[llength $chain] > 1} {
+        best_size [lindex $chain end] $load_sizes $pins [expr {$aim - $lost}]
+      }
+      if {[llength $chain]} {
+        best_size [lindex $chain 0] $first_sizes $pins [expr {$aim - $lost}]
+      }
+    }
+    set middles [dict values [dict map {inst pins} $trimmed {branch_arrival $pins}]]
+    utl::info FLW 961 [format "%s routed trim: branch middles %.1f to %.1f ps before, %.1f to %.1f ps after, target %.1f ps, latest pin %.1f ps, stage %.1f ps" \
+      $clock [tcl::mathfunc::min {*}$before_middles] [tcl::mathfunc::max {*}$before_middles] \
+      [tcl::mathfunc::min {*}$middles] [tcl::mathfunc::max {*}$middles] $target $latest $step]
+  }
+  return [list $added $removed]
+}

@@ -32,49 +32,6 @@ proc report_state {label} {
 
 report_state "routed"
 
-# BRANCH TRIM
-# Left out unless ECO_BRANCH_TRIM is 1. Each branch's head, trim stages and local root
-# buffer take the threshold flavour that brings the branch nearest its target on the
-# extracted wires at SS; the flavours of one buffer share their layout, so no wire
-# changes. It made timing worse on both routed runs that it ran on: route-6 from -83.6
-# to -101.4 ps of setup, route-7 from +33.8 to +12.1 ps of setup and from -6.2 to
-# -27.7 ps of hold, with the gclk branch middles spread over 42 ps after it.
-if {[info exists ::env(ECO_BRANCH_TRIM)] && $::env(ECO_BRANCH_TRIM)} {
-  set_case_analysis 0 [get_ports scan_mode]
-  proc flavours {master} {
-    regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {} base
-    return [lmap flavour {L R SL} {format %s_ASAP7_75t_%s $base $flavour}]
-  }
-
-  set swapped 0
-  dict for {clock trimmed} [branch_buffers] {
-    lassign [branch_targets $trimmed] targets middle latest
-    dict for {inst pins} $trimmed {
-      set chain [list $inst]
-      set net [[$inst findITerm Y] getNet]
-      while {[llength [set loads [loads_of $net]]] == 1} {
-        set next [[lindex $loads 0] getInst]
-        if {[[$next getMaster] isBlock] || ![string match BUF* [[$next getMaster] getName]]} break
-        lappend chain $next
-        set net [[$next findITerm Y] getNet]
-      }
-      foreach buffer $chain {
-        set before [$buffer getMaster]
-        $buffer setDoNotTouch 0
-        best_size $buffer [flavours $before] $pins [dict get $targets $inst]
-        $buffer setDoNotTouch 1
-        if {[$buffer getMaster] ne $before} { incr swapped }
-      }
-    }
-    set arrivals [dict values [dict map {inst pins} $trimmed {branch_arrival $pins}]]
-    utl::info FLW 941 [format "%s branch middles at %.1f to %.1f ps at SS after the flavour trim" $clock \
-      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
-  }
-  unset_case_analysis [get_ports scan_mode]
-  utl::info FLW 942 "branch trim: $swapped clock buffers changed flavour"
-  report_state "after the branch trim"
-}
-
 # NET SIGNATURES
 # A net whose pins change or move loses its wires and is routed again. The threshold
 # flavours of a cell share its layout, so a flavour swap keeps the wires.
@@ -94,6 +51,37 @@ foreach net [$block getNets] {
   dict set signatures [$net getName] [signature $net]
 }
 
+# BRANCH TRIM ON THE ROUTED WIRES
+# The balance stage trims the branches on global routes, and routing moved the branch
+# middles by -48 to +30 ps against that on route-11, whose latest pin (402.1 ps at SS) sat
+# behind five trim stages. Here every branch is trimmed again on the extracted wires,
+# before the repair, so that setup and hold are repaired against the clock that ships.
+# The flavour trim that stood here until route-7 ran after the repair, and moved hold from
+# -6.2 to -27.7 ps there.
+remove_fillers
+global_route -start_incremental
+set_case_analysis 0 [get_ports scan_mode]
+set held_nets [release_trunk]
+set stage_masters [dict create]
+foreach inst [$block getInsts] {
+  if {[string match *trim_* [$inst getName]]} { dict set stage_masters [$inst getName] [[$inst getMaster] getName] }
+}
+lassign [routed_trim rtrim] added removed
+hold_trunk $held_nets NULL
+unset_case_analysis [get_ports scan_mode]
+# New and resized stages are legalised with the repair's cells.
+set new_stages {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match *trim_* $name]} continue
+  if {![dict exists $stage_masters $name] || [dict get $stage_masters $name] ne [[$inst getMaster] getName]} {
+    lappend new_stages $inst
+  }
+}
+foreach inst $new_stages { $inst setPlacementStatus PLACED }
+utl::info FLW 962 "routed trim: $added stages added, $removed removed"
+report_state "after the routed trim"
+
 # REPAIR
 # Slew first, then setup at SS and hold at FF on the extracted wires. Changed nets are
 # estimated from their new global routes. This extraction read route-7's worst hold 0.7 ps
@@ -102,13 +90,12 @@ foreach net [$block getNets] {
 set ::env(HOLD_SLACK_MARGIN) 3
 set ::env(SLEW_MARGIN) 5
 set ::env(CAP_MARGIN) 5
-remove_fillers
-global_route -start_incremental
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
+foreach inst $new_stages { $inst setPlacementStatus FIRM }
 global_route -end_incremental
 
 set rerouted 0
