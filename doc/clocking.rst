@@ -362,6 +362,121 @@ level buffer keeps its BUFx16f and stands at the centre of its loads.
 runs/cts-12.rst has the probes and the six runs behind these changes (cts-12 to cts-17), including two that were
 dropped: branch stages of 60 um, and every tree buffer sized down.
 
+Where the delay went on route-11
+--------------------------------
+
+``scripts/clock_paths.tcl`` traces gclk stage by stage at SS with the 5% derates. On route-11's routed design,
+with its sign-off SPEF, the latest pin is in tail bank 0 and the earliest in tail bank 3 (runs/clock-1.1.rst has
+the full listing, every region's latest pin and every branch):
+
+.. list-table:: route-11, SS, late arrival (ps)
+   :header-rows: 1
+
+   * - stage
+     - latest pin, ``cg_tail[0]`` head 4
+     - earliest pin, ``cg_tail[3]`` head 3
+     - slowest untrimmed branch, ``cg_tail[3]`` head 5
+   * - root mux, root buffer, 100 um trunk, gate row driver
+     - 102.8
+     - 103.0
+     - 103.0
+   * - gate
+     - 34.2
+     - 38.0
+     - 38.4
+   * - head and branch stages, with their wires
+     - 66.1 (2 stages)
+     - 115.6 (3 stages)
+     - 104.1 (2 stages)
+   * - trim stages
+     - 110.0 (5 stages)
+     - none
+     - 40.1 (1 stage, behind 99 ps of slew)
+   * - local tree, root to clock pin
+     - 89.0 (root net 22 loads, 79 ps slew)
+     - 63.0
+     - 89.1
+   * - clock pin
+     - 402.1
+     - 319.7
+     - 374.7
+
+* Almost every branch carries three to seven trim stages of about 20 ps. The balance stage trimmed them to 375 ps
+  on its global route, and routing then moved the branch middles from 326.8 to 386.0 ps. The latest pin sits
+  behind five trims that the routed wires did not need.
+* The far tail branches run about 200 um from the gate column in two stages of 82 to 104 um along the line. Routed,
+  those wires are 110 to 154 um long, with 78 to 117 ps of slew at their ends and 22 to 38 ps of wire delay, and a
+  trim stage behind such a wire takes 38 to 42 ps instead of 20.
+* The root nets of two tail bank 0 trees carry 17 and 22 loads, because every leaf split adds a load one level up.
+  Their registers spread 32 and 35 ps, the most of any branch.
+* The layers are as planned: in the tail corner (x 103 to 240 um, y 0 to 93 um) the branch nets run 91% on M5 to
+  M7, the level nets 91% on M5 and M6, and the leaves 98% on M2 and M3, all of them 20 um or less across.
+
+Distribution of release 1.1
+---------------------------
+
+The structure stays: one gate column at x = 101 um with its shared driver, a head per region part, repeated
+branches and the tool's local trees. The table shows that the overrun is below the gates, in the branch stages,
+the trims and two crowded trees, so the changes are there.
+
+* **Trim on the routed wires.** The ECO trims every branch again on the extracted routed design, before its timing
+  repair (``routed_trim`` in ``flow/clock_branches.tcl``). It adds or removes stages only at the load end of a
+  branch's trim chain, beside the tree root or macro end buffer, so the long branch wire keeps its route and its
+  parasitics, and it resizes the stage that the long wire drives. The target is the slowest branch with only that
+  first stage left at its fastest size. The trims' own nets are one or two microns long and are routed by the
+  ECO's incremental route.
+* **Branch stages of 70 um** along the line, so that no routed branch wire ends in a slow edge.
+* **Level split.** A tree buffer above the leaves with more than 12 loads is split like a leaf, from the leaves up,
+  so every net keeps its fanout and every path its depth.
+* **SLVT root muxes**, the same AO22x2 layout as the RTL's LVT cell.
+
+Budget at SS with the derates, for the far tail branch that sets the target:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - route-11 (ps)
+     - release 1.1 budget (ps)
+   * - root mux
+     - 30.6
+     - 25
+   * - root buffer, trunk, gate row driver
+     - 72.4
+     - 72
+   * - gate
+     - 38.4
+     - 38
+   * - branch: head and repeaters with their wires
+     - 104.1
+     - 93 (three stages of 70 um or less)
+   * - trim
+     - 40.1
+     - 0 (the slowest branch carries none)
+   * - local tree
+     - 89.1
+     - 85
+   * - latest pin
+     - 374.7
+     - 313, about 320 with the branch's own spread
+
+Every other branch is trimmed to the same middle on its routed wires, within half a stage. The late arrivals
+should then spread about 30 ps (half a trim stage either way and the trees' own spread, 24 ps at most once no
+root net is crowded), and the derate takes about 10% of the 220 ps below the gate row driver, so the skew should
+come to about 55 ps against the design target of 60 ps.
+
+We weighed three other changes and left them out:
+
+* **Clock nets routed first.** The detailed router on route-11's global route, with the signal nets held back,
+  took 7.5 minutes for its first pass over the clock nets alone and left 2,733 violations, so a stage that routes
+  the clocks, trims and routes them again costs an hour or more a run. The routed trim reaches the same wires for
+  the cost of the ECO route that runs anyway, and the layer table shows no clock net pushed off its layers.
+* **Gates nearer their regions on an ungated spine.** The far path would still pass three cells over the same
+  200 um (spine buffer, gate, head against gate, head, repeater), so it saves no delay, while each moved gate leaves
+  its enable cone and the shared driver that holds the gate outputs together.
+* **A wider channel in the tail corner.** The tail corner's clock nets are on their layers. Its overrun is the two
+  crowded root nets, which the level split removes without moving a macro.
+
 Open points
 -----------
 
