@@ -11,6 +11,7 @@ set no_constraints $::env(RESULTS_DIR)/7_eco_none.sdc
 close [open $no_constraints w]
 load_design ../base/6_final.odb [file tail $no_constraints]
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] plan.tcl]
 
 # PARASITICS
 # They are read ahead of the constraints, because the port budgets pick their reference
