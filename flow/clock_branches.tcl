@@ -261,16 +261,33 @@ proc stage_delay {inst} {
     - [get_property [sta::find_pin [$inst getName]/A] arrival_max_rise]}]
 }
 
-proc remove_stage {inst} {
+# A stage taken out of a chain is left unconnected and destroyed only after the
+# incremental global route: destroyed inside it, the ECO's repair then crashed on creating
+# its first net.
+proc bypass_stage {inst} {
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
   foreach iterm [loads_of $output] {
     $iterm disconnect
     $iterm connect $input
   }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
+  [$inst findITerm A] disconnect
+  lappend ::bypassed_stages [$inst getName]
 }
+
+proc destroy_bypassed {} {
+  set block [ord::get_db_block]
+  foreach name $::bypassed_stages {
+    set inst [$block findInst $name]
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} { odb::dbNet_destroy $output }
+  }
+  set count [llength $::bypassed_stages]
+  set ::bypassed_stages {}
+  return $count
+}
+set ::bypassed_stages {}
 
 # A stage at the load end of the chain, beside the load
 proc add_load_stage {inst name master} {
@@ -336,7 +353,7 @@ proc routed_trim {stem} {
       # whole stages at the load end
       set miss [expr {$aim - [branch_arrival $pins]}]
       while {$miss < -$step / 2 && [llength $chain] > 1} {
-        remove_stage [lindex $chain end]
+        bypass_stage [lindex $chain end]
         incr removed
         set chain [lrange $chain 0 end-1]
         set miss [expr {$aim - [branch_arrival $pins]}]
@@ -368,6 +385,9 @@ proc routed_trim {stem} {
       if {[llength $chain]} {
         best_size [lindex $chain 0] $first_sizes $pins [expr {$aim - $lost}]
       }
+      puts [format "routed trim %-36s floor %6.1f aim %6.1f middle %6.1f stages %d wire %4.1f" \
+        [regsub {^clock_} [$inst getName] ""] [dict get $floors $inst] $aim [expr {[branch_arrival $pins] + $lost}] \
+        [llength $chain] $lost]
     }
     set middles [dict values [dict map {inst pins} $trimmed {branch_arrival $pins}]]
     utl::info FLW 961 [format "%s routed trim: branch middles %.1f to %.1f ps before, %.1f to %.1f ps after, target %.1f ps, latest pin %.1f ps, stage %.1f ps" \

@@ -98,6 +98,7 @@ detailed_placement
 check_placement -verbose
 foreach inst $new_stages { $inst setPlacementStatus FIRM }
 global_route -end_incremental
+utl::info FLW 963 "routed trim: [destroy_bypassed] stages taken out"
 
 set rerouted 0
 foreach net [$block getNets] {

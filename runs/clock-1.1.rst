@@ -1,0 +1,150 @@
+Clock 1.1: the gclk distribution traced on route-11 and the attempts that followed
+====================================================================================
+
+Release 1.0 (route-11) missed the specification's gclk limits once routed: 402.1 ps of insertion delay and 114.2 ps
+of skew at SS, 85.6 ps of skew at TT. This record traces where that delay goes and gives the attempts that
+followed, each judged with ``scripts/measure_clocks.tcl`` on the wires that ship.
+
+Route-11 stage by stage
+-----------------------
+
+``scripts/clock_paths.tcl`` read route-11's routed database (``eco/6_final.odb``) with its sign-off SPEF, in
+functional mode at SS with the 5% derates. Columns: cell, place (um), cell delay, wire delay after it, distance to
+the next pin along x and y, slew at the next pin, late arrival there (ps).
+
+.. code-block:: text
+
+   LATEST gclk pin g_bank[0].u_tail.source_tail[106]$_DFFE_PP_/CLK, late arrival 402.1 ps
+     u_gclk_mux.u_mux                       AO22x2_L    (  1.6, 90.6) cell 29.8 wire  0.1   1um slew  24.3   30.6
+     clock_gclk_root                        BUFx24_SL   (  2.7, 90.6) cell 26.4 wire 12.9 100um slew  42.8   69.9
+     clock_gclk_driver                      BUFx16f_SL  (102.7, 90.3) cell 30.2 wire  2.7   2um slew  28.3  102.8
+     cg_tail[0].u_gate.u_icg                ICGx2_SL    (101.5, 90.9) cell 33.3 wire  0.9   3um slew  46.5  137.0
+     clock_cg_tail_0_head_4                 BUFx10_SL   (104.8, 90.9) cell 29.7 wire  6.8  54um slew  29.8  173.5
+     clock_cg_tail_0_head_4_end             BUFx16f_SL  (149.1, 81.4) cell 22.7 wire  6.9  55um slew  26.3  203.1
+     clock_cg_tail_0_head_4_end_gtrim_4     BUFx4_SL    (191.8, 69.0) cell 26.2 wire  0.2   2um slew  14.0  229.5
+     clock_cg_tail_0_head_4_end_gtrim_3     BUFx2_L     (191.8, 71.1) cell 20.2 wire  0.1   2um slew  10.0  249.8
+     clock_cg_tail_0_head_4_end_gtrim_2     BUFx2_L     (192.5, 70.3) cell 19.2 wire  0.1   1um slew   9.5  269.1
+     clock_cg_tail_0_head_4_end_gtrim_1     BUFx2_L     (192.1, 70.6) cell 19.0 wire  0.1   1um slew   9.4  288.1
+     clock_cg_tail_0_head_4_end_gtrim_0     BUFx2_L     (191.8, 70.9) cell 24.7 wire  0.3   2um slew  20.1  313.1
+     clkbuf_0_clock_cg_tail_0_head_4_end_out BUFx16f_SL (192.2, 69.8) cell 27.0 wire 23.7  28um slew  79.1  363.9
+     clkbuf_4_15_0_clock_cg_tail_0_head_4_end_out BUFx8_SL (204.8, 85.5) cell 36.9 wire 1.3 12um slew 22.1 402.1
+
+   EARLIEST gclk pin g_bank[3].u_tail.source_tail[36]$_DFFE_PP_/CLK, early 271.6 ps, late arrivals
+     ... gate row driver                                                                                     103.0
+     cg_tail[3].u_gate.u_icg                ICGx2_SL    (101.5, 91.7) cell 36.4 wire  1.6   3um slew  55.5  141.1
+     clock_cg_tail_3_head_3                 BUFx10_SL   (104.8, 91.7) cell 30.7 wire  8.3  68um slew  33.5  180.1
+     clock_cg_tail_3_head_3_rep_1           BUFx16f_SL  (153.3, 72.0) cell 23.1 wire  6.4  59um slew  24.1  209.7
+     clock_cg_tail_3_head_3_end             BUFx16f_SL  (192.2, 52.2) cell 21.7 wire 25.3  82um slew  78.4  256.7
+     clkbuf_0_clock_cg_tail_3_head_3_end_out BUFx16f_SL (257.9, 35.8) cell 33.2 wire  9.6  59um slew  40.8  299.5
+     clkbuf_3_0_0_clock_cg_tail_3_head_3_end_out BUFx8_SL (219.8, 14.7) cell 32.6 wire 1.8 5um slew 22.1  333.9
+
+   BRANCH clock_cg_tail_3_head_5_end (slowest with one trim), latest pin 374.7 ps
+     cg_tail[3].u_gate.u_icg                ICGx2_SL    (101.5, 91.7) cell 36.4 wire  2.0   5um slew  55.5  141.4
+     clock_cg_tail_3_head_5                 BUFx10_SL   (106.3, 91.9) cell 31.0 wire 14.4 101um slew  51.0  186.8
+     clock_cg_tail_3_head_5_end             BUFx16f_SL  (187.3, 72.2) cell 26.5 wire 32.2 104um slew  99.3  245.5
+     clock_cg_tail_3_head_5_end_gtrim_0     BUFx2_L     (267.5, 48.2) cell 40.0 wire  0.1   1um slew  22.0  285.6
+     clkbuf_0_clock_cg_tail_3_head_5_end_out BUFx16f_SL (268.3, 48.2) cell 21.9 wire  2.7  18um slew  17.2  310.1
+     clkbuf_1_1__f_clock_cg_tail_3_head_5_end_out BUFx16f_SL (267.8, 66.0) cell 23.4 wire 3.2 16um slew 23.1 336.7
+     clkbuf_leaf_3_clock_cg_tail_3_head_5_end_out BUFx8_SL (265.7, 80.1) cell 34.6 wire 3.4 9um slew 35.2 374.7
+
+The earliest pin listed is the late arrival of the pin with the earliest early arrival, which is what the skew
+pairs with the latest pin. Late against late the two are 82.4 ps apart, and the derates add 31.8 ps.
+
+Latest late arrival behind each gate (ps): ``cg_ctx[0]`` 379.2, ``cg_ctx[1]`` 364.9, ``cg_ctx[2]`` 384.8,
+``cg_ctx[3]`` 373.4, ``cg_in`` 355.1, ``cg_lane[0]`` 380.6, ``cg_tail[0]`` 402.1, ``cg_tail[1]`` 382.1,
+``cg_tail[2]`` 385.5, ``cg_tail[3]`` 385.6, ``cg_wr`` 364.6, free-running 369.5. Each of them is reached through
+four to seven trim stages, except the tail banks' far branches.
+
+Branches
+--------
+
+The 62 gclk branches (52 register branches and 10 macro branches) have their middles between 326.8 and 386.0 ps.
+The balance stage had trimmed them on its global route to 364.6 to 386.5 ps against a target of 375.0 ps
+(``FLW-0925``), so routing moved each by -48 to +30 ps. The spread inside a branch is 25 ps or less, except tail
+bank 0's heads 3 and 4 (34.6 and 32.2 ps) and lane 0's head 2 (25.4 ps). Excerpt, sorted by spread:
+
+.. code-block:: text
+
+   branch                 pins     min  middle     max  spread trims  x_um
+   cg_tail_3_head_3_end     70   319.7   326.8   333.9    14.1     0  192.2
+   cg_tail_3_head_5_end    282   358.9   366.8   374.7    15.8     1  187.3
+   cg_tail_2_head_6_end    282   353.5   358.9   364.3    10.8     1  185.1
+   cg_tail_1_head_7_end    141   363.3   365.7   368.2     5.0     1  164.8
+   cg_ctx_0_head_0         221   374.8   377.0   379.2     4.4     6  102.8
+   cg_lane_0_head_2        164   328.7   341.5   354.2    25.4     4  103.6
+   cg_tail_0_head_4_end    141   369.9   386.0   402.1    32.2     5  149.1
+   cg_tail_0_head_3_end    141   322.7   340.0   357.2    34.6     1  155.2
+
+Clock nets in the tail corner
+-----------------------------
+
+840 clock nets have their driver between the FIFO register files and tail bank 1's SRAM (x 103 to 240 um, y 0 to
+93 um). Their routed wire by layer (``report_wire_length``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - count
+     - wire (um)
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+     - slew over 60 ps at SS
+   * - branch (heads, repeaters, macro stages)
+     - 89
+     - 6,267
+     - 1%
+     - 1%
+     - 8%
+     - 28%
+     - 53%
+     - 10%
+     - 12, worst 116.9 ps
+   * - level (tree buffer to tree buffers)
+     - 91
+     - 3,404
+     - 1%
+     - 2%
+     - 6%
+     - 52%
+     - 39%
+     - 1%
+     - 2, worst 84.8 ps
+   * - leaf (tree buffer to registers)
+     - 496
+     - 7,298
+     - 42%
+     - 56%
+     - 2%
+     - 0%
+     - 0%
+     - 0%
+     - 0, worst 31.2 ps
+   * - trim (stage to stage)
+     - 164
+     - 132
+     - 29%
+     - 39%
+     - 10%
+     - 19%
+     - 2%
+     - 0%
+     - 0, worst 22.6 ps
+
+No clock net fell off its layers: the leaves are on M2 and M3 by design and at most 20 um across. The slow nets
+are the ends of long branch stages (``clock_cg_tail_1_head_7_end_out``: 87 um along the line, 153.6 um routed,
+18.6 um of it on M2, 116.9 ps of slew) and the two crowded root nets of tail bank 0
+(``clknet_0_clock_cg_tail_0_head_4_end_out``: 22 loads, 126.1 um, 84.9 um on M5, 84.8 ps).
+
+Clock nets routed first: a probe
+--------------------------------
+
+The detailed router was run on route-11's global route (``5_1_grt.odb``) with every signal net held back (made
+special, its guides cleared), 8 threads. The signal nets' guides had to be cleared, since the router stops with
+``DRT-0218`` on guides of special nets. Its first pass over the 1,734 clock nets took 7.5 minutes and 20 GB and
+left 2,733 violations; the probe was stopped in the second pass. It was not taken further (doc/clocking.rst,
+Distribution of release 1.1).
