@@ -280,12 +280,10 @@ proc destroy_bypassed {} {
   foreach name $::bypassed_stages {
     set inst [$block findInst $name]
     set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} { $output setDoNotTouch 0 }
     $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
-    if {$output ne "NULL"} {
-      $output setDoNotTouch 0
-      odb::dbNet_destroy $output
-    }
+    if {$output ne "NULL"} { odb::dbNet_destroy $output }
   }
   set count [llength $::bypassed_stages]
   set ::bypassed_stages {}
