@@ -67,10 +67,11 @@ proc branch_buffers {} {
 }
 
 # Each branch aims at the middle of the latest branch, but no branch's latest pin may pass
-# the clock's latest pin, so that a trim costs no insertion delay. Returns the targets,
-# the middle of the latest branch and the latest pin.
-proc branch_targets {trimmed} {
-  set arrivals [dict map {inst pins} $trimmed {branch_arrival $pins}]
+# the clock's latest pin, so that a trim costs no insertion delay. The middles are the
+# branches' own unless given. Returns the targets, the middle of the latest branch and
+# the latest pin.
+proc branch_targets {trimmed {middles {}}} {
+  set arrivals [expr {[llength $middles] ? $middles : [dict map {inst pins} $trimmed {branch_arrival $pins}]}]
   set half_spreads [dict map {inst pins} $trimmed {
     set late [lmap pin $pins {get_property $pin arrival_max_rise}]
     expr {([tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]) / 2}
@@ -340,17 +341,11 @@ proc routed_trim {stem} {
       dict set floors $inst $floor
     }
     set step [expr {[llength $steps] ? [tcl::mathop::+ {*}$steps] / [llength $steps] : 21.0}]
-    set half_spreads [dict map {inst pins} $trimmed {
-      set late [lmap pin $pins {get_property $pin arrival_max_rise}]
-      expr {([tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]) / 2}
-    }]
-    set target [tcl::mathfunc::max {*}[dict values $floors]]
-    set latest [tcl::mathfunc::max {*}[dict values [dict map {inst floor} $floors {
-      expr {$floor + [dict get $half_spreads $inst]}}]]]
+    lassign [branch_targets $trimmed $floors] aims target latest
     set before_middles [dict values [dict map {inst pins} $trimmed {branch_arrival $pins}]]
 
     dict for {inst pins} $trimmed {
-      set aim [expr {min($target, $latest - [dict get $half_spreads $inst])}]
+      set aim [dict get $aims $inst]
       set chain [trim_chain $inst]
       # whole stages at the load end
       set miss [expr {$aim - [branch_arrival $pins]}]
