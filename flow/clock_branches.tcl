@@ -306,11 +306,17 @@ proc add_load_stage {inst name master} {
   return [add_buffer $name $master $loads $x $y]
 }
 
+# The stage that a long branch wire drives keeps its layout, so that the wire keeps its
+# pins and its route: on route-11 a choice of sizes changed the pins of 27 branch wires,
+# which the ECO then routed again.
+proc flavours {master} {
+  regsub {_ASAP7_75t_[A-Z]+$} [$master getName] {} base
+  return [list ${base}_ASAP7_75t_L ${base}_ASAP7_75t_SL]
+}
+
 proc routed_trim {stem} {
   set trim_buffer BUFx2_ASAP7_75t_L
   set load_sizes {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
-  set first_sizes {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL \
-    BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
   set added 0
   set removed 0
   dict for {clock trimmed} [branch_buffers] {
@@ -331,7 +337,7 @@ proc routed_trim {stem} {
         }
         set before [$first getMaster]
         set best $middle
-        foreach size $first_sizes {
+        foreach size [flavours $before] {
           $first swapMaster [[ord::get_db] findMaster $size]
           set best [expr {min($best, [branch_arrival $pins])}]
         }
@@ -364,10 +370,14 @@ proc routed_trim {stem} {
         if {$empty} {
           set load [expr {[string match *_macro_* [$inst getName]] ? [$inst findITerm A] \
             : [lindex [loads_of [[$inst findITerm Y] getNet]] 0]}]
-          set before [get_property [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"] arrival_max_rise]
+          set load_pin [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+          set before [get_property $load_pin arrival_max_rise]
+          set edge [get_property $load_pin slew_max]
         }
         set stage [add_load_stage $inst [$inst getName]_${stem}_$round $trim_buffer]
         if {$empty} {
+          # and the stage is timed with the wire's slew at its input
+          set_assigned_transition $edge [sta::find_pin [$stage getName]/A]
           set lost [expr {max(0.0, $before - [get_property [sta::find_pin [$stage getName]/A] arrival_max_rise])}]
         }
         set chain [trim_chain $inst]
@@ -380,7 +390,7 @@ proc routed_trim {stem} {
         best_size [lindex $chain end] $load_sizes $pins [expr {$aim - $lost}]
       }
       if {[llength $chain]} {
-        best_size [lindex $chain 0] $first_sizes $pins [expr {$aim - $lost}]
+        best_size [lindex $chain 0] [flavours [[lindex $chain 0] getMaster]] $pins [expr {$aim - $lost}]
       }
       puts [format "routed trim %-36s floor %6.1f aim %6.1f middle %6.1f stages %d wire %4.1f" \
         [regsub {^clock_} [$inst getName] ""] [dict get $floors $inst] $aim [expr {[branch_arrival $pins] + $lost}] \

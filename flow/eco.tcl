@@ -111,6 +111,17 @@ foreach net [$block getNets] {
   incr rerouted
 }
 utl::info FLW 943 "ECO: $rerouted nets to route again"
+
+# Branch wires that lose their routes here are no longer the wires that the routed trim
+# timed, so they are named.
+set branch_wires {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getWire] ne "NULL"} continue
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![string match clock_* [$driver getName]] || [string match *trim_* [$driver getName]]} continue
+  lappend branch_wires [$net getName]
+}
+utl::info FLW 964 "ECO: [llength $branch_wires] branch wires to route again: $branch_wires"
 report_state "after the repair, with the changed nets estimated"
 
 orfs_write_db $::env(RESULTS_DIR)/7_1_eco_repair.odb
