@@ -222,3 +222,60 @@ specification by a reviewer who had no part in them, and L3 to L6 are that revie
      - Leaves sized for their loads and level buffers at the centre of theirs (cts-15: 379.8 ps and 108.7 ps);
        R11 stays open.
      - ``scripts/measure_clocks.tcl`` with ``MEASURE_PARASITICS=global_route``
+
+Review of the release 1.1 distribution
+--------------------------------------
+
+The release 1.1 distribution (doc/clocking.rst) was read against the requirements and the specification by a
+reviewer who had no part in it, with the routed trim, the 70 um branch stages, the level split and the SLVT root
+muxes as first written. The reviewer ran the routed trim on route-11's base database, OpenROAD timing in both
+modes at SS and FF, the legaliser on the trimmed database and ``scripts/clock_paths.tcl`` on the global routes of
+the first trial's tree; it routed nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The routed trim resized the stage that a long branch wire drives through BUFx2 to BUFx12f. On route-11 that
+       changed the pins of 27 branch wires (``tail_3_head_5_end``'s stage BUFx2 to BUFx6f among them), the ECO
+       then routed them again (271 nets against route-11's 42), so the trim balanced wires that do not ship.
+     - high
+     - That stage takes only the LVT or SLVT flavour of its own layout. The ECO names every branch wire that it
+       routes again (``FLW-0964``).
+     - ``FLW-0964`` in the ECO log; ``scripts/measure_clocks.tcl`` on the ECO result against the trim's
+       ``routed trim`` lines
+   * - C2
+     - A first stage added on a branch without one takes the wire's load pin; the timer then sees its input at
+       21 ps of slew instead of 78 ps. ``tail_3_head_3_end`` came 5 ps past its aim and its pins 36 ps later than
+       the repair saw them.
+     - medium
+     - The new stage is timed with the wire's slew (``set_assigned_transition``) as well as its delay.
+     - ``routed trim`` line of that branch against ``scripts/clock_paths.tcl`` on the ECO result
+   * - C3
+     - The budget table gave 313 ps for the far tail branch, but the trim keeps the first stage of the branch
+       that sets the target (24 ps at its fastest), route-11's own three-stage tail branch takes 115.6 ps, and
+       the level split does not reach that branch's tree: 345 to 357 ps.
+     - high
+     - The budget is corrected from the measured figures of the next run (runs/clock-1.1.rst); the release is
+       judged on measured figures only.
+     - ``scripts/measure_clocks.tcl`` and ``scripts/clock_paths.tcl`` on the attempt's ECO result
+   * - C4
+     - The level split also split tree roots. A root's copy hung on the branch wire, and one trim stage then drove
+       two roots 43 um apart (67 ps, 151 ps of slew on the global route), making ``tail_0_head_3_end`` the latest
+       branch at 452.3 ps on the first trial's global route.
+     - high
+     - Roots are not split; a crowded root gets a level of two buffers below it.
+     - ``FLW-0934`` of the tree step; ``scripts/clock_paths.tcl`` on the attempt's global route
+
+The reviewer found no fault in the enables (the gates' own clocks do not move; the worst enable setup goes from
+89.4 to 88.1 ps, hold stays over 190 ps), the gate output spread (the change touches only the shared root mux
+above the gates), scan shift (AO22x2_SL has the LVT cell's pins and function; scan_clk loses 4.1 ps at SS and 1.2
+ps at FF, alike on both trees), scan hold between regions (the ECO's repair sees both modes at FF; after the trim
+the worst hold was 5.6 ps), IR drop (no macro moves), or the density of the tail corner (43% of its row area is
+filler; legalising the trimmed database moved no register, tree buffer or macro).
