@@ -148,3 +148,59 @@ special, its guides cleared), 8 threads. The signal nets' guides had to be clear
 ``DRT-0218`` on guides of special nets. Its first pass over the 1,734 clock nets took 7.5 minutes and 20 GB and
 left 2,733 violations; the probe was stopped in the second pass. It was not taken further (doc/clocking.rst,
 Distribution of release 1.1).
+
+Attempt 1 (eco-7): route-11 trimmed again on its routed wires
+-------------------------------------------------------------
+
+``flow/eco.tcl`` with the routed trim, on a copy of route-11's base database and its extracted SPEF
+(``7_eco_before.spef``), then ``flow/eco_route.tcl``, 8 threads, and ``scripts/measure_clocks.tcl`` on the
+result. The trim took the branch middles from 326.8 to 386.0 ps to 340.7 to 352.7 ps (target 351.0 ps, the floor
+of ``tail_3_head_5_end`` with its one stage at its fastest size), removing 41 stages and adding one:
+
+.. code-block:: text
+
+   [INFO FLW-0961] gclk routed trim: branch middles 326.8 to 386.0 ps before, 320.1 to 352.7 ps after,
+                   target 351.0 ps, latest pin 358.9 ps, stage 20.3 ps
+   [INFO FLW-0962] routed trim: 1 stages added, 41 removed
+   [INFO FLW-0940] after the routed trim: setup 7.4 ps (TNS 0.0 ps), hold -4.0 ps, 6 slew misses
+   [INFO FLW-0940] after the repair, with the changed nets estimated: setup 7.4 ps (TNS 0.0 ps), hold 3.0 ps
+   [INFO FLW-0943] ECO: 271 nets to route again
+   [INFO FLW-0956] ECO route: 0 violations after 35.5 min
+
+(The 320.1 ps of ``FLW-0961`` is ``tail_3_head_3_end`` without the wire delay that its new first stage hid from
+the timer; with it, 345.4 ps.) The repair added 9 slew buffers and 3 hold buffers. Three runs before it stopped on
+faults of the new code: ``grid_x`` unknown in the ECO session, a crash in the repair's first new net after stages
+had been destroyed inside the incremental global route, and the held stages and nets refusing to be destroyed.
+
+.. list-table:: measure_clocks.tcl, routed and extracted (ps)
+   :header-rows: 1
+
+   * - run
+     - gclk SS insertion / skew
+     - TT insertion / skew
+     - FF insertion / skew
+     - gate spread SS / TT / FF
+     - clock pins over 60 ps
+     - fclk SS
+   * - route-11
+     - 402.1 / 114.2
+     - 311.2 / 85.6
+     - 262.0 / 74.7
+     - 13.4 / 9.3 / 7.2
+     - 0
+     - 163.9 / 29.9
+   * - attempt 1 (eco-7)
+     - 360.6 / 74.3
+     - 287.7 / 62.2
+     - 248.6 / 59.2
+     - 13.4 / 9.3 / 7.2
+     - 0 (worst 35.6 at SS)
+     - 162.2 / 28.3
+
+Skew now meets the limit at every corner; insertion misses it at SS by 10.6 ps, and neither meets the gate of 330
+ps and 70 ps. Every region's latest pin is now between 353.8 and 360.6 ps. The earliest pin (318.4 ps late) is in
+the branch that set the target: the trim resized its first stage from BUFx2 to BUFx6f, the ECO routed its wire
+again, and the wire's delay fell from 32.2 to 13.9 ps, so the branch landed 25 ps under its aim. 27 branch wires
+were routed again that way (review C1). With the first stage held to its own layout that branch would sit at its
+target and the skew would fall by about 6 ps; the insertion is set by the far tail branches' own delay.
+Setup after the repair is 7.4 ps on the ECO's view (route-11: 24.4 ps); sign-off was not run on this attempt.
