@@ -314,6 +314,16 @@ proc flavours {master} {
   return [list ${base}_ASAP7_75t_L ${base}_ASAP7_75t_SL]
 }
 
+# The slew that a pin would see behind a routed wire, for the slow scene, where the trim
+# reads its arrivals
+proc assign_edge {edge pins} {
+  if {[sta::multi_scene]} {
+    set_assigned_transition -scene [lindex $::env(CORNERS) 0] $edge $pins
+  } else {
+    set_assigned_transition $edge $pins
+  }
+}
+
 proc routed_trim {stem} {
   set trim_buffer BUFx2_ASAP7_75t_L
   set load_sizes {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
@@ -368,7 +378,7 @@ proc routed_trim {stem} {
       set loads [expr {[string match *_macro_* [$top getName]] ? [list [$top findITerm A]] \
         : [loads_of [[$top findITerm Y] getNet]]}]
       set load_pins [lmap iterm $loads {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
-      set_assigned_transition $edge $load_pins
+      assign_edge $edge $load_pins
       set after [tcl::mathfunc::min {*}[lmap pin $load_pins {get_property $pin arrival_max_rise}]]
       dict set lost_of $top [expr {max(0.0, $before - $after)}]
       dict set floors $top [expr {[branch_arrival [dict get $trimmed $top]] + [dict get $lost_of $top]}]
@@ -404,7 +414,7 @@ proc routed_trim {stem} {
         set stage [add_load_stage $inst [$inst getName]_${stem}_$round $trim_buffer]
         if {$empty} {
           # and the stage is timed with the wire's slew at its input
-          set_assigned_transition $edge [sta::find_pin [$stage getName]/A]
+          assign_edge $edge [sta::find_pin [$stage getName]/A]
           set lost [expr {$lost + max(0.0, $before - [get_property [sta::find_pin [$stage getName]/A] arrival_max_rise])}]
         }
         set chain [trim_chain $inst]
