@@ -358,31 +358,6 @@ proc routed_trim {stem} {
     }
     set step [expr {[llength $steps] ? [tcl::mathop::+ {*}$steps] / [llength $steps] : 21.0}]
 
-    # The latest floor loses its last stage as well while that lowers the target. Its
-    # wire then takes the load pin that the stage had, so the wire delay and slew that
-    # the timer loses with the wire's parasitics are kept for it, and the ECO routes that
-    # wire again. On route-11 the one stage of the branch that set the target took 24 ps
-    # behind a 99 ps edge.
-    set lost_of [dict create]
-    for {set round 0} {$round < 2} {incr round} {
-      set top [lindex [lsort -real -decreasing -stride 2 -index 1 $floors] 0]
-      set chain [trim_chain $top]
-      if {![llength $chain]} break
-      set first_pin [sta::find_pin [[lindex $chain 0] getName]/A]
-      set before [get_property $first_pin arrival_max_rise]
-      set edge [get_property $first_pin slew_max]
-      foreach stage [lreverse $chain] {
-        bypass_stage $stage
-        incr removed
-      }
-      set loads [expr {[string match *_macro_* [$top getName]] ? [list [$top findITerm A]] \
-        : [loads_of [[$top findITerm Y] getNet]]}]
-      set load_pins [lmap iterm $loads {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
-      assign_edge $edge $load_pins
-      set after [tcl::mathfunc::min {*}[lmap pin $load_pins {get_property $pin arrival_max_rise}]]
-      dict set lost_of $top [expr {max(0.0, $before - $after)}]
-      dict set floors $top [expr {[branch_arrival [dict get $trimmed $top]] + [dict get $lost_of $top]}]
-    }
     lassign [branch_targets $trimmed $floors] aims target latest
     set before_middles [dict values [dict map {inst pins} $trimmed {branch_arrival $pins}]]
 
@@ -390,8 +365,8 @@ proc routed_trim {stem} {
       set aim [dict get $aims $inst]
       set chain [trim_chain $inst]
       # whole stages at the load end
-      set lost [expr {[dict exists $lost_of $inst] ? [dict get $lost_of $inst] : 0.0}]
-      set miss [expr {$aim - [branch_arrival $pins] - $lost}]
+      set lost 0.0
+      set miss [expr {$aim - [branch_arrival $pins]}]
       while {$miss < -$step / 2 && [llength $chain] > 1} {
         bypass_stage [lindex $chain end]
         incr removed
@@ -401,8 +376,7 @@ proc routed_trim {stem} {
       # A first stage on a branch without one takes the long wire's load pin, and the
       # wire's parasitics with it, so the wire delay that the timer loses is added back.
       set round 0
-      # A branch that lost its last stage above keeps its load pins as they are.
-      while {$miss > $step / 2 && $round < 12 && ![dict exists $lost_of $inst]} {
+      while {$miss > $step / 2 && $round < 12} {
         set empty [expr {[llength $chain] == 0}]
         if {$empty} {
           set load [expr {[string match *_macro_* [$inst getName]] ? [$inst findITerm A] \

@@ -36,12 +36,16 @@ report_state "routed"
 # NET SIGNATURES
 # A net whose pins change or move loses its wires and is routed again. The threshold
 # flavours of a cell share its layout, so a flavour swap keeps the wires.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {} base
+  return $base
+}
 proc signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] $footprint]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] \
+      [footprint [$inst getMaster]]]
   }
   return [lsort $pins]
 }
@@ -65,17 +69,18 @@ set_case_analysis 0 [get_ports scan_mode]
 set held_nets [release_trunk]
 set stage_masters [dict create]
 foreach inst [$block getInsts] {
-  if {[string match *trim_* [$inst getName]]} { dict set stage_masters [$inst getName] [[$inst getMaster] getName] }
+  if {[string match *trim_* [$inst getName]]} { dict set stage_masters [$inst getName] [footprint [$inst getMaster]] }
 }
 lassign [routed_trim rtrim] added removed
 hold_trunk $held_nets NULL
 unset_case_analysis [get_ports scan_mode]
-# New and resized stages are legalised with the repair's cells.
+# New and resized stages are legalised with the repair's cells. A flavour swap keeps the
+# layout and the place, and with them the wires.
 set new_stages {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match *trim_* $name]} continue
-  if {![dict exists $stage_masters $name] || [dict get $stage_masters $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $stage_masters $name] || [dict get $stage_masters $name] ne [footprint [$inst getMaster]]} {
     lappend new_stages $inst
   }
 }
