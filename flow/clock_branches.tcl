@@ -223,7 +223,7 @@ proc hold_trunk {held_nets rule} {
 # On a routed and extracted database, each branch's trim chain is made longer or shorter
 # at its load end, where the stages stand beside the branch's one load (a local tree's
 # root buffer or a macro end buffer), so that the long branch wire keeps its route and its
-# extracted parasitics. The stage that the long wire drives is only resized. The new
+# extracted parasitics. The stage that the long wire drives keeps its cell. The new
 # stage-to-stage nets are a micron or two long and are timed without parasitics until
 # the ECO route gives them wires. Returns the number of stages added and removed.
 
@@ -306,14 +306,6 @@ proc add_load_stage {inst name master} {
   return [add_buffer $name $master $loads $x $y]
 }
 
-# The stage that a long branch wire drives keeps its layout, so that the wire keeps its
-# pins and its route: on route-11 a choice of sizes changed the pins of 27 branch wires,
-# which the ECO then routed again.
-proc flavours {master} {
-  regsub {_ASAP7_75t_[A-Z]+$} [$master getName] {} base
-  return [list ${base}_ASAP7_75t_L ${base}_ASAP7_75t_SL]
-}
-
 # The slew that a pin would see behind a routed wire, for the slow scene, where the trim
 # reads its arrivals
 proc assign_edge {edge pins} {
@@ -330,8 +322,10 @@ proc routed_trim {stem} {
   set added 0
   set removed 0
   dict for {clock trimmed} [branch_buffers] {
-    # The floor of each branch is its middle with every stage but the first taken out and
-    # the first at its fastest size. The target is the latest floor.
+    # The floor of each branch is its middle with every stage but the first taken out. The
+    # first stage is not touched, not even by a flavour swap: the incremental global
+    # route takes every net of a swapped cell as changed and drops its wires, and on
+    # route-11 that sent 64 branch wires back to the router.
     set floors [dict create]
     set steps {}
     dict for {inst pins} $trimmed {
@@ -345,14 +339,6 @@ proc routed_trim {stem} {
           set floor [expr {$floor - $delay}]
           lappend steps $delay
         }
-        set before [$first getMaster]
-        set best $middle
-        foreach size [flavours $before] {
-          $first swapMaster [[ord::get_db] findMaster $size]
-          set best [expr {min($best, [branch_arrival $pins])}]
-        }
-        $first swapMaster $before
-        set floor [expr {$floor - ($middle - $best)}]
       }
       dict set floors $inst $floor
     }
@@ -399,9 +385,6 @@ proc routed_trim {stem} {
       # sizes: the load-end stage, then the first stage
       if {[llength $chain] > 1} {
         best_size [lindex $chain end] $load_sizes $pins [expr {$aim - $lost}]
-      }
-      if {[llength $chain]} {
-        best_size [lindex $chain 0] [flavours [[lindex $chain 0] getMaster]] $pins [expr {$aim - $lost}]
       }
       puts [format "routed trim %-36s floor %6.1f aim %6.1f middle %6.1f stages %d wire %4.1f" \
         [regsub {^clock_} [$inst getName] ""] [dict get $floors $inst] $aim [expr {[branch_arrival $pins] + $lost}] \
