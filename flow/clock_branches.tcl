@@ -223,7 +223,7 @@ proc hold_trunk {held_nets rule} {
 # On a routed and extracted database, each branch's trim chain is made longer or shorter
 # at its load end, where the stages stand beside the branch's one load (a local tree's
 # root buffer or a macro end buffer), so that the long branch wire keeps its route and its
-# extracted parasitics. The stage that the long wire drives keeps its cell. The new
+# extracted parasitics, up to the stage that the long wire drives, which is resized. The new
 # stage-to-stage nets are a micron or two long and are timed without parasitics until
 # the ECO route gives them wires. Returns the number of stages added and removed.
 
@@ -319,13 +319,16 @@ proc assign_edge {edge pins} {
 proc routed_trim {stem} {
   set trim_buffer BUFx2_ASAP7_75t_L
   set load_sizes {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+  set first_sizes [concat $load_sizes {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}]
   set added 0
   set removed 0
   dict for {clock trimmed} [branch_buffers] {
-    # The floor of each branch is its middle with every stage but the first taken out. The
-    # first stage is not touched, not even by a flavour swap: the incremental global
-    # route takes every net of a swapped cell as changed and drops its wires, and on
-    # route-11 that sent 64 branch wires back to the router.
+    # The floor of each branch is its middle with every stage but the first taken out and
+    # the first at its fastest size. A swap makes the incremental global route drop the
+    # wires of the cell's nets, so the long wire before every first stage is routed again
+    # by the ECO. Kept untouched, those wires left the target 15.8 ps later on route-11
+    # (366.8 ps against 351.0 ps), because the slowest branch's one stage sits behind
+    # 99 ps of slew.
     set floors [dict create]
     set steps {}
     dict for {inst pins} $trimmed {
@@ -339,6 +342,14 @@ proc routed_trim {stem} {
           set floor [expr {$floor - $delay}]
           lappend steps $delay
         }
+        set before [$first getMaster]
+        set best $middle
+        foreach size $first_sizes {
+          $first swapMaster [[ord::get_db] findMaster $size]
+          set best [expr {min($best, [branch_arrival $pins])}]
+        }
+        $first swapMaster $before
+        set floor [expr {$floor - ($middle - $best)}]
       }
       dict set floors $inst $floor
     }
@@ -385,6 +396,9 @@ proc routed_trim {stem} {
       # sizes: the load-end stage, then the first stage
       if {[llength $chain] > 1} {
         best_size [lindex $chain end] $load_sizes $pins [expr {$aim - $lost}]
+      }
+      if {[llength $chain]} {
+        best_size [lindex $chain 0] $first_sizes $pins [expr {$aim - $lost}]
       }
       puts [format "routed trim %-36s floor %6.1f aim %6.1f middle %6.1f stages %d wire %4.1f" \
         [regsub {^clock_} [$inst getName] ""] [dict get $floors $inst] $aim [expr {[branch_arrival $pins] + $lost}] \
