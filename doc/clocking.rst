@@ -409,82 +409,71 @@ the full listing, every region's latest pin and every branch):
   trim stage behind such a wire takes 38 to 42 ps instead of 20.
 * The root nets of two tail bank 0 trees carry 17 and 22 loads, because every leaf split adds a load one level up.
   Their registers spread 32 and 35 ps, the most of any branch.
-* The layers are as planned: in the tail corner (x 103 to 240 um, y 0 to 93 um) the branch nets run 91% on M5 to
-  M7, the level nets 91% on M5 and M6, and the leaves 98% on M2 and M3, all of them 20 um or less across.
+* In the tail corner (x 103 to 240 um, y 0 to 93 um) the branch nets run 91% on M5 to M7, the level nets 91% on M5
+  and M6, and the leaves 98% on M2 and M3, all of them 20 um or less across. The exceptions are the slow ones: the
+  12 branch nets there with over 60 ps of slew include ``clock_cg_tail_1_head_7_end_out``, with 36 um of its
+  153.6 um on M2 to M4.
 
-Distribution of release 1.1
----------------------------
+Trim on the routed wires
+------------------------
 
-The structure stays: one gate column at x = 101 um with its shared driver, a head per region part, repeated
-branches and the tool's local trees. The table shows that the overrun is below the gates, in the branch stages,
-the trims and two crowded trees, so the changes are there.
+The table shows the overrun below the gates: trim stages that the routed wires did not need, long branch
+stages, and two crowded trees. The first change therefore trims on the wires that ship. The ECO trims every
+branch again on the extracted routed design, before its timing repair (``routed_trim`` in
+``flow/clock_branches.tcl``, called from ``flow/eco.tcl``):
 
-* **Trim on the routed wires.** The ECO trims every branch again on the extracted routed design, before its timing
-  repair (``routed_trim`` in ``flow/clock_branches.tcl``). It adds or removes stages only at the load end of a
-  branch's trim chain, beside the tree root or macro end buffer, so the long branch wire keeps its route and its
-  parasitics, and it resizes the stage that the long wire drives. The target is the slowest branch with only that
-  first stage left at its fastest size. The trims' own nets are one or two microns long and are routed by the
-  ECO's incremental route.
-* **Branch stages of 70 um** along the line, so that no routed branch wire ends in a slow edge.
-* **Level split.** A tree buffer above the leaves with more than 12 loads is split like a leaf, from the leaves up,
-  so every net keeps its fanout and every path its depth.
-* **SLVT root muxes**, the same AO22x2 layout as the RTL's LVT cell.
+* A branch's floor is its middle with every trim stage but the first taken out and the first at its fastest size.
+  The target is the latest floor, and every branch aims at it, but no branch's latest pin may pass the latest
+  floor's.
+* Stages are taken out or added only at the load end of the chain, beside the tree root or macro end buffer, so
+  the long branch wire keeps its load pin. The stage next to the load and the first stage are then sized for the
+  best match.
+* A branch without a stage gets its first one on the wire's load pin. The timer then loses that wire's parasitics,
+  so the trim adds its delay back and times the stage with the wire's slew.
+* A swap of the first stage makes the incremental global route drop the wires of that stage's nets, and the ECO
+  routes them again. ``FLW-0964`` names them. Keeping the first stages untouched keeps those wires, but on
+  route-11 it left the target 15.8 ps later (run eco-8), since the slowest branch's one stage stands behind 99 ps
+  of slew.
 
-Budget at SS with the derates, for the far tail branch that sets the target:
+On route-11 the routed trim took the gclk insertion delay at SS from 402.1 ps to 360.6 ps and the skew from
+114.2 ps to 74.3 ps (run eco-7). The skew now meets the limit at SS, TT and FF. The insertion delay does not. It
+is set by the slowest far tail branch as routed, ``tail_3_head_5_end``, whose floor was 351.0 ps.
 
-.. list-table::
-   :header-rows: 1
+Faster far branches: a trial
+----------------------------
 
-   * - stage
-     - route-11 (ps)
-     - release 1.1 budget (ps)
-   * - root mux
-     - 30.6
-     - 25
-   * - root buffer, trunk, gate row driver
-     - 72.4
-     - 72
-   * - gate
-     - 38.4
-     - 38
-   * - branch: head and repeaters with their wires
-     - 104.1
-     - 93 (three stages of 70 um or less)
-   * - trim
-     - 40.1
-     - 0 (the slowest branch carries none)
-   * - local tree
-     - 89.1
-     - 85
-   * - latest pin
-     - 374.7
-     - 313, about 320 with the branch's own spread
+Run cts-19 rebuilt the tree from route-11's placement with four changes aimed at the far tail branches: branch
+stages of 70 um instead of 100 um, stage places along the line or, where that put a stage on a macro, along x or
+y first, a level split (a tree buffer above the leaves with more than 12 loads is split like a leaf, and a
+crowded root gets a level of two buffers below it), and SLVT root muxes. The balance stage's target fell from
+375.0 ps to 349.0 ps on its global route, but routed the far branches came out slower, not faster:
+``tail_2_head_6_end`` took 22.3 and 24.9 ps of wire on two 66 um stages, whose routes ran 104 and 110 um with 22
+and 77 um on M2 to M4. Its floor set the routed trim's target at 377.6 ps. These changes are not in the flow.
 
-Every other branch is trimmed to the same middle on its routed wires, within half a stage. The late arrivals
-should then spread about 30 ps (half a trim stage either way and the trees' own spread, 24 ps at most once no
-root net is crowded), and the derate takes about 10% of the 220 ps below the gate row driver, so the skew should
-come to about 55 ps against the design target of 60 ps.
+The trial shows what limits the far branches: in the corner between the FIFO register files and the tail SRAMs
+the router takes clock wires down to M2 to M4 where the signal nets crowd M5 to M7. Route-11's tail corner
+averages hide it (81% of the branch wire on M5 to M7), but the slowest branch wires are the ones that went down:
+``clock_cg_tail_1_head_7_end_out`` on route-11 (18.6 um of M2 in 153.6 um) and
+``clock_cg_tail_2_head_6_end_out`` on cts-19 (76 um of M2 to M4 in 110 um).
 
-We weighed three other changes and left them out:
+We weighed two other changes and left them out:
 
-* **Clock nets routed first.** The detailed router on route-11's global route, with the signal nets held back,
-  took 7.5 minutes for its first pass over the clock nets alone and left 2,733 violations, so a stage that routes
-  the clocks, trims and routes them again costs an hour or more a run. The routed trim reaches the same wires for
-  the cost of the ECO route that runs anyway, and the layer table shows no clock net pushed off its layers.
 * **Gates nearer their regions on an ungated spine.** The far path would still pass three cells over the same
-  200 um (spine buffer, gate, head against gate, head, repeater), so it saves no delay, while each moved gate leaves
-  its enable cone and the shared driver that holds the gate outputs together.
-* **A wider channel in the tail corner.** The tail corner's clock nets are on their layers. Its overrun is the two
-  crowded root nets, which the level split removes without moving a macro.
+  200 um (spine buffer, gate and head against gate, head and repeater), so it saves no delay, while each moved
+  gate leaves its enable cone and the shared driver that holds the gate outputs together.
+* **A wider channel in the tail corner.** Moving a tail SRAM or the FIFO register files reopens the floorplan,
+  grid and IR checks, and the layer data above point at the clock wires' routes rather than at the channel width.
+
+Clock nets routed first is the next change. The detailed router on route-11's global route, with every signal
+net held back (made special, its guides cleared), took 7.5 minutes for its first pass over the 1,734 clock nets
+and left 2,733 violations, so routing the clocks, trimming them and routing them again adds about an hour a run.
+It is the one candidate that keeps the far branch wires on M5 to M7 against the signals.
 
 Open points
 -----------
 
-* On cts-15's global routes gclk is 379.8 ps and 108.7 ps at SS (98.5 ps and 92.2 ps of skew at TT and FF), against
-  350 ps and 80 ps. The far tail branches, 200 to 300 um from the gate row, reach their local trees 30 to 65 ps after
-  the near ones, and three local trees still spread 45 to 52 ps on the global routes.
-* A trim on one global route holds to about 20 ps: the flow's own global route gave the latest pin of cts-15 18 ps
-  later than the balance stage's route, with the tree's cells in the same places.
-* The branch trim's sizing reads timing right after a cell swap, before the wires are estimated again (review
-  L4).
+* gclk insertion delay at SS: 360.6 ps against 350 ps after the routed trim (eco-7). The slowest far tail branch
+  sets it, and its routed wire is the part that the flow does not control.
+* The routed trim resizes first stages and so sends their wires back to the router, and a branch whose wire is
+  routed again can land away from its aim (``tail_3_head_5_end`` 25 ps early in eco-7).
 * Hold repair after the tree adds about 3,400 buffers, most on scan paths between regions.
