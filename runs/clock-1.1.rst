@@ -204,3 +204,75 @@ again, and the wire's delay fell from 32.2 to 13.9 ps, so the branch landed 25 p
 were routed again that way (review C1). With the first stage held to its own layout that branch would sit at its
 target and the skew would fall by about 6 ps; the insertion is set by the far tail branches' own delay.
 Setup after the repair is 7.4 ps on the ECO's view (route-11: 24.4 ps); sign-off was not run on this attempt.
+
+Attempt 2 (cts-19): faster far branches, from route-11's placement
+------------------------------------------------------------------
+
+Branch ``a3`` of this repository at its commit "Routed trim as on the main line: first stages untouched" (the tree
+changes are not on the main line): branch stages of 70 um, stage places along the line or along x or y first
+where the line puts a stage on a macro, the level split with the roots kept whole, and SLVT root muxes. It ran
+``make eco`` from route-11's placed database (``3_place.odb`` and what precedes it, copied), 8 threads. A first
+trial of the same changes (with the level split also splitting roots, review C4) was stopped at its global route.
+
+.. code-block:: text
+
+   [INFO FLW-0924] clock trunk: 147 cells, 106 trunk nets, 54 tree roots, 53 branch repeaters      (route-11: 118, 29)
+   [INFO FLW-0934] level split: 25 tree buffers split, 3 roots given a level below, ...
+   [INFO FLW-0925] gclk branch middles at 332.8 to 357.3 ps against 349.0 ps at SS, latest pin 361.0 ps
+                                                                  (route-11's balance stage: 375.0 and 391.1 ps)
+   detailed route: 0 violations, 48.6 min, 32.7 GB
+   [INFO FLW-0961] gclk routed trim: branch middles 326.5 to 377.6 ps before, 357.9 to 379.7 ps after,
+                   target 377.6 ps, latest pin 383.3 ps, stage 20.8 ps
+   [INFO FLW-0962] routed trim: 91 stages added, 0 removed
+   [INFO RSZ-0032] Inserted 385 hold buffers.
+
+.. list-table:: measure_clocks.tcl, gclk (ps)
+   :header-rows: 1
+
+   * - database
+     - SS insertion / skew
+     - TT skew
+     - FF skew
+     - gate spread SS
+   * - route-11, flow's global route (cts-17's tree)
+     - 408.4 / 112.9
+     - 101.3
+     - 94.8
+     - 11.4
+   * - cts-19, flow's global route
+     - 384.4 / 107.5
+     - 98.4
+     - 94.1
+     - 15.2
+   * - route-11, routed base
+     - 402.1 / 114.1
+     - 85.5
+     - 74.7
+     - 13.4
+   * - cts-19, routed base
+     - 383.3 / 111.2
+     - 99.9
+     - 95.3
+     - 15.8
+
+The changes took 19 ps off the routed base, but they left the slowest far branch untrimmed and slower than
+route-11's slowest floor, so the routed trim could only aim at 377.6 ps, against 351.0 ps on route-11. The
+latest pin is ``tail_2_head_6_end``'s (383.3 ps):
+
+.. code-block:: text
+
+   BRANCH clock_cg_tail_2_head_6_end, routed base, SS late (ps)
+     cg_tail[2].u_gate.u_icg              ICGx3_SL   (101.5, 91.4) cell 35.1 wire  2.5   6um slew 45.6  145.0
+     clock_cg_tail_2_head_6               BUFx10_SL  (107.1, 91.4) cell 30.0 wire 10.8  66um slew 41.9  185.9
+     clock_cg_tail_2_head_6_rep_1         BUFx16f_SL (159.1, 77.4) cell 24.8 wire 22.3  66um slew 70.1  232.9
+     clock_cg_tail_2_head_6_end           BUFx16f_SL (210.6, 63.3) cell 28.2 wire 24.9  66um slew 77.6  286.0
+     clkbuf_0_clock_cg_tail_2_head_6_end_out BUFx16f_SL (262.2, 48.7) cell 29.5 wire 3.5 21um slew 22.1  319.0
+     clkbuf_1_0__f_...                    BUFx16f_SL (261.6, 27.9) cell 23.4 wire  3.1  16um slew 20.6  345.5
+     clkbuf_leaf_0_...                    BUFx8_SL   (259.9, 42.3) cell 33.3 wire  4.5  13um slew 35.9  383.3
+
+``clock_cg_tail_2_head_6_rep_1_out`` was routed 103.8 um long (22.4 um on M2 to M4) and
+``clock_cg_tail_2_head_6_end_out`` 110.2 um (76.6 um on M2 to M4) for 66 um along the line. The split root of
+``tail_0_head_3_end`` took its level net to 95.1 um and 29.6 um of wire with 62 and 71 ps of slew. The ECO route
+was stopped before it finished, to give the router to eco-9, so this attempt has no measurement after its ECO;
+the trim's own lines above give its target. The tree step added 3,601 hold buffers and the global route's repair
+312 (route-11: 3,523 and 695).
