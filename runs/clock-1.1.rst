@@ -276,3 +276,53 @@ latest pin is ``tail_2_head_6_end``'s (383.3 ps):
 was stopped before it finished, to give the router to eco-9, so this attempt has no measurement after its ECO;
 the trim's own lines above give its target. The tree step added 3,601 hold buffers and the global route's repair
 312 (route-11: 3,523 and 695).
+
+Attempt 3 (eco-8): the routed trim that keeps every branch wire
+---------------------------------------------------------------
+
+The review found that the routed trim of eco-7 resized the first stage of every chain, so the ECO routed those
+branch wires again and the trim had aimed at wires that do not ship (review C1), and that a first stage added on
+a branch without one was timed with the wrong slew (C2). Eco-8 (commit 34b41e9) leaves every first stage untouched
+and times a new first stage with the wire's slew. It ran like eco-7 on a copy of route-11's base database.
+
+.. code-block:: text
+
+   [INFO FLW-0961] gclk routed trim: branch middles 326.8 to 386.0 ps before, 341.8 to 368.5 ps after,
+                   target 366.8 ps, latest pin 374.7 ps, stage 20.3 ps
+   [INFO FLW-0962] routed trim: 15 stages added, 7 removed
+   [INFO FLW-0964] ECO: 1 branch wires to route again: clock_cg_tail_3_head_3_end_out
+   [INFO RSZ-0032] Inserted 13 hold buffers.
+   [INFO FLW-0956] ECO route: 0 violations after 33.5 min
+
+Only the one wire that took a new first stage was routed again. Before that, a swap of the first stage that was
+undone at once had still made the incremental global route drop the wires of 64 branch nets (``FLW-0964`` of a
+run of commit ed88a01, stopped before its route), which is also what happened in eco-7. The target rose to 366.8 ps,
+because ``tail_3_head_5_end``'s one stage (BUFx2, 40 ps behind 99 ps of slew) now stays as it is.
+
+.. list-table:: measure_clocks.tcl, routed and extracted, gclk (ps)
+   :header-rows: 1
+
+   * - run
+     - SS insertion / skew
+     - TT insertion / skew
+     - FF insertion / skew
+     - gate spread SS
+   * - route-11
+     - 402.1 / 114.2
+     - 311.2 / 85.6
+     - 262.0 / 74.7
+     - 13.4
+   * - eco-7
+     - 360.6 / 74.3
+     - 287.7 / 62.2
+     - 248.6 / 59.2
+     - 13.4
+   * - eco-8
+     - 376.4 / 68.3
+     - 300.4 / 64.2
+     - 259.3 / 62.6
+     - 13.4
+
+The skew of eco-8 reads under the gate's 70 ps at SS, and its insertion delay is 16 ps over eco-7's. Neither run
+reaches 330 ps: the target is the slowest far branch's own delay, 351 ps or more on route-11's wires. fclk stays
+at 163.9 / 29.9 ps at SS in eco-8 (162.2 / 28.3 ps in eco-7).
