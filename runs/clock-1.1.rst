@@ -208,8 +208,8 @@ Setup after the repair is 7.4 ps on the ECO's view (route-11: 24.4 ps); sign-off
 Attempt 2 (cts-19): faster far branches, from route-11's placement
 ------------------------------------------------------------------
 
-Branch ``a3`` of this repository at its commit "Routed trim as on the main line: first stages untouched" (the tree
-changes are not on the main line): branch stages of 70 um, stage places along the line or along x or y first
+Commit 46fd28f on branch ``a3`` of this repository (the tree changes are not on the main line; the tree step ran
+at a7a170f, whose tree scripts are the same): branch stages of 70 um, stage places along the line or along x or y first
 where the line puts a stage on a macro, the level split with the roots kept whole, and SLVT root muxes. It ran
 ``make eco`` from route-11's placed database (``3_place.odb`` and what precedes it, copied), 8 threads. A first
 trial of the same changes (with the level split also splitting roots, review C4) was stopped at its global route.

@@ -45,5 +45,5 @@ eco-5,dc3b748,1,post-route repair and routing,,,,,,,,,,,,,,"copy of route-10 bas
 eco-6,02a1f47,1,post-route repair and routing,,,,,,,,,,,,,,"copy of route-10 base with the shift budgets in the flow's constraints, 6 threads: 37 hold and 10 slew buffers, 186 nets; first pass left 5 violations after 60.8 min, second pass over 4 nets started and was killed for memory when route-11's detailed route began; sign-off not run"
 route-11,3b68366,1,sign-off,90000,14855,12662,58.0,6.6,25.3,0,133.8,0,,5.0,0,0,"make signoff on a clean clone of 02a1f47 (flow to the base GDS), continued at c66cd4e (ECO and checks) and 3b68366 (signoff run), 8 threads; SIGNOFF PASS, 27 groups; gclk 402.1 / 114.2 ps at SS, skew 85.6 at TT and 74.7 at FF, gate spread 13.4 ps, 0 clock pins over 60 ps; ECO route incremental, 42 nets, 0 violations; runs/route-11.rst"
 eco-7,099a444,1,post-route repair and routing,,,,,,7.4,0,,,,3.0,,0,"copy of route-11's base database and SPEF, 8 threads: branches trimmed again on the routed wires (target 351.0 ps, 41 stages out, 1 in), 9 slew and 3 hold buffers, 271 nets routed again, 0 violations after 35.5 min; setup and hold as the ECO read them; gclk 360.6 / 74.3 ps at SS, 62.2 ps skew at TT, 59.2 ps at FF, gate spread 13.4 ps; sign-off not run; runs/clock-1.1.rst"
-cts-19,a3 branch,1,post-route repair,,,,,,13.6,0,,,,3.0,0,0,"route-11's placement, 8 threads: 70 um branch stages along the line or round macros, level split with whole roots, SLVT root muxes; balance target 349.0 ps (route-11 375.0); flow's global route gclk 384.4 / 107.5 ps at SS; detailed route 48.6 min, 0 violations; routed base 383.3 / 111.2 ps; routed trim target 377.6 ps, 385 hold buffers; ECO route stopped; not in the flow; runs/clock-1.1.rst"
+cts-19,46fd28f,1,post-route repair,,,,,,13.6,0,,,,3.0,0,0,"route-11's placement, 8 threads: 70 um branch stages along the line or round macros, level split with whole roots, SLVT root muxes; balance target 349.0 ps (route-11 375.0); flow's global route gclk 384.4 / 107.5 ps at SS; detailed route 48.6 min, 0 violations; routed base 383.3 / 111.2 ps; routed trim target 377.6 ps, 385 hold buffers; ECO route stopped; not in the flow; runs/clock-1.1.rst"
 eco-8,34b41e9,1,post-route repair and routing,,,,,,5.4,0,,,,3.0,,0,"as eco-7 with every chain's first stage untouched and a new first stage timed with the wire's slew: target 366.8 ps, 15 stages in, 7 out, 13 hold buffers, 1 branch wire routed again, 0 violations after 33.5 min; gclk 376.4 / 68.3 ps at SS, 64.2 ps skew at TT, 62.6 ps at FF; sign-off not run; runs/clock-1.1.rst"
