@@ -246,10 +246,11 @@ the first trial's tree; it routed nothing.
        changed the pins of 27 branch wires (``tail_3_head_5_end``'s stage BUFx2 to BUFx6f among them), the ECO
        then routed them again (271 nets against route-11's 42), so the trim balanced wires that do not ship.
      - high
-     - That stage takes only the LVT or SLVT flavour of its own layout. The ECO names every branch wire that it
-       routes again (``FLW-0964``).
-     - ``FLW-0964`` in the ECO log; ``scripts/measure_clocks.tcl`` on the ECO result against the trim's
-       ``routed trim`` lines
+     - Run eco-8 left every first stage untouched: one wire was routed again, the skew fell to 68.3 ps, but the
+       target rose from 351.0 to 366.8 ps and the insertion delay to 376.4 ps. Even a swap that is undone at once
+       makes the incremental global route drop the cell's wires. The flow keeps the sizing (eco-7: 360.6 ps,
+       74.3 ps) and names every branch wire that the ECO routes again (``FLW-0964``); open.
+     - ``FLW-0964`` in the ECO log; ``scripts/measure_clocks.tcl`` on eco-7 and eco-8 (runs/clock-1.1.rst)
    * - C2
      - A first stage added on a branch without one takes the wire's load pin; the timer then sees its input at
        21 ps of slew instead of 78 ps. ``tail_3_head_3_end`` came 5 ps past its aim and its pins 36 ps later than
@@ -270,8 +271,9 @@ the first trial's tree; it routed nothing.
        two roots 43 um apart (67 ps, 151 ps of slew on the global route), making ``tail_0_head_3_end`` the latest
        branch at 452.3 ps on the first trial's global route.
      - high
-     - Roots are not split; a crowded root gets a level of two buffers below it.
-     - ``FLW-0934`` of the tree step; ``scripts/clock_paths.tcl`` on the attempt's global route
+     - Roots are not split; a crowded root gets a level of two buffers below it (run cts-19; the tree changes
+       of that run are not in the flow).
+     - ``FLW-0934`` of the tree step; ``scripts/clock_paths.tcl`` on cts-19's routed base
 
 The reviewer found no fault in the enables (the gates' own clocks do not move; the worst enable setup goes from
 89.4 to 88.1 ps, hold stays over 190 ps), the gate output spread (the change touches only the shared root mux
