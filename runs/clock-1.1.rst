@@ -326,3 +326,76 @@ because ``tail_3_head_5_end``'s one stage (BUFx2, 40 ps behind 99 ps of slew) no
 The skew of eco-8 reads under the gate's 70 ps at SS, and its insertion delay is 16 ps over eco-7's. Neither run
 reaches 330 ps: the target is the slowest far branch's own delay, 351 ps or more on route-11's wires. fclk stays
 at 163.9 / 29.9 ps at SS in eco-8 (162.2 / 28.3 ps in eco-7).
+
+The main line's ECO (eco-9)
+---------------------------
+
+The main line keeps eco-7's sizing of the first stages (it gives the lower insertion delay, and the skew meets
+its limit either way) and adds the slew timing of a new first stage and the naming of rerouted branch wires.
+Eco-9 ran the ECO of commit 3c79456 on a copy of route-11's base database, as eco-7 did:
+
+.. code-block:: text
+
+   [INFO FLW-0961] gclk routed trim: branch middles 326.8 to 386.0 ps before, 325.9 to 352.7 ps after,
+                   target 351.0 ps, latest pin 358.9 ps, stage 20.3 ps
+   [INFO FLW-0962] routed trim: 1 stages added, 41 removed
+   [INFO RSZ-0032] Inserted 6 hold buffers.
+   [INFO FLW-0964] ECO: 64 branch wires to route again: ...
+   [INFO FLW-0956] ECO route: 0 violations after 31.9 min
+
+``scripts/measure_clocks.tcl`` gave gclk 360.6 / 74.3 ps at SS, 287.6 / 62.1 ps at TT and 248.5 / 59.1 ps at FF,
+gate spread 13.4 ps, no clock pin over 60 ps (worst 35.6 ps at SS), and fclk 162.2 / 28.3 ps at SS: eco-7's
+figures within 0.1 ps.
+
+Summary
+-------
+
+.. list-table:: against route-11, gclk from measure_clocks.tcl on the routed and extracted database (ps)
+   :header-rows: 1
+
+   * - run
+     - SS insertion / skew
+     - TT skew
+     - FF skew
+     - gate spread SS
+     - worst clock pin slew SS
+     - hold buffers added
+   * - route-11 (release 1.0)
+     - 402.1 / 114.2
+     - 85.6
+     - 74.7
+     - 13.4
+     - 35.6
+     - 3,523 tree, 695 global route, 0 ECO
+   * - eco-7 (attempt 1)
+     - 360.6 / 74.3
+     - 62.2
+     - 59.2
+     - 13.4
+     - 35.6
+     - 3 in the ECO
+   * - cts-19 (attempt 2), routed base
+     - 383.3 / 111.2
+     - 99.9
+     - 95.3
+     - 15.8
+     - not read
+     - 3,601 tree, 312 global route, 385 in the ECO (not routed)
+   * - eco-8 (attempt 3)
+     - 376.4 / 68.3
+     - 64.2
+     - 62.6
+     - 13.4
+     - 35.6
+     - 13 in the ECO
+   * - eco-9 (the main line's ECO)
+     - 360.6 / 74.3
+     - 62.1
+     - 59.1
+     - 13.4
+     - 35.6
+     - 6 in the ECO
+
+No attempt reached the gate of 330 ps and 70 ps at SS on the wires that ship, so release 1.1 was not cut. The
+ECO runs change about 60 cells of route-11's 90,000; cells and power on the workload were not measured for
+them, since sign-off's power group was not run on their databases.
