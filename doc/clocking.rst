@@ -436,8 +436,14 @@ branch again on the extracted routed design, before its timing repair (``routed_
   of slew.
 
 On route-11 the routed trim took the gclk insertion delay at SS from 402.1 ps to 360.6 ps and the skew from
-114.2 ps to 74.3 ps (run eco-7). The skew now meets the limit at SS, TT and FF. The insertion delay does not. It
-is set by the slowest far tail branch as routed, ``tail_3_head_5_end``, whose floor was 351.0 ps.
+114.2 ps to 74.3 ps (runs eco-7 and eco-9). The skew then meets the limit at SS, TT and FF. The insertion delay
+does not. It is set by the slowest far tail branch as routed, ``tail_3_head_5_end``, whose floor was 351.0 ps.
+
+Sign-off's timing groups then missed hold at FF: by 7.9 ps on 48 writes into tail bank 3's SRAM in eco-9, whose
+branch wire was routed again after the trim and landed 25 ps early, and by 1.6 ps on one scan input in shift in
+eco-8, whose port budgets moved with the trim after the repair had chosen their reference register. The trim is
+therefore left out unless ``ECO_ROUTED_TRIM=1``. It needs a repair pass on a fresh extraction after the ECO's
+route, or a trim that keeps every wire with a repair that chooses its reference registers after it.
 
 Faster far branches: a trial
 ----------------------------
@@ -472,8 +478,9 @@ It is the one candidate that keeps the far branch wires on M5 to M7 against the 
 Open points
 -----------
 
-* gclk insertion delay at SS: 360.6 ps against 350 ps after the routed trim (eco-7). The slowest far tail branch
-  sets it, and its routed wire is the part that the flow does not control.
+* gclk insertion delay at SS: 402.1 ps against 350 ps (route-11), 360.6 ps after the routed trim (eco-9). The
+  slowest far tail branch sets it, and its routed wire is the part that the flow does not control.
+* The routed trim is not in the default flow: sign-off's hold check misses after it (eco-8, eco-9).
 * The routed trim resizes first stages and so sends their wires back to the router, and a branch whose wire is
   routed again can land away from its aim (``tail_3_head_5_end`` 25 ps early in eco-7).
 * Hold repair after the tree adds about 3,400 buffers, most on scan paths between regions.

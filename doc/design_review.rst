@@ -248,8 +248,9 @@ the first trial's tree; it routed nothing.
      - high
      - Run eco-8 left every first stage untouched: one wire was routed again, the skew fell to 68.3 ps, but the
        target rose from 351.0 to 366.8 ps and the insertion delay to 376.4 ps. Even a swap that is undone at once
-       makes the incremental global route drop the cell's wires. The flow keeps the sizing (eco-7: 360.6 ps,
-       74.3 ps) and names every branch wire that the ECO routes again (``FLW-0964``); open.
+       makes the incremental global route drop the cell's wires. The trim keeps the sizing (eco-9: 360.6 ps,
+       74.3 ps) and names every branch wire that the ECO routes again (``FLW-0964``), but sign-off then missed
+       hold by 7.9 ps on the rerouted branch, so the trim is not in the default flow; open.
      - ``FLW-0964`` in the ECO log; ``scripts/measure_clocks.tcl`` on eco-7 and eco-8 (runs/clock-1.1.rst)
    * - C2
      - A first stage added on a branch without one takes the wire's load pin; the timer then sees its input at

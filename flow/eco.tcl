@@ -63,30 +63,38 @@ foreach net [$block getNets] {
 # before the repair, so that setup and hold are repaired against the clock that ships.
 # The flavour trim that stood here until route-7 ran after the repair, and moved hold from
 # -6.2 to -27.7 ps there.
+# Left out unless ECO_ROUTED_TRIM is 1. On route-11 it took gclk from 402.1 / 114.2 ps to
+# 360.6 / 74.3 ps at SS (run eco-9), but sign-off then missed hold at FF by 7.9 ps on 48
+# paths into tail bank 3's SRAM: the branch wires that this ECO routes again land away
+# from the parasitics that the repair read (runs/clock-1.1.rst).
+set routed_trim [expr {[info exists ::env(ECO_ROUTED_TRIM)] && $::env(ECO_ROUTED_TRIM)}]
 remove_fillers
 global_route -start_incremental
-set_case_analysis 0 [get_ports scan_mode]
-set held_nets [release_trunk]
-set stage_masters [dict create]
-foreach inst [$block getInsts] {
-  if {[string match *trim_* [$inst getName]]} { dict set stage_masters [$inst getName] [footprint [$inst getMaster]] }
-}
-lassign [routed_trim rtrim] added removed
-hold_trunk $held_nets NULL
-unset_case_analysis [get_ports scan_mode]
-# New and resized stages are legalised with the repair's cells. A flavour swap keeps the
-# layout and the place, and with them the wires.
 set new_stages {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![string match *trim_* $name]} continue
-  if {![dict exists $stage_masters $name] || [dict get $stage_masters $name] ne [footprint [$inst getMaster]]} {
-    lappend new_stages $inst
+if {$routed_trim} {
+  set_case_analysis 0 [get_ports scan_mode]
+  set held_nets [release_trunk]
+  set stage_masters [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match *trim_* [$inst getName]]} { dict set stage_masters [$inst getName] [footprint [$inst getMaster]] }
   }
+  lassign [routed_trim rtrim] added removed
+  hold_trunk $held_nets NULL
+  unset_case_analysis [get_ports scan_mode]
+  # New and resized stages are legalised with the repair's cells. A flavour swap keeps the
+  # layout and the place, and with them the wires.
+  set new_stages {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match *trim_* $name]} continue
+    if {![dict exists $stage_masters $name] || [dict get $stage_masters $name] ne [footprint [$inst getMaster]]} {
+      lappend new_stages $inst
+    }
+  }
+  foreach inst $new_stages { $inst setPlacementStatus PLACED }
+  utl::info FLW 962 "routed trim: $added stages added, $removed removed"
+  report_state "after the routed trim"
 }
-foreach inst $new_stages { $inst setPlacementStatus PLACED }
-utl::info FLW 962 "routed trim: $added stages added, $removed removed"
-report_state "after the routed trim"
 
 # REPAIR
 # Slew first, then setup at SS and hold at FF on the extracted wires. Changed nets are

@@ -399,3 +399,39 @@ Summary
 No attempt reached the gate of 330 ps and 70 ps at SS on the wires that ship, so release 1.1 was not cut. The
 ECO runs change about 60 cells of route-11's 90,000; cells and power on the workload were not measured for
 them, since sign-off's power group was not run on their databases.
+
+Sign-off timing of eco-8 and eco-9
+----------------------------------
+
+The flow's final report wrote each ECO result's ``6_final`` database and SPEF, and ``signoff run --only
+corners,parasitics,slack,clocks,electrical`` read them (own ``--out`` each). The other groups were not run.
+
+.. code-block:: text
+
+   eco-9  FAIL  slack  37 of 39 items passed
+          fail hold/func/FF: -0.00793 ns (at least 0), g_bank[3].u_tail.entry_tail[1][125]$_DFFE_PP_/QN to
+               g_bank[3].u_tail.u_sram.u_ram/wd_in[125]; 48 of 30938 endpoints miss, by 0.1121 ns in all
+          fail hold/shift/FF: the same 48 endpoints
+          PASS clocks 13 of 13, electrical 13 of 13, parasitics 3 of 3, corners 11 of 11
+          figures: setup_slack_ns=0.006847 hold_slack_ns=-0.00793
+   eco-8  FAIL  slack  38 of 39 items passed
+          fail hold/shift/FF: -0.001604 ns (at least 0), scan_in[4] to u_burst_builder.open_addr[33]$_DFFE_PP_/SI;
+               1 of 30979 endpoints miss
+          PASS clocks 13 of 13, electrical 13 of 13, parasitics 3 of 3, corners 11 of 11
+          figures: setup_slack_ns=0.003292 hold_slack_ns=-0.001604
+
+Route-11, on the same database before the routed trim, passes with +25.3 ps of setup and +5.0 ps of hold. In
+eco-9 the misses are the writes into tail bank 3's SRAM, whose registers hang on ``tail_3_head_5_end``: its wire
+was routed again after the trim and the branch landed 25 ps early, so the ECO's repair, which read the old wire,
+saw those paths with hold to spare (review C1). Eco-8 keeps every branch wire, and its one miss is a scan input
+in shift: the trim moved the register that the shift budgets refer to, which the ECO's repair keeps from before
+the trim (the review's note on port budgets). Both miss by less than the 8 ps of hold uncertainty, but they miss.
+
+The routed trim is therefore left out of the flow unless ``ECO_ROUTED_TRIM=1``, and ``make signoff`` builds
+release 1.0's ECO. To take it in, the ECO needs a repair pass after its route on a fresh extraction, or the trim
+must keep every wire and the repair must choose its reference registers after the trim.
+
+Eco-10, the default ECO through its repair: on a copy of route-11's base database, with the routed trim off, the
+ECO of the final commit found 8 slew violations, inserted 9 buffers, needed no hold repair and left 42 nets to
+route again, none of them a branch wire, with setup +24.4 ps and hold +5.6 ps on its view: route-11's own ECO
+figures. It was not routed.

@@ -57,12 +57,14 @@ check misses hold at the outputs. These three stand in `signoff/pending` with th
 The RTL is frozen at commit 4228c9e; the outline (die 289.062 x 181.440 um, north-east notch 114.750 x 80.730 um)
 is fixed with it.
 
-Since release 1.0 the post-route ECO trims every clock branch again on the extracted routed wires, before its
-timing repair (doc/clocking.rst, Trim on the routed wires). Run on route-11's routed database it took the gclk
-figures at SS from 402.1 ps of insertion delay and 114.2 ps of skew to 360.6 ps and 74.3 ps (run eco-7; 62.2 ps
-and 59.2 ps of skew at TT and FF), so the skew meets its limit at every corner and the insertion delay still
-misses by 10.6 ps. No `make signoff` of the current commit has been run yet, so the targets table keeps release
-1.0's figures, and release 1.1 has not been cut (below).
+Since release 1.0 the post-route ECO can trim every clock branch again on the extracted routed wires, before its
+timing repair (`ECO_ROUTED_TRIM=1`; doc/clocking.rst, Trim on the routed wires). On route-11's routed database it
+took the gclk figures at SS from 402.1 ps of insertion delay and 114.2 ps of skew to 360.6 ps and 74.3 ps (runs
+eco-7 and eco-9; 62.1 ps and 59.1 ps of skew at TT and FF), so the skew met its limit at every corner. But
+sign-off's timing groups then missed hold at FF by 7.9 ps on 48 paths, so the trim is left out by default and
+`make signoff` builds release 1.0's flow; the ECO's default path was changed only in where two commands stand
+and was run through its repair (run eco-10), not through a whole `make signoff`. The targets table keeps
+release 1.0's figures, and release 1.1 has not been cut (below).
 
 Closed:
 - specification, interface, integration notes, trunk plan, floorplan, clocking and pipeline notes, and the
@@ -90,10 +92,12 @@ Open (each stands in `signoff/pending` where it is a limit):
   cts-19, and the routed trim that keeps every branch wire in eco-8) missed. The slowest far tail branch sets it:
   where its wires enter the corner between the FIFO register files and the tail SRAMs the router takes them down
   to M2 to M4. Routing the clock nets before the signals is the next change;
-- gclk skew: 114.2 and 85.6 ps at SS and TT against 80 ps on route-11; 74.3, 62.2 and 59.2 ps at SS, TT and FF
-  with the routed trim on route-11's database (eco-7), to be confirmed by the next `make signoff`;
+- gclk skew: 114.2 and 85.6 ps at SS and TT against 80 ps on route-11; 74.3, 62.1 and 59.1 ps at SS, TT and FF
+  with the routed trim (eco-9), which sign-off's hold check does not yet accept;
 - the routed trim resizes the first stage of each trim chain, and the ECO then routes the wires into those stages
-  again (64 branch wires on route-11), so those branches land up to 25 ps from their aim;
+  again (64 branch wires on route-11), so those branches land up to 25 ps from their aim and the repair misses
+  hold on them (-7.9 ps at FF in eco-9); kept untouched (eco-8), the target rises 15.8 ps and the repair, whose
+  port budgets keep their reference registers from before the trim, misses one scan input by 1.6 ps;
 - the Liberty views carry one clock-to-output delay, the late one (`write_timing_model`), so hold at the top's
   registers that capture the block's outputs reads 14.9 to 95.7 ps optimistic at SS; those registers need the
   netlist and SPEF;
@@ -128,9 +132,9 @@ doc/trunk_plan.rst.
 
 Release 1.1 has not been cut: it was to be one `make signoff` of a clean clone, once a redesigned gclk
 distribution read at most 330 ps of insertion delay and 70 ps of skew at SS on the wires that ship. No attempt
-reached that (runs/clock-1.1.rst). The best, the routed trim on route-11's database, reads 360.6 ps and 74.3 ps.
-The main line builds that flow (route-11's tree, with the routed trim in the ECO); `v1.0` still builds release
-1.0.
+reached that (runs/clock-1.1.rst). The best, the routed trim on route-11's database, reads 360.6 ps and 74.3 ps
+and misses sign-off's hold check, so the main line builds release 1.0's flow by default and the routed trim with
+`ECO_ROUTED_TRIM=1`; `v1.0` still builds release 1.0.
 
 ## Tools
 
