@@ -48,4 +48,4 @@ eco-7,099a444,1,post-route repair and routing,,,,,,7.4,0,,,,3.0,,0,"copy of rout
 cts-19,46fd28f,1,post-route repair,,,,,,13.6,0,,,,3.0,0,0,"route-11's placement, 8 threads: 70 um branch stages along the line or round macros, level split with whole roots, SLVT root muxes; balance target 349.0 ps (route-11 375.0); flow's global route gclk 384.4 / 107.5 ps at SS; detailed route 48.6 min, 0 violations; routed base 383.3 / 111.2 ps; routed trim target 377.6 ps, 385 hold buffers; ECO route stopped; not in the flow; runs/clock-1.1.rst"
 eco-8,34b41e9,1,post-route repair and routing,,,,,,5.4,0,,,,3.0,,0,"as eco-7 with every chain's first stage untouched and a new first stage timed with the wire's slew: target 366.8 ps, 15 stages in, 7 out, 13 hold buffers, 1 branch wire routed again, 0 violations after 33.5 min; gclk 376.4 / 68.3 ps at SS, 64.2 ps skew at TT, 62.6 ps at FF; sign-off timing groups: setup +3.3 ps, hold -1.6 ps at FF in shift on 1 scan input; runs/clock-1.1.rst"
 eco-9,3c79456,1,post-route repair and routing,,,,,,7.4,0,,,,3.6,,0,"the main line's ECO on a copy of route-11's base database, 8 threads: routed trim as eco-7 with new first stages timed at the wire's slew; 9 slew and 6 hold buffers, 275 nets routed again (64 branch wires), 0 violations after 31.9 min; gclk 360.6 / 74.3 ps at SS, 62.1 ps skew at TT, 59.1 ps at FF; sign-off timing groups: setup +6.8 ps, hold -7.9 ps at FF on 48 writes into tail bank 3's SRAM; runs/clock-1.1.rst"
-eco-10,6c43627+,1,post-route repair,,,,,,24.4,0,,,,5.6,,,"the default ECO (routed trim off) on a copy of route-11's base database, run through its repair only: 9 slew buffers in 8 nets, no hold repair, 42 nets to route again and 0 branch wires, setup +24.4 ps and hold +5.6 ps on the ECO's view, as route-11's own ECO; not routed"
+eco-10,8b4a302,1,post-route repair,,,,,,24.4,0,,,,5.6,,,"the default ECO (routed trim off) on a copy of route-11's base database, run through its repair only: 9 slew buffers in 8 nets, no hold repair, 42 nets to route again and 0 branch wires, setup +24.4 ps and hold +5.6 ps on the ECO's view, as route-11's own ECO; not routed"
