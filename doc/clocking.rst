@@ -441,9 +441,15 @@ does not. It is set by the slowest far tail branch as routed, ``tail_3_head_5_en
 
 Sign-off's timing groups then missed hold at FF: by 7.9 ps on 48 writes into tail bank 3's SRAM in eco-9, whose
 branch wire was routed again after the trim and landed 25 ps early, and by 1.6 ps on one scan input in shift in
-eco-8, whose port budgets moved with the trim after the repair had chosen their reference register. The trim is
-therefore left out unless ``ECO_ROUTED_TRIM=1``. It needs a repair pass on a fresh extraction after the ECO's
-route, or a trim that keeps every wire with a repair that chooses its reference registers after it.
+eco-8, whose port budgets moved with the trim after the repair had chosen their reference register. Both misses
+come from a repair that never saw the wires that ship, so the ECO now repairs again after its route
+(``flow/eco_round.tcl``): the routed result is extracted, the constraints are read over that extraction, so that
+the port budgets choose their reference registers on the trimmed clock as routed, setup, hold and slew are
+repaired with the first repair's margins, and the nets that changed are routed among the kept wires. make repeats
+the round until one changes no net, at most three times (``ECO_ROUNDS``). The trim is part of the default ECO
+again, and ``ECO_ROUTED_TRIM=0`` leaves it out.
+
+RESULTS_ROUNDS
 
 Faster far branches: a trial
 ----------------------------
@@ -474,6 +480,64 @@ Clock nets routed first is the next change. The detailed router on route-11's gl
 net held back (made special, its guides cleared), took 7.5 minutes for its first pass over the 1,734 clock nets
 and left 2,733 violations, so routing the clocks, trimming them and routing them again adds about an hour a run.
 It is the one candidate that keeps the far branch wires on M5 to M7 against the signals.
+
+Far branch wires routed first: the plan
+---------------------------------------
+
+The routed trim leaves the target at the floor of the slowest far tail branch, and four far tail branches have
+floors within 13 ps of it (routed trim on route-11's database, run eco-11):
+
+.. list-table:: routed trim floors at SS, route-11's database (ps)
+   :header-rows: 1
+
+   * - branch
+     - floor
+     - what sets it on route-11
+   * - ``tail_3_head_5_end``
+     - 351.0
+     - second branch wire 32.2 ps for 104 um along the line, 99 ps of slew at its end, its one stage 40 ps
+   * - ``tail_1_head_7_end``
+     - 349.8
+     - last branch wire routed 153.6 um for 87 um along the line, 36 um of it on M2 to M4
+   * - ``tail_2_head_6_end``
+     - 343.9
+     - last branch wire with over 60 ps of slew
+   * - ``tail_2_head_4_end``
+     - 338.1
+     - last branch wire with over 60 ps of slew
+   * - ``tail_3_head_3_end``, ``tail_0_head_3_end``
+     - 326.8, 325.5
+     - the next floors
+
+The latest pin ends 8 to 10 ps above the target (eco-7: target 351.0 ps, latest pin 360.6 ps), so an insertion
+delay of 350 ps needs a target of about 340 ps, and the first three floors must each come down by 10 ps or more.
+The first wire of ``tail_3_head_5_end`` shows what a far branch wire costs when it stays on its line: 101 um on
+M5 to M7 in 14.4 ps, with 51 ps of slew at its end. The change is to route the far branch wires first:
+
+* **Which nets.** The 118 nets driven by trunk cells (root, gate row, heads, repeaters, branch ends, macro
+  branches; 7.7 mm of wire on route-11, 92 of them over 50 um) and the three clock port nets. The 1,301 tree nets
+  and the 299 trim nets stay with the signals: the trim nets are 2.6 um or less, and the tree nets in the tail corner
+  already run 91% on M5 and M6.
+* **Order.** After the global route, a session routes only those nets in detail on their global routes (M5 to
+  M7 by ``set_routing_layers -clock``), with every other net held back, and the flow's detailed route then routes
+  the rest around their kept wires, as the ECO route does. The probe on route-11 routed all 1,734 clock nets in
+  7.5 minutes and 20 GB, so the first session should cost a few minutes.
+* **Expected gain.** With the second wire of ``tail_3_head_5_end`` at the first wire's 14 to 15 ps and about
+  50 ps of slew, its floor falls by 18 ps of wire and 10 to 15 ps in the stage behind it, to about 320 ps. The
+  other three far floors lose the excess of their last wires, 10 to 15 ps each, to 328 to 335 ps. The target
+  would then be about 335 ps and the latest pin about 345 ps, so the margin against 350 ps is small, and the
+  attempt must be judged on the routed and extracted result after the ECO.
+* **Drivers.** The routed trim already sizes each chain's first stage for its routed wire (up to ``BUFx12f`` in
+  SLVT), so no new sizing step is planned. A branch end whose routed wire still ends above 60 ps of slew is the
+  case for a planned repeater, placed on the line.
+* **Crowded roots.** The level split of run cts-19 gives the two tail bank 0 roots with 17 and 22 loads a level
+  below them. It spreads their registers less (32 and 35 ps on route-11) but does not move a floor, so it is left
+  for skew.
+
+Risks: the detailed router may rip up a kept clock wire where a violation needs it, which puts that net back with
+the signals, so the attempt counts the kept nets whose wires changed; hold after the tree was repaired against
+estimated clock wires and can move where the far branches get faster; and every step of the ECO, with its repair
+rounds, then runs on top.
 
 Open points
 -----------

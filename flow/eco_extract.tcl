@@ -2,8 +2,11 @@
 # every net in the database that it reads. On route-9's repaired database the detailed
 # router saw 40,046 violations on those rewritten wires in a 30 um square, against 9 on
 # the routed database, so flow/eco.tcl reads this SPEF and leaves the wires as routed.
+# The ECO's repair rounds (flow/eco_round.tcl) extract each routed result the same way.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design ../base/6_final.odb ../base/6_final.sdc
+set database [expr {[info exists ::env(ECO_EXTRACT_ODB)] ? $::env(ECO_EXTRACT_ODB) : "../base/6_final.odb"}]
+set spef [expr {[info exists ::env(ECO_EXTRACT_SPEF)] ? $::env(ECO_EXTRACT_SPEF) : "7_eco_before.spef"}]
+load_design $database ../base/6_final.sdc
 
 # The technology LEF gives the cuts no resistance, so they take the platform's estimate
 # values (V9 as V8). One set of rules serves both corners.
@@ -12,4 +15,4 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
 }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/7_eco_before.spef
+write_spef $::env(RESULTS_DIR)/$spef

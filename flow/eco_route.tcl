@@ -2,8 +2,11 @@
 # among the kept wires of the others, and the fill goes back in, for the eco variant's
 # final report and GDS. With ECO_ROUTE_ALL=1 every signal net is routed again from its
 # global route instead; make falls back to that when this session fails.
+# The repair rounds after the first route give their own database in ECO_ROUTE_ODB.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 7_1_eco_repair.odb ../base/6_final.sdc
+source [file join [file dirname [info script]] eco_nets.tcl]
+set repaired [expr {[info exists ::env(ECO_ROUTE_ODB)] ? $::env(ECO_ROUTE_ODB) : "7_1_eco_repair.odb"}]
+load_design $repaired ../base/6_final.sdc
 set block [ord::get_db_block]
 
 set route_all [expr {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)}]
@@ -79,9 +82,8 @@ if {$open == 0} {
     close $channel
     file copy -force $report $::env(REPORTS_DIR)/7_eco_drc_first.rpt
     set routed_db [odb::dbDatabase_create]
-    odb::read_db $routed_db $::env(RESULTS_DIR)/7_1_eco_repair.odb
+    odb::read_db $routed_db $::env(RESULTS_DIR)/$repaired
     set routed_block [[$routed_db getChip] getBlock]
-    set tech [[ord::get_db] getTech]
     set again {}
     foreach name $stuck {
       set net [$block findNet $name]
@@ -90,14 +92,7 @@ if {$open == 0} {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
-      $net clearGuides
-      foreach guide [$source getGuides] {
-        set via_layer [$guide getViaLayer]
-        if {$via_layer ne "NULL"} { set via_layer [$tech findLayer [$via_layer getName]] }
-        odb::dbGuide_create $net [$tech findLayer [[$guide getLayer] getName]] $via_layer \
-          [$guide getBox] [$guide isCongested]
-      }
-      if {[llength [$net getGuides]] == 0} {
+      if {[copy_guides $net $source] == 0} {
         utl::error FLW 958 "ECO route: net $name has no global route to route it again"
       }
       lappend again $name
@@ -127,6 +122,23 @@ if {$open == 0} {
   if {!$route_all && $violations > 0} {
     utl::error FLW 957 "the incremental route left $violations violations"
   }
+
+  # KEPT GUIDES
+  # The kept nets get back the global routes that were cleared above. A repair round's
+  # incremental global route starts from the guides in the database, and a net without
+  # them is not routed again when a repair moves one of its cells: the first round on
+  # route-11's database left 48 such nets without a global route.
+  set source_db [odb::dbDatabase_create]
+  odb::read_db $source_db $::env(RESULTS_DIR)/$repaired
+  set source_block [[$source_db getChip] getBlock]
+  set restored 0
+  foreach net $nets {
+    if {[llength [$net getGuides]]} continue
+    set source [$source_block findNet [$net getName]]
+    if {$source ne "NULL" && [copy_guides $net $source]} { incr restored }
+  }
+  odb::dbDatabase_destroy $source_db
+  utl::info FLW 977 "ECO route: global routes given back to $restored kept nets"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

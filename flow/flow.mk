@@ -59,13 +59,27 @@ finish: route
 # The post-route ECO works on the base variant's final database and writes the eco
 # variant's filled database, which the flow's final report and GDS merge then take. When
 # the incremental route of the changed nets fails, every signal net is routed again.
+# After each route the result is extracted and repaired again, and the nets that the
+# repair changed are routed, until a round changes nothing or ECO_ROUNDS have run.
+ECO_ROUNDS ?= 3
+ECO_RUN = $(ORFS) FLOW_VARIANT=eco run
+ECO_ROUTE = $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl
+
 eco: finish
 	mkdir -p $(FLOW_FINAL)
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=7_0_eco_extract
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_1_eco
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=7_2_eco_route || \
-		ECO_ROUTE_ALL=1 $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
-			RUN_LOG_NAME_STEM=7_2_eco_route_all
+	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=7_0_eco_extract
+	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_1_eco
+	$(ECO_ROUTE) RUN_LOG_NAME_STEM=7_2_eco_route || ECO_ROUTE_ALL=1 $(ECO_ROUTE) RUN_LOG_NAME_STEM=7_2_eco_route_all
+	for round in $$(seq $(ECO_ROUNDS)); do \
+		ECO_EXTRACT_ODB=6_1_fill.odb ECO_EXTRACT_SPEF=7_eco_round_$$round.spef \
+			$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=7_3_eco_extract_$$round || exit 1; \
+		ECO_ROUND=$$round $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=7_4_eco_round_$$round || exit 1; \
+		test "$$(cat $(FLOW_FINAL)/7_eco_round_$$round.nets)" -eq 0 && break; \
+		export ECO_ROUTE_ODB=7_3_eco_round_$$round.odb; \
+		$(ECO_ROUTE) RUN_LOG_NAME_STEM=7_5_eco_route_$$round || \
+			ECO_ROUTE_ALL=1 $(ECO_ROUTE) RUN_LOG_NAME_STEM=7_5_eco_route_all_$$round || exit 1; \
+		unset ECO_ROUTE_ODB; \
+	done
 	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_FINAL)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 

@@ -1,0 +1,29 @@
+# One more repair of the post-route ECO, on the routed result of the last ECO route and
+# its own extraction. The first repair (flow/eco.tcl) reads the parasitics of the base
+# variant, but the ECO route lays new wires, branch wires of the trimmed clock among them,
+# and on route-11 those moved a branch by 25 ps after its repair had timed it (eco-9).
+# make repeats this round while it changes a net.
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] clock_branches.tcl]
+source [file join [file dirname [info script]] eco_nets.tcl]
+set round $::env(ECO_ROUND)
+# The port budgets choose their reference registers here, on the trimmed clock as routed.
+load_routed 6_1_fill.odb $::env(RESULTS_DIR)/7_eco_round_$round.spef
+set block [ord::get_db_block]
+report_state "round $round, routed"
+
+# REPAIR
+set signatures [net_signatures $block]
+remove_fillers
+global_route -start_incremental
+repair_routed
+global_route -end_incremental
+
+set changed [unroute_changed $block $signatures]
+report_state "round $round, after the repair, with the changed nets estimated"
+set channel [open $::env(RESULTS_DIR)/7_eco_round_$round.nets w]
+puts $channel $changed
+close $channel
+if {$changed > 0} {
+  orfs_write_db $::env(RESULTS_DIR)/7_3_eco_round_$round.odb
+}
