@@ -150,12 +150,14 @@ signoff-targets:
 
 # HAND-OFF VIEWS
 # One session for each mode and corner writes the timing model and the constraints; the
-# first also extracts the SPEF and writes the abstract and the netlists. The shift model
-# leaves scan_en free, because the kit's ICG gives GCLK the function "(!VDD) + (VSS)":
-# once its SE pin is constant, OpenSTA holds every gated clock still, and 13,923 of the
-# 14,851 SI pins went untimed on route-9's ECO. Free, scan_en and the D pins are timed
-# against scan_clk as well. The case is set again before the mode's constraints are
-# written, after the reference registers have been chosen on the running clocks.
+# first also extracts the SPEF and writes the abstract and the netlists. The min library
+# beside each model is written from that session's early arrivals at the outputs. The
+# shift model leaves scan_en free, because the kit's ICG gives GCLK the function
+# "(!VDD) + (VSS)": once its SE pin is constant, OpenSTA holds every gated clock still,
+# and 13,923 of the 14,851 SI pins went untimed on route-9's ECO. Free, scan_en and the D
+# pins are timed against scan_clk as well. The case is set again before the mode's
+# constraints are written, after the reference registers have been chosen on the running
+# clocks.
 VIEWS_ODB ?= $(FLOW_FINAL)/6_final.odb
 VIEWS_GDS ?= $(FLOW_FINAL)/6_final.gds
 VIEWS_DIR ?= build/views
@@ -168,7 +170,8 @@ VIEWS_SDC_func = constraints/bergamot_psw.sdc
 VIEWS_SDC_shift = constraints/shift.sdc
 VIEWS_FILES = bergamot_psw.gds bergamot_psw.lef bergamot_psw.v bergamot_psw_physical.v bergamot_psw.spef \
 	bergamot_psw_chains.txt \
-	$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),bergamot_psw_$(mode)_$(corner).lib bergamot_psw_$(mode)_$(corner).sdc))
+	$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),bergamot_psw_$(mode)_$(corner).lib \
+		bergamot_psw_$(mode)_$(corner)_min.lib bergamot_psw_$(mode)_$(corner).sdc))
 # The paths go on the flow's command line, made absolute, because a path set on make's
 # own command line reaches the flow as well and would override one in the environment.
 VIEWS_RUN = $(ORFS) NUM_CORES=$(VIEWS_CORES) VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) run
@@ -183,13 +186,17 @@ views:
 		grep -v -e '^set_driving_cell' -e '^set_load' -e "^set_case_analysis .*$${free:-none}\]$$" $$sdc \
 			> $(FLOW_WORK)/views_$${mode}_model.sdc; \
 		grep -e '^set_driving_cell' -e '^set_load' $$sdc > $(FLOW_WORK)/views_$${mode}_drivers.sdc || exit 1; \
+		grep -e '^set_timing_derate' $$sdc > $(FLOW_WORK)/views_$${mode}_derates.sdc || exit 1; \
 		grep -e "^set_case_analysis .*$${free:-none}\]$$" $$sdc > $(FLOW_WORK)/views_$${mode}_cases.sdc; \
 	done
 	for corner in $(VIEWS_CORNERS); do \
 		for mode in $(VIEWS_MODES); do \
 			VIEWS_CORNER=$$corner VIEWS_MODE=$$mode VIEWS_SDC=$(FLOW_WORK)/views_$${mode}_model.sdc \
 				VIEWS_DRIVERS=$(FLOW_WORK)/views_$${mode}_drivers.sdc VIEWS_CASES=$(FLOW_WORK)/views_$${mode}_cases.sdc \
+				VIEWS_DERATES=$(FLOW_WORK)/views_$${mode}_derates.sdc VIEWS_ARRIVALS=$(FLOW_WORK)/views_$${mode}_$${corner}_arrivals.txt \
 				$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$${mode}_$$corner || exit 1; \
+			$(PYTHON) flow/views_min.py $(VIEWS_DIR)/bergamot_psw_$${mode}_$$corner.lib \
+				$(FLOW_WORK)/views_$${mode}_$${corner}_arrivals.txt $(VIEWS_DIR)/bergamot_psw_$${mode}_$${corner}_min.lib || exit 1; \
 		done; \
 	done
 	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/scan_chains.tcl RUN_LOG_NAME_STEM=views_chains

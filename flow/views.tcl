@@ -79,6 +79,28 @@ read_sdc $::env(VIEWS_SDC)
 write_timing_model -scene $corner -library_name ${design}_${mode}_$corner -cell_name $design \
   $views/${design}_${mode}_$corner.lib
 
+# ARRIVALS AT THE OUTPUTS
+# write_timing_model runs the max analysis alone, so every clock-to-output table holds the
+# late arrival. flow/views_min.py writes the min library from these early and late
+# arrivals. They are taken without derates, like the model's, so the derates are removed
+# here and read again for the constraints below.
+unset_timing_derate
+sta::find_timing
+set stream [open $::env(VIEWS_ARRIVALS) w]
+foreach port [all_outputs] {
+  set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+  set words [list [get_name $port]]
+  foreach side {max min} {
+    foreach edge {rise fall} {
+      set path [sta::vertex_worst_arrival_path_rf $vertex $edge $side]
+      lappend words [expr {$path eq "NULL" ? "none" : [format %.4f [sta::time_sta_ui [$path arrival]]]}]
+    }
+  }
+  puts $stream [join $words]
+}
+close $stream
+read_sdc $::env(VIEWS_DERATES)
+
 # CONSTRAINTS
 # Every port budget is tied to the register whose clock arrival is nearest the mean,
 # which the top cannot see through the Liberty view. The register is chosen again once
