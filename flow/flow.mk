@@ -206,25 +206,34 @@ views:
 	done; test -z "$$missing"
 
 # HAND-OFF VIEW CHECKS
-# The LEF and GDS are read back against the floorplan, and the SS Liberty view is timed
-# in a wrapper against the routed database with its SPEF. Both run even when one fails.
+# The LEF and GDS are read back against the floorplan, and the functional Liberty views
+# are timed in a wrapper against the routed database with its SPEF at SS and at FF, the
+# max library for setup and the min library for hold. Every check runs even when one
+# fails.
 VIEWS_CHECK_DIR ?= build/views_check
+VIEWS_CHECK_CORNERS = slow fast
 CHECK_VIEWS = $(LAYOUT_PYTHON) scripts/check_views.py $(VIEWS_DIR) $(FLOW_WORK)/floorplan.mk
-CHECK_LIBERTY = $(PYTHON) scripts/check_liberty.py $(VIEWS_DIR)/bergamot_psw_func_slow.lib $(VIEWS_DIR)/bergamot_psw_func_slow.sdc \
-	$(VIEWS_ODB) $(VIEWS_DIR)/bergamot_psw.spef
+CHECK_LIBERTY = $(PYTHON) scripts/check_liberty.py $(VIEWS_DIR)/bergamot_psw_func_$(1).lib \
+	$(VIEWS_DIR)/bergamot_psw_func_$(1)_min.lib $(VIEWS_DIR)/bergamot_psw_func_$(1).sdc \
+	$(VIEWS_ODB) $(VIEWS_DIR)/bergamot_psw.spef --corner $(1)
 
 .PHONY: views-check views-case
 
 views-check:
 	status=0; \
 	$(CHECK_VIEWS) --out $(VIEWS_CHECK_DIR)/views || status=1; \
-	$(CHECK_LIBERTY) --out $(VIEWS_CHECK_DIR)/liberty || status=1; \
+	for corner in $(VIEWS_CHECK_CORNERS); do \
+		$(call CHECK_LIBERTY,$${corner}) --out $(VIEWS_CHECK_DIR)/liberty_$$corner || status=1; \
+	done; \
 	exit $$status
 
 # Each check must fail on the bad input that it makes itself, at the item that the fault
-# breaks, with its own summary and status 1.
+# breaks, with its own summary and status 1. The Liberty faults are timed at SS. The min
+# library's generator must refuse arrivals that do not give the max library's tables,
+# here with bin_ready's late rise 10 ps after the SS session's.
 VIEWS_CASES = views:north-pin:'^FAIL lef pin sides' views:notch-obstruction:'^FAIL lef notch free' \
-	liberty:remove:'^FAIL +bin_valid\[0\] +setup' liberty:scale:'^FAIL +bin_ready +setup'
+	liberty:remove:'^FAIL +bin_valid\[0\] +setup' liberty:scale:'^FAIL +bin_ready +setup' \
+	liberty:late-hold:'^FAIL +bin_ready +hold'
 
 views-case:
 	mkdir -p $(VIEWS_CHECK_DIR)/case
@@ -234,9 +243,17 @@ views-case:
 		if test $$check = views; then \
 			$(CHECK_VIEWS) --out $(VIEWS_CHECK_DIR)/case/$$fault --fault $$fault > $$log 2>&1; status=$$?; \
 		else \
-			$(CHECK_LIBERTY) --out $(VIEWS_CHECK_DIR)/case/$$fault --fault $$fault > $$log 2>&1; status=$$?; \
+			$(call CHECK_LIBERTY,slow) --out $(VIEWS_CHECK_DIR)/case/$$fault --fault $$fault > $$log 2>&1; status=$$?; \
 		fi; \
 		cat $$log; \
 		grep -qE "$$expected" $$log && grep -qE "^check_$$check: [0-9]+ passed, [1-9][0-9]* failed" $$log \
 			&& test $$status -eq 1 || { echo "views-case: $$fault did not fail as expected"; exit 1; }; \
 	done
+	awk '$$1 == "bin_ready" { $$2 += 10 } { print }' $(FLOW_WORK)/views_func_slow_arrivals.txt \
+		> $(VIEWS_CHECK_DIR)/case/late-arrival.txt
+	log=$(VIEWS_CHECK_DIR)/case/late-arrival.log; \
+	$(PYTHON) flow/views_min.py $(VIEWS_DIR)/bergamot_psw_func_slow.lib $(VIEWS_CHECK_DIR)/case/late-arrival.txt \
+		$(VIEWS_CHECK_DIR)/case/late-arrival_min.lib > $$log 2>&1; status=$$?; \
+	cat $$log; \
+	grep -q '^views_min: bin_ready rise: the table gives' $$log && test $$status -eq 1 \
+		|| { echo "views-case: late-arrival did not fail as expected"; exit 1; }

@@ -1,6 +1,7 @@
-"""Time boundary paths through the Liberty view in a wrapper and flat on the routed database.
+"""Time boundary paths through the Liberty views in a wrapper and flat on the routed database.
 
-Run as: python3 scripts/check_liberty.py LIBERTY SDC DATABASE SPEF [--out DIR] [--fault FAULT]
+Run as: python3 scripts/check_liberty.py LIBERTY MIN_LIBERTY SDC DATABASE SPEF --corner CORNER [--out DIR]
+[--fault FAULT]
 """
 import argparse
 import os
@@ -21,10 +22,13 @@ PORTS = {
 FAULTS = {
     "remove": "the setup arc of bin_valid[0] is removed",
     "scale": "the clock-to-output delays of bin_ready are scaled by 1.25",
+    "late-hold": "the early clock-to-output delays of bin_ready are replaced by the late ones",
 }
+KIT_CORNERS = {"slow": "SS", "fast": "FF"}
 
 # Both sides take the port budgets of the hand-off constraints, where they are plain
 # numbers, and no derates, because write_timing_model leaves the derates out of the arcs.
+# The wrapper reads the max library for setup and the min library for hold.
 # The clocks are kept apart as in sign-off, where every crossing goes through the FIFO.
 SDC_COMMANDS = ("create_clock", "set_clock_uncertainty", "set_propagated_clock", "set_case_analysis",
                 "set_input_delay", "set_output_delay", "set_load")
@@ -53,13 +57,16 @@ class Failure(Exception):
     pass
 
 
-def kit_libraries():
+def kit_libraries(corner):
     folder = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lib/NLDM"
-    files = [path for group in ("AO", "INVBUF", "OA", "SEQ", "SIMPLE") for threshold in ("LVT", "RVT", "SLVT")
-             for path in sorted(folder.glob(f"asap7sc7p5t_{group}_{threshold}_SS_nldm_*.lib*"))]
+    # The releases that the platform reads. The kit also holds a newer SIMPLE_RVT_FF file.
+    releases = {"AO": "211120.lib.gz", "INVBUF": "220122.lib.gz", "OA": "211120.lib.gz", "SEQ": "220123.lib",
+                "SIMPLE": "211120.lib.gz"}
+    files = [folder / f"asap7sc7p5t_{group}_{threshold}_{KIT_CORNERS[corner]}_nldm_{release}"
+             for group, release in releases.items() for threshold in ("LVT", "RVT", "SLVT")]
     files += [folder / "fakeram_256x128.lib", folder / "fakeregfile_128x64.lib"]
-    if len(files) != 17 or not all(path.is_file() for path in files):
-        raise Failure(f"the kit's SS Liberty files are not all in {folder}")
+    if not all(path.is_file() for path in files):
+        raise Failure(f"the kit's {KIT_CORNERS[corner]} Liberty files are not all in {folder}")
     return files
 
 
@@ -83,14 +90,20 @@ def pin_group(text, name):
     return found.start(), group_end(text, found.start())
 
 
-def make_fault(text, fault):
+def make_fault(text, early, fault):
+    if fault == "late-hold":
+        start, end = pin_group(text, "bin_ready")
+        early_start, early_end = pin_group(early, "bin_ready")
+        if early[early_start:early_end] == text[start:end]:
+            raise Failure("bin_ready has the same clock-to-output delays in both libraries")
+        return text, early[:early_start] + text[start:end] + early[early_end:]
     if fault == "remove":
         start, end = pin_group(text, "bin_valid[0]")
         for timing in re.finditer(r"timing\(\)\s*\{", text[start:end]):
             first = start + timing.start()
             last = group_end(text, first)
             if "timing_type : setup_rising;" in text[first:last]:
-                return text[:first] + text[last:]
+                return text[:first] + text[last:], early
         raise Failure("bin_valid[0] has no setup arc to remove")
     start, end = pin_group(text, "bin_ready")
     scaled = lambda values: 'values("' + ",".join(f"{float(value) * 1.25:.5f}" for value in values.group(1).split(",")) + '")'
@@ -98,7 +111,7 @@ def make_fault(text, fault):
                   lambda table: re.sub(r'values\("([^"]*)"\)', scaled, table.group()), text[start:end])
     if body == text[start:end]:
         raise Failure("bin_ready has no clock-to-output table to scale")
-    return text[:start] + body + text[end:]
+    return text[:start] + body + text[end:], early
 
 
 def wrapper(text):
@@ -156,9 +169,11 @@ def run_session(name, tool, script, out):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("liberty")
+    parser.add_argument("min_liberty", help="the early library beside it")
     parser.add_argument("sdc", help="the hand-off constraints of the same mode and corner")
     parser.add_argument("database")
     parser.add_argument("spef")
+    parser.add_argument("--corner", choices=sorted(KIT_CORNERS), required=True)
     parser.add_argument("--out", default="build/views_check/liberty")
     parser.add_argument("--fault", choices=sorted(FAULTS))
     arguments = parser.parse_args()
@@ -170,25 +185,30 @@ def main():
     results = []
     try:
         text = Path(arguments.liberty).read_text()
+        early = Path(arguments.min_liberty).read_text()
         if arguments.fault:
-            text = make_fault(text, arguments.fault)
+            text, early = make_fault(text, early, arguments.fault)
             print(f"check_liberty: fault {arguments.fault}: {FAULTS[arguments.fault]}")
         model = out / "model.lib"
         model.write_text(text)
+        early_model = out / "model_min.lib"
+        early_model.write_text(early)
         (out / "wrapper.v").write_text(wrapper(text))
 
         budgets = constraints(arguments.sdc)
         flat = run_session("flat", "openroad", "\n".join(
-            ["set_thread_count 4"] + [f"read_liberty {path}" for path in kit_libraries()]
+            ["set_thread_count 4"] + [f"read_liberty {path}" for path in kit_libraries(arguments.corner)]
             + [f"read_db {Path(arguments.database).resolve()}", f"read_spef {Path(arguments.spef).resolve()}",
                budgets, REPORT, f"report_slacks flat {names}", DERATES, f"report_slacks derated {names}",
                "puts {CHECK DONE}"]), out)
         model_slacks = run_session("model", "sta", "\n".join(
-            [f"read_liberty {model}", f"read_verilog {out / 'wrapper.v'}", "link_design bergamot_psw_wrapper",
+            [f"read_liberty -max {model}", f"read_liberty -min {early_model}", f"read_verilog {out / 'wrapper.v'}",
+             "link_design bergamot_psw_wrapper",
              budgets, REPORT, f"report_slacks model {names}", "puts {CHECK DONE}"]), out)
         slacks = {**flat, **model_slacks}
 
-        print(f"check_liberty: {arguments.liberty} against {arguments.database} with {arguments.spef},"
+        print(f"check_liberty: {arguments.liberty} (setup) and {arguments.min_liberty} (hold) against"
+              f" {arguments.database} with {arguments.spef} at {KIT_CORNERS[arguments.corner]},"
               f" budgets of {arguments.sdc}")
         print(f"{'':5} {'port':<15} {'check':<6} {'flat':>8} {'Liberty':>8} {'diff':>7} {'flat with derates':>18}")
         for group, members in PORTS.items():
