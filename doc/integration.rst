@@ -147,13 +147,14 @@ Hand-off views
 ``make views`` writes the hand-off views of the signed variant's final database (``6_final.odb`` and the flow's
 ``6_final.gds`` of the post-route ECO) into ``build/views/``. ``VIEWS_ODB`` and ``VIEWS_GDS`` select another
 database. Each mode and corner gets its own OpenROAD session with only that corner's libraries loaded, and each session
-writes the mode's timing model and its constraints. With several corners loaded, the fast model would get the slow
-clock-to-output, and OpenSTA would time the FF cells with the arcs of the SS library where the two releases
-differ (STA-1111), which moved hold at FF by 2.8 ps. The first session also
+writes the mode's timing model, the early and late arrival at every output, and the mode's constraints.
+``flow/views_min.py`` then writes the min library beside the model from those arrivals. With several corners
+loaded, the fast model would get the slow clock-to-output, and OpenSTA would time the FF cells with the arcs of the
+SS library where the two releases differ (STA-1111), which moved hold at FF by 2.8 ps. The first session also
 extracts the SPEF and writes the abstract and the netlists. ``flow/scan_chains.tcl`` then writes the chain list,
 and ``flow/views_gds.py`` copies the GDS. The target fails if a file below is missing or empty. With
-``VIEWS_CORES=4`` it took 8 minutes on route-9's ECO database. The sessions log to ``views_*.log``
-beside the flow's own logs.
+``VIEWS_CORES=4`` it took 10 minutes on route-11's ECO database. The sessions log to ``views_*.log``
+beside the flow's own logs, and the arrivals are kept in ``build/flow/views_*_arrivals.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -169,11 +170,14 @@ beside the flow's own logs.
      - abstract: outline, pins, the L obstructed on M1 to M8, the notch free
      - ``write_abstract_lef``
    * - ``bergamot_psw_func_slow.lib``, ``_func_typical.lib``, ``_func_fast.lib``
-     - functional timing model at SS (0.63 V, 100 C), TT and FF
+     - functional timing model at SS (0.63 V, 100 C), TT and FF, late delays (``read_liberty -max``)
      - ``write_timing_model``
    * - ``bergamot_psw_shift_slow.lib``, ``_shift_typical.lib``, ``_shift_fast.lib``
      - scan shift timing model at the same corners
      - ``write_timing_model``
+   * - ``bergamot_psw_func_slow_min.lib`` and the five others by mode and corner
+     - the same model with early clock-to-output delays (``read_liberty -min``)
+     - ``flow/views_min.py`` from the session's arrivals
    * - ``bergamot_psw_func_slow.sdc`` and the five others by mode and corner
      - the mode's constraints with every port budget as a number
      - ``write_sdc``, then the reference registers' arrivals written in
@@ -199,6 +203,24 @@ from their ``set_max_delay`` bound. Every registered output has a clock-to-outpu
 and every pin has its capacitance from the routed database. ``gclk`` and ``fclk`` carry their insertion delay as
 clock-tree-path arcs. The shift model has the same kinds of arcs against ``scan_clk``, including ``scan_en`` and
 every ``scan_in``.
+
+Each model comes as a pair. ``write_timing_model`` runs the max analysis alone, so the clock-to-output arcs of
+``bergamot_psw_<mode>_<corner>.lib`` hold the late delay. ``bergamot_psw_<mode>_<corner>_min.lib`` is the same
+model with every clock-to-output table moved by the early minus the late arrival that the same session found at
+the port, rise and fall apart. On route-11's ECO database that moved the functional outputs 14.5 to 100.5 ps
+earlier at SS and 7.2 to 50.0 ps at FF (``bin_ready`` the most). The load slope and the transition tables of the
+min library are those of the late path, and its setup, hold and clock-tree-path arcs are those of the max library,
+which already takes hold from the min analysis. The top reads the max library for late delays and the min library
+for early delays at each corner. Setup is signed off at SS and hold at SS and FF, so the top needs at least the SS
+and FF pairs of the mode it times. In OpenSTA:
+
+.. code-block:: tcl
+
+   define_corners ss ff
+   read_liberty -corner ss -max bergamot_psw_func_slow.lib
+   read_liberty -corner ss -min bergamot_psw_func_slow_min.lib
+   read_liberty -corner ff -max bergamot_psw_func_fast.lib
+   read_liberty -corner ff -min bergamot_psw_func_fast_min.lib
 
 Some pins have no arcs, on purpose:
 
@@ -234,9 +256,6 @@ Notes on the models:
 
 - The arcs carry no OCV derate. ``write_timing_model`` takes the derates out before it times the block, so the top
   must derate the block's arcs itself. The table below shows what the 5% derates cost at each port.
-- The clock-to-output arcs hold the late delay only, so hold at the top's registers that capture the block's
-  outputs is optimistic (up to 95.7 ps at ``bin_ready`` at SS on route-11). Until the model carries early delays, hold at those
-  registers must be timed on the netlist with the SPEF.
 - The models are written from each mode's constraints without driving cells and port loads.
   ``write_timing_model`` counts the clock port's driving cell into every arc, and it adds the table's load to a
   delay that already held the port's load, which put the clock-to-output arcs 13 ps (``gclk``) and 27 ps (``fclk``)
@@ -384,20 +403,29 @@ View checks
   notch free of shapes and the L obstructed on M1 to M8, the GDS top cell, outline, layers (all in the kit's layer
   table, and the metal, via, pin and label layers present), a label for every pin, the macro instances and the notch
   empty above the abstract's edge.
-- ``scripts/check_liberty.py`` instances the SS functional model in a wrapper netlist and times it in OpenSTA, and
-  times the routed database flat in OpenROAD with the SPEF, both with the port budgets of
-  ``bergamot_psw_func_slow.sdc`` and without derates. Each path's slack must agree within 5 ps. The flat run is
-  repeated with the sign-off derates for reference.
+- ``scripts/check_liberty.py`` instances the functional model in a wrapper netlist and times it in OpenSTA, with
+  the max library read for setup and the min library for hold. It times the routed database flat in OpenROAD with
+  the SPEF, both with the port budgets of ``bergamot_psw_func_<corner>.sdc`` and without derates, at SS and at FF.
+  Each path's slack must agree within 5 ps. The flat run is repeated with the sign-off derates for reference.
+
+The shift models are not checked against flat timing, because OpenSTA stops the gated clocks once ``scan_en`` is
+constant (above), and the TT models are not checked either.
 
 ``make views-case`` runs each check on a broken input that it makes itself and expects its failing item and
-status 1: a LEF with ``gclk`` moved to the north edge, a LEF with an M3 obstruction in the notch, a Liberty model
-with the setup arc of ``bin_valid[0]`` removed, and one with the clock-to-output delays of ``bin_ready`` scaled by
-1.25. All four failed as expected.
+status 1: a LEF with ``gclk`` moved to the north edge, a LEF with an M3 obstruction in the notch, a max library
+with the setup arc of ``bin_valid[0]`` removed, one with the clock-to-output delays of ``bin_ready`` scaled by
+1.25, and a min library that holds the late clock-to-output delays of ``bin_ready``, all timed at SS. It also
+gives ``flow/views_min.py`` arrivals with the late rise of ``bin_ready`` 10 ps after the session's, which the
+generator must refuse, because they no longer give the max library's table at the port's own load. All six
+failed as expected on route-11's ECO database (``make views-case`` at commit e1dad41), the min library with
+the late delays at ``bin_ready`` hold by +95.7 ps.
 
-On route-11's ECO database, the read-back passed all 13 items. The Liberty check passed setup at every port
-and hold at every input, and failed hold at all 13 outputs, for the reason given above. This miss stands in
-``signoff/pending``. The check's report, slacks at SS in ps with the port budgets counted from the mean clock
-arrival (``make views-check``, route-11):
+On route-11's ECO database (``make views`` and ``make views-check`` at commit e1dad41), the read-back passed
+all 13 items, and the Liberty check passed 46 of 46 at SS and 46 of 46 at FF. At the inputs, setup and hold
+agree to 0.001 ps. At the outputs the view's setup slack is 0.3 to 2.8 ps above flat at SS and 0.3 to 2.5 ps
+at FF, and its hold slack through the min library is 0.3 to 2.6 ps below flat, largest at ``cp_flush_req``
+and ``cp_status``. The check's report, slacks at SS in ps with the port budgets counted from the mean clock
+arrival:
 
 .. code-block:: text
 
@@ -416,14 +444,14 @@ arrival (``make views-check``, route-11):
    PASS  bin_rec1[0]     setup     388.5    388.5    -0.0              364.1
    PASS  bin_rec1[0]     hold      100.6    100.6    +0.0               76.8
    PASS  bin_ready       setup     385.3    385.6    +0.4              357.7
-   FAIL  bin_ready       hold      140.1    235.8   +95.7              117.5
+   PASS  bin_ready       hold      140.1    139.7    -0.4              117.5
    # command processor
    PASS  cp_flush_req    setup     532.7    535.5    +2.8              507.0
-   FAIL  cp_flush_req    hold      174.9    197.3   +22.3              150.6
+   PASS  cp_flush_req    hold      174.9    172.5    -2.4              150.6
    PASS  cp_status[0]    setup     560.4    562.5    +2.1              536.1
-   FAIL  cp_status[0]    hold      144.8    168.0   +23.2              122.0
+   PASS  cp_status[0]    hold      144.8    143.0    -1.8              122.0
    PASS  cp_status[7]    setup     572.5    575.0    +2.5              548.8
-   FAIL  cp_status[7]    hold      134.2    156.3   +22.1              111.9
+   PASS  cp_status[7]    hold      134.2    132.1    -2.1              111.9
    # AXI inputs
    PASS  axi_awready     setup     206.5    206.5    -0.0              174.7
    PASS  axi_awready     hold       71.1     71.1    +0.0               58.8
@@ -435,21 +463,83 @@ arrival (``make views-check``, route-11):
    PASS  axi_bresp[1]    hold      110.8    110.8    +0.0               96.3
    # AXI outputs
    PASS  axi_awvalid     setup     625.1    625.8    +0.7              607.6
-   FAIL  axi_awvalid     hold      147.6    204.9   +57.3              133.1
+   PASS  axi_awvalid     hold      147.6    146.9    -0.7              133.1
    PASS  axi_awaddr[39]  setup     660.9    662.2    +1.4              645.1
-   FAIL  axi_awaddr[39]  hold      145.7    160.6   +14.9              131.3
+   PASS  axi_awaddr[39]  hold      145.7    144.6    -1.2              131.3
    PASS  axi_awlen[0]    setup     667.0    667.6    +0.6              651.6
-   FAIL  axi_awlen[0]    hold      140.1    155.9   +15.8              126.0
+   PASS  axi_awlen[0]    hold      140.1    139.6    -0.5              126.0
    PASS  axi_wvalid      setup     626.7    627.1    +0.4              609.2
-   FAIL  axi_wvalid      hold      152.8    203.8   +51.0              138.1
+   PASS  axi_wvalid      hold      152.8    152.5    -0.4              138.1
    PASS  axi_wdata[0]    setup     664.1    664.7    +0.6              648.5
-   FAIL  axi_wdata[0]    hold      141.3    158.8   +17.5              127.1
+   PASS  axi_wdata[0]    hold      141.3    140.8    -0.5              127.1
    PASS  axi_wdata[127]  setup     670.5    671.1    +0.6              655.3
-   FAIL  axi_wdata[127]  hold      138.2    153.2   +15.0              124.2
+   PASS  axi_wdata[127]  hold      138.2    137.6    -0.6              124.2
    PASS  axi_wstrb[15]   setup     673.2    673.6    +0.4              658.1
-   FAIL  axi_wstrb[15]   hold      133.0    152.7   +19.8              119.2
+   PASS  axi_wstrb[15]   hold      133.0    132.7    -0.3              119.2
    PASS  axi_wlast       setup     668.5    668.9    +0.4              653.1
-   FAIL  axi_wlast       hold      140.8    156.4   +15.6              126.6
+   PASS  axi_wlast       hold      140.8    140.4    -0.3              126.6
    PASS  axi_bready      setup     624.6    625.0    +0.4              607.1
-   FAIL  axi_bready      hold      142.1    205.9   +63.8              127.8
-   check_liberty: 33 passed, 13 failed, tolerance 5 ps
+   PASS  axi_bready      hold      142.1    141.7    -0.4              127.8
+   check_liberty: 46 passed, 0 failed, tolerance 5 ps
+
+Hold at the outputs at FF in the same run, slacks in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - flat
+     - min library
+     - difference
+   * - ``bin_ready``
+     - 67.1
+     - 66.7
+     - -0.3
+   * - ``cp_flush_req``
+     - 85.3
+     - 82.7
+     - -2.6
+   * - ``cp_status[0]``
+     - 71.2
+     - 69.5
+     - -1.7
+   * - ``cp_status[7]``
+     - 67.0
+     - 64.4
+     - -2.5
+   * - ``axi_awvalid``
+     - 74.8
+     - 74.1
+     - -0.7
+   * - ``axi_awaddr[39]``
+     - 75.6
+     - 74.4
+     - -1.1
+   * - ``axi_awlen[0]``
+     - 72.5
+     - 72.0
+     - -0.5
+   * - ``axi_wvalid``
+     - 76.2
+     - 75.8
+     - -0.4
+   * - ``axi_wdata[0]``
+     - 69.0
+     - 68.4
+     - -0.6
+   * - ``axi_wdata[127]``
+     - 71.4
+     - 70.9
+     - -0.6
+   * - ``axi_wstrb[15]``
+     - 69.1
+     - 68.6
+     - -0.4
+   * - ``axi_wlast``
+     - 72.5
+     - 72.1
+     - -0.4
+   * - ``axi_bready``
+     - 71.6
+     - 71.2
+     - -0.4
