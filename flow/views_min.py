@@ -18,27 +18,16 @@ class Failure(Exception):
     pass
 
 
-def group_end(text, start):
-    depth = 0
-    for position in range(text.index("{", start), len(text)):
-        if text[position] == "{":
-            depth += 1
-        elif text[position] == "}":
-            depth -= 1
-            if depth == 0:
-                return position + 1
-    raise Failure(f"unbalanced group at character {start}")
-
-
 def groups(text, pattern):
-    position, expression = 0, re.compile(pattern)
-    while True:
-        found = expression.search(text, position)
-        if found is None:
-            return
-        end = group_end(text, found.start())
-        yield found, end
-        position = end
+    for found in re.finditer(pattern, text):
+        depth = 0
+        for brace in re.compile(r"[{}]").finditer(text, found.end() - 1):
+            depth += 1 if brace.group() == "{" else -1
+            if depth == 0:
+                yield found, brace.end()
+                break
+        else:
+            raise Failure(f"unbalanced group at character {found.start()}")
 
 
 def read_arrivals(path):
@@ -130,10 +119,9 @@ def main():
         header = re.match(r"library \(([^)]+)\) \{", text)
         if header is None:
             raise Failure(f"{source} does not begin with a library group")
-        text = f"library ({out.stem}) {{" + text[header.end():]
-        text = re.sub(r'comment\s*: "[^"]*";',
-                      f'comment : "Early delays for read_liberty -min beside {source.name}, written by'
-                      f' flow/views_min.py";', text, count=1)
+        comment = f'comment : "Early delays for read_liberty -min beside {source.name}, written by flow/views_min.py";'
+        text = re.sub(r'\n\s*comment\s*: "[^"]*";', "", text[header.end():], count=1)
+        text = f"library ({out.stem}) {{\n  {comment}" + text
         moved = 0
         for pin, end in list(groups(text, r'\bpin\("([^"]+)"\)\s*\{'))[::-1]:
             body = text[pin.start():end]
@@ -143,7 +131,7 @@ def main():
         if not moved:
             raise Failure(f"{source} has no clock-to-output arc")
         out.write_text(text)
-    except (OSError, Failure) as failure:
+    except (OSError, ValueError, Failure) as failure:
         print(f"views_min: {failure}")
         sys.exit(1)
     print(f"views_min: {out.name}, {moved} outputs moved to their early arrival")
