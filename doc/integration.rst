@@ -153,7 +153,7 @@ loaded, the fast model would get the slow clock-to-output, and OpenSTA would tim
 SS library where the two releases differ (STA-1111), which moved hold at FF by 2.8 ps. The first session also
 extracts the SPEF and writes the abstract and the netlists. ``flow/scan_chains.tcl`` then writes the chain list,
 and ``flow/views_gds.py`` copies the GDS. The target fails if a file below is missing or empty. With
-``VIEWS_CORES=4`` it took 10 minutes on route-11's ECO database. The sessions log to ``views_*.log``
+``VIEWS_CORES=4`` it took 8 minutes on route-11's ECO database at commit c967c9d. The sessions log to ``views_*.log``
 beside the flow's own logs, and the arrivals are kept in ``build/flow/views_*_arrivals.txt``.
 
 .. list-table::
@@ -417,10 +417,10 @@ with the setup arc of ``bin_valid[0]`` removed, one with the clock-to-output del
 1.25, and a min library that holds the late clock-to-output delays of ``bin_ready``, all timed at SS. It also
 gives ``flow/views_min.py`` arrivals with the late rise of ``bin_ready`` 10 ps after the session's, which the
 generator must refuse, because they no longer give the max library's table at the port's own load. All six
-failed as expected on route-11's ECO database (``make views-case`` at commit e1dad41), the min library with
+failed as expected on route-11's ECO database (``make views-case`` at commit c967c9d), the min library with
 the late delays at ``bin_ready`` hold by +95.7 ps.
 
-On route-11's ECO database (``make views`` and ``make views-check`` at commit e1dad41), the read-back passed
+On route-11's ECO database (``make views`` and ``make views-check`` at commit c967c9d), the read-back passed
 all 13 items, and the Liberty check passed 46 of 46 at SS and 46 of 46 at FF. At the inputs, setup and hold
 agree to 0.001 ps. At the outputs the view's setup slack is 0.3 to 2.8 ps above flat at SS and 0.3 to 2.5 ps
 at FF, and its hold slack through the min library is 0.3 to 2.6 ps below flat, largest at ``cp_flush_req``

@@ -41,7 +41,7 @@ the row names another run. Sign-off figures are in runs/signoff.csv.
 | scan shift through every chain | all chains | 8 of 8, 14,851 flops | route-11, `make scan` |
 | four-state reset simulation | no unknown control output | pass | route-11, `make fourstate` |
 | hand-off views read back (LEF, GDS) | all items | 13 of 13 | route-11, `make views-check` |
-| Liberty views against flat timing at SS and FF (max library for setup, min library for hold) | within 5 ps | 46 of 46 at SS, 46 of 46 at FF; hold at the 13 outputs within 2.6 ps | route-11's ECO database, `make views-check` at e1dad41 |
+| Liberty views against flat timing at SS and FF (max library for setup, min library for hold) | within 5 ps | 46 of 46 at SS, 46 of 46 at FF; hold at the 13 outputs within 2.6 ps | route-11's ECO database, `make views-check` at c967c9d |
 | coverage, mutants | sign-off bars | 98.6% lines, 97.6% branches; 93.3% and 90.0% of mutants | route-11 |
 
 The clock figures come from `scripts/measure_clocks.tcl` (late arrival with the 5% derates, common-path
@@ -100,7 +100,7 @@ Open (each stands in `signoff/pending` where it is a limit):
   port budgets keep their reference registers from before the trim, misses one scan input by 1.6 ps;
 - the min Liberty libraries (`flow/views_min.py`) move each late clock-to-output table to the early arrival at
   the port's own load and keep the late path's load slope and transitions; they are checked against flat timing in
-  `func` at SS and FF (route-11's ECO database, `make views-check` at e1dad41), not in `shift`, where OpenSTA
+  `func` at SS and FF (route-11's ECO database, `make views-check` at c967c9d), not in `shift`, where OpenSTA
   stops the gated clocks once `scan_en` is constant, and not at TT;
 - the ECO route's second pass has been exercised only for its guide copy: it was not needed on route-11, and
   its one trial run (eco-6) was killed for memory;
