@@ -164,12 +164,14 @@ signoff-targets:
 
 # HAND-OFF VIEWS
 # One session for each mode and corner writes the timing model and the constraints; the
-# first also extracts the SPEF and writes the abstract and the netlists. The shift model
-# leaves scan_en free, because the kit's ICG gives GCLK the function "(!VDD) + (VSS)":
-# once its SE pin is constant, OpenSTA holds every gated clock still, and 13,923 of the
-# 14,851 SI pins went untimed on route-9's ECO. Free, scan_en and the D pins are timed
-# against scan_clk as well. The case is set again before the mode's constraints are
-# written, after the reference registers have been chosen on the running clocks.
+# first also extracts the SPEF and writes the abstract and the netlists. The min library
+# beside each model is written from that session's early arrivals at the outputs. The
+# shift model leaves scan_en free, because the kit's ICG gives GCLK the function
+# "(!VDD) + (VSS)": once its SE pin is constant, OpenSTA holds every gated clock still,
+# and 13,923 of the 14,851 SI pins went untimed on route-9's ECO. Free, scan_en and the D
+# pins are timed against scan_clk as well. The case is set again before the mode's
+# constraints are written, after the reference registers have been chosen on the running
+# clocks.
 VIEWS_ODB ?= $(FLOW_FINAL)/6_final.odb
 VIEWS_GDS ?= $(FLOW_FINAL)/6_final.gds
 VIEWS_DIR ?= build/views
@@ -182,7 +184,8 @@ VIEWS_SDC_func = constraints/bergamot_psw.sdc
 VIEWS_SDC_shift = constraints/shift.sdc
 VIEWS_FILES = bergamot_psw.gds bergamot_psw.lef bergamot_psw.v bergamot_psw_physical.v bergamot_psw.spef \
 	bergamot_psw_chains.txt \
-	$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),bergamot_psw_$(mode)_$(corner).lib bergamot_psw_$(mode)_$(corner).sdc))
+	$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),bergamot_psw_$(mode)_$(corner).lib \
+		bergamot_psw_$(mode)_$(corner)_min.lib bergamot_psw_$(mode)_$(corner).sdc))
 # The paths go on the flow's command line, made absolute, because a path set on make's
 # own command line reaches the flow as well and would override one in the environment.
 VIEWS_RUN = $(ORFS) NUM_CORES=$(VIEWS_CORES) VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) run
@@ -197,13 +200,17 @@ views:
 		grep -v -e '^set_driving_cell' -e '^set_load' -e "^set_case_analysis .*$${free:-none}\]$$" $$sdc \
 			> $(FLOW_WORK)/views_$${mode}_model.sdc; \
 		grep -e '^set_driving_cell' -e '^set_load' $$sdc > $(FLOW_WORK)/views_$${mode}_drivers.sdc || exit 1; \
+		grep -e '^set_timing_derate' $$sdc > $(FLOW_WORK)/views_$${mode}_derates.sdc || exit 1; \
 		grep -e "^set_case_analysis .*$${free:-none}\]$$" $$sdc > $(FLOW_WORK)/views_$${mode}_cases.sdc; \
 	done
 	for corner in $(VIEWS_CORNERS); do \
 		for mode in $(VIEWS_MODES); do \
 			VIEWS_CORNER=$$corner VIEWS_MODE=$$mode VIEWS_SDC=$(FLOW_WORK)/views_$${mode}_model.sdc \
 				VIEWS_DRIVERS=$(FLOW_WORK)/views_$${mode}_drivers.sdc VIEWS_CASES=$(FLOW_WORK)/views_$${mode}_cases.sdc \
+				VIEWS_DERATES=$(FLOW_WORK)/views_$${mode}_derates.sdc VIEWS_ARRIVALS=$(FLOW_WORK)/views_$${mode}_$${corner}_arrivals.txt \
 				$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$${mode}_$$corner || exit 1; \
+			$(PYTHON) flow/views_min.py $(VIEWS_DIR)/bergamot_psw_$${mode}_$$corner.lib \
+				$(FLOW_WORK)/views_$${mode}_$${corner}_arrivals.txt $(VIEWS_DIR)/bergamot_psw_$${mode}_$${corner}_min.lib || exit 1; \
 		done; \
 	done
 	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/scan_chains.tcl RUN_LOG_NAME_STEM=views_chains
@@ -213,25 +220,34 @@ views:
 	done; test -z "$$missing"
 
 # HAND-OFF VIEW CHECKS
-# The LEF and GDS are read back against the floorplan, and the SS Liberty view is timed
-# in a wrapper against the routed database with its SPEF. Both run even when one fails.
+# The LEF and GDS are read back against the floorplan, and the functional Liberty views
+# are timed in a wrapper against the routed database with its SPEF at SS and at FF, the
+# max library for setup and the min library for hold. Every check runs even when one
+# fails.
 VIEWS_CHECK_DIR ?= build/views_check
+VIEWS_CHECK_CORNERS = slow fast
 CHECK_VIEWS = $(LAYOUT_PYTHON) scripts/check_views.py $(VIEWS_DIR) $(FLOW_WORK)/floorplan.mk
-CHECK_LIBERTY = $(PYTHON) scripts/check_liberty.py $(VIEWS_DIR)/bergamot_psw_func_slow.lib $(VIEWS_DIR)/bergamot_psw_func_slow.sdc \
-	$(VIEWS_ODB) $(VIEWS_DIR)/bergamot_psw.spef
+CHECK_LIBERTY = $(PYTHON) scripts/check_liberty.py $(VIEWS_DIR)/bergamot_psw_func_$(1).lib \
+	$(VIEWS_DIR)/bergamot_psw_func_$(1)_min.lib $(VIEWS_DIR)/bergamot_psw_func_$(1).sdc \
+	$(VIEWS_ODB) $(VIEWS_DIR)/bergamot_psw.spef --corner $(1)
 
 .PHONY: views-check views-case
 
 views-check:
 	status=0; \
 	$(CHECK_VIEWS) --out $(VIEWS_CHECK_DIR)/views || status=1; \
-	$(CHECK_LIBERTY) --out $(VIEWS_CHECK_DIR)/liberty || status=1; \
+	for corner in $(VIEWS_CHECK_CORNERS); do \
+		$(call CHECK_LIBERTY,$${corner}) --out $(VIEWS_CHECK_DIR)/liberty_$$corner || status=1; \
+	done; \
 	exit $$status
 
 # Each check must fail on the bad input that it makes itself, at the item that the fault
-# breaks, with its own summary and status 1.
+# breaks, with its own summary and status 1. The Liberty faults are timed at SS. The min
+# library's generator must refuse arrivals that do not give the max library's tables,
+# here with bin_ready's late rise 10 ps after the SS session's.
 VIEWS_CASES = views:north-pin:'^FAIL lef pin sides' views:notch-obstruction:'^FAIL lef notch free' \
-	liberty:remove:'^FAIL +bin_valid\[0\] +setup' liberty:scale:'^FAIL +bin_ready +setup'
+	liberty:remove:'^FAIL +bin_valid\[0\] +setup' liberty:scale:'^FAIL +bin_ready +setup' \
+	liberty:late-hold:'^FAIL +bin_ready +hold'
 
 views-case:
 	mkdir -p $(VIEWS_CHECK_DIR)/case
@@ -241,9 +257,17 @@ views-case:
 		if test $$check = views; then \
 			$(CHECK_VIEWS) --out $(VIEWS_CHECK_DIR)/case/$$fault --fault $$fault > $$log 2>&1; status=$$?; \
 		else \
-			$(CHECK_LIBERTY) --out $(VIEWS_CHECK_DIR)/case/$$fault --fault $$fault > $$log 2>&1; status=$$?; \
+			$(call CHECK_LIBERTY,slow) --out $(VIEWS_CHECK_DIR)/case/$$fault --fault $$fault > $$log 2>&1; status=$$?; \
 		fi; \
 		cat $$log; \
 		grep -qE "$$expected" $$log && grep -qE "^check_$$check: [0-9]+ passed, [1-9][0-9]* failed" $$log \
 			&& test $$status -eq 1 || { echo "views-case: $$fault did not fail as expected"; exit 1; }; \
 	done
+	awk '$$1 == "bin_ready" { $$2 += 10 } { print }' $(FLOW_WORK)/views_func_slow_arrivals.txt \
+		> $(VIEWS_CHECK_DIR)/case/late-arrival.txt
+	log=$(VIEWS_CHECK_DIR)/case/late-arrival.log; \
+	$(PYTHON) flow/views_min.py $(VIEWS_DIR)/bergamot_psw_func_slow.lib $(VIEWS_CHECK_DIR)/case/late-arrival.txt \
+		$(VIEWS_CHECK_DIR)/case/late-arrival_min.lib > $$log 2>&1; status=$$?; \
+	cat $$log; \
+	grep -q '^views_min: bin_ready rise: the table gives' $$log && test $$status -eq 1 \
+		|| { echo "views-case: late-arrival did not fail as expected"; exit 1; }
