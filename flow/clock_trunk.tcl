@@ -24,6 +24,20 @@ set tree_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set stage_length [expr {200 * $micron}]          ;# trunk wire between two stages
 set ::branch_stage_length [expr {100 * $micron}] ;# branch wire between two stages
 
+# FAR BRANCHES
+# The tree changes of run cts-19 are taken only with CLOCK_TREE_FAR_BRANCHES=1: shorter
+# branch stages, stage places clear of the macros, SLVT root muxes, and the level split in
+# cts_post.tcl. On route-11's placement they took 19 ps off the routed insertion delay,
+# but the slowest far branch came out later, and the routed trim could then aim only at
+# 377.6 ps against 351.0 ps with the default tree.
+set ::far_branches [expr {[info exists ::env(CLOCK_TREE_FAR_BRANCHES)] && $::env(CLOCK_TREE_FAR_BRANCHES)}]
+
+# A branch stage of 100 um along the line was routed 110 to 154 um long to the far tail
+# banks on route-11, with 78 to 117 ps of slew at its end and 22 to 38 ps of wire delay.
+if {$::far_branches} {
+  set ::branch_stage_length [expr {70 * $micron}]
+}
+
 # ROOTS AND GATES
 # Each root mux is the one load of its clock port. The regional gates are the ICG cells
 # on the gclk mux output, and the free-running registers are its other loads.
@@ -201,15 +215,80 @@ if {![[[lindex $free_registers 0] getInst] isPlaced]} {
   return
 }
 
+# ROOT MUX FLAVOUR
+# With far branches the root muxes take the SLVT flavour of the RTL's cell, on the same
+# layout: the LVT AO22x2 took 29.8 ps of route-11's latest gclk pin at SS.
+if {$::far_branches} {
+  foreach mux [list $gclk_mux $fclk_mux] {
+    regsub {_ASAP7_75t_[A-Z]+$} [[$mux getMaster] getName] {_ASAP7_75t_SL} fast
+    $mux swapMaster [[ord::get_db] findMaster $fast]
+  }
+}
+
 # TRUNK CELLS
-# Stages ahead of a buffer, spread evenly along the line back to a source point
+# Stage places, evenly along the straight line from one point to another. With far
+# branches, where the line puts a stage on a macro, the path along x first or along y
+# first is taken if it puts fewer stages on macros. On route-11 the far tail branches'
+# last repeaters fell on the tail SRAMs, the legaliser moved them to the west edge of the
+# SRAM row, and their last wires ran 66 to 104 um across it.
+set ::macro_dbu_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend ::macro_dbu_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set ::detours 0
+
+proc on_macro {x y} {
+  foreach box $::macro_dbu_boxes {
+    lassign $box left bottom right top
+    if {$left <= $x && $x <= $right && $bottom <= $y && $y <= $top} { return 1 }
+  }
+  return 0
+}
+
+proc stage_points {x0 y0 x1 y1 count} {
+  set corners [list {}]
+  if {$::far_branches} { lappend corners [list $x1 $y0] [list $x0 $y1] }
+  set best {}
+  foreach corner $corners {
+    set points {}
+    set blocked 0
+    for {set stage 1} {$stage <= $count} {incr stage} {
+      set part [expr {double($stage) / ($count + 1)}]
+      if {$corner eq {}} {
+        set point [list [expr {$x0 + $part * ($x1 - $x0)}] [expr {$y0 + $part * ($y1 - $y0)}]]
+      } else {
+        lassign $corner cx cy
+        set first [expr {abs($cx - $x0) + abs($cy - $y0)}]
+        set along [expr {$part * ($first + abs($x1 - $cx) + abs($y1 - $cy))}]
+        if {$along <= $first && $first > 0} {
+          set fraction [expr {$along / $first}]
+          set point [list [expr {$x0 + $fraction * ($cx - $x0)}] [expr {$y0 + $fraction * ($cy - $y0)}]]
+        } else {
+          set rest [expr {abs($x1 - $cx) + abs($y1 - $cy)}]
+          set fraction [expr {$rest > 0 ? ($along - $first) / $rest : 1.0}]
+          set point [list [expr {$cx + $fraction * ($x1 - $cx)}] [expr {$cy + $fraction * ($y1 - $cy)}]]
+        }
+      }
+      incr blocked [on_macro {*}$point]
+      lappend points $point
+    }
+    if {![llength $best] || $blocked < [lindex $best 0]} { set best [list $blocked $points $corner] }
+    if {$blocked == 0} break
+  }
+  if {[lindex $best 2] ne {}} { incr ::detours }
+  return [lindex $best 1]
+}
+
+# Stages ahead of a buffer, spread back to a source point
 proc add_stages {name inst from count master} {
   lassign $from x0 y0
   lassign [center_of [list $inst]] x1 y1
+  set points [stage_points $x0 $y0 $x1 $y1 $count]
   for {set stage $count} {$stage >= 1} {incr stage -1} {
-    set part [expr {double($stage) / ($count + 1)}]
     set inst [add_buffer ${name}_stage_$stage $master [list [$inst findITerm A]] \
-      [expr {$x0 + $part * ($x1 - $x0)}] [expr {$y0 + $part * ($y1 - $y0)}]]
+      {*}[lindex $points [expr {$stage - 1}]]]
   }
 }
 
@@ -250,7 +329,7 @@ proc branch_stages {from to} {
   return [expr {max(0, int(ceil([distance $from $to] / $::branch_stage_length)) - 1)}]
 }
 
-# Repeaters between a buffer and all its loads, evenly along the line from the buffer to
+# Repeaters between a buffer and all its loads, evenly along the path from the buffer to
 # the loads' centre; returns the last buffer of the chain
 proc add_repeaters {inst count} {
   if {$count == 0} { return $inst }
@@ -258,12 +337,12 @@ proc add_repeaters {inst count} {
   set loads [loads_of [[$inst findITerm Y] getNet]]
   lassign [center_of [list $inst]] x0 y0
   lassign [center_of [lmap iterm $loads {$iterm getInst}]] x1 y1
+  set points [stage_points $x0 $y0 $x1 $y1 $count]
   set driver $inst
   for {set stage 1} {$stage <= $count} {incr stage} {
-    set part [expr {double($stage) / ($count + 1)}]
     set suffix [expr {$stage == $count ? "end" : "rep_$stage"}]
     set driver [add_buffer ${name}_$suffix $::clock_cell(trunk) [loads_of [[$driver findITerm Y] getNet]] \
-      [expr {$x0 + $part * ($x1 - $x0)}] [expr {$y0 + $part * ($y1 - $y0)}]]
+      {*}[lindex $points [expr {$stage - 1}]]]
   }
   return $driver
 }
@@ -390,6 +469,10 @@ set_wire_rc -clock -resistance 0.0223 -capacitance 0.25
 # the ends.
 set ::env(CTS_ARGS) [list -clk_nets [lmap net $tree_roots {$net getName}] \
   -buf_list $tree_buffers -sink_clustering_enable -dont_use_dummy_load]
+if {$::far_branches} {
+  utl::info FLW 935 [format "far branches: branch stages of %.0f um, %d stage chains off the straight line, root muxes %s" \
+    [expr {$::branch_stage_length / $micron}] $::detours [[$gclk_mux getMaster] getName]]
+}
 utl::info FLW 924 [format "clock trunk: %d cells, %d trunk nets, %d tree roots, %d branch repeaters" \
   [llength $trunk_cells] [llength $trunk_nets] [llength $tree_roots] \
   [llength [lsearch -all -regexp [lmap inst $trunk_cells {$inst getName}] {_(rep_[0-9]+|head_[0-9]+_end)$}]]]

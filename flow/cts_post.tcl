@@ -1,5 +1,5 @@
 # The branch procedures come from flow/clock_branches.tcl, which flow/clock_trunk.tcl
-# sourced in this session before the tree was built.
+# sourced in this session before the tree was built, and far_branches from clock_trunk.tcl.
 set block [ord::get_db_block]
 
 # LEAF SPLIT
@@ -65,6 +65,26 @@ foreach inst [$block getInsts] {
   }]
   if {[llength $loads] && [lsearch $registers 0] < 0} { lappend leaves $inst }
 }
+# The buffer keeps the near half of its loads along its longer side, and a copy of it,
+# driven from the same net, takes the far half. Returns the copy.
+proc split_in_two {inst name} {
+  set loads [loads_of [[$inst findITerm Y] getNet]]
+  lassign [span_of $loads] width height
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed [lmap iterm $loads {list [lindex [center_of [list [$iterm getInst]]] $axis] $iterm}]
+  set ordered [lmap pair [lsort -real -index 0 $keyed] {lindex $pair 1}]
+  set half [expr {[llength $ordered] / 2}]
+  set near [lrange $ordered 0 [expr {$half - 1}]]
+  set far [lrange $ordered $half end]
+
+  set copy [add_buffer $name [[$inst getMaster] getName] $far {*}[center_of $far]]
+  [$copy findITerm A] disconnect
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  lassign [center_of $near] x y
+  $inst setLocation [grid_x [expr {round($x)}]] [grid_y [expr {round($y)}]]
+  return $copy
+}
+
 set splits 0
 while {[llength $leaves]} {
   set inst [lindex $leaves end]
@@ -76,23 +96,52 @@ while {[llength $leaves]} {
     $inst setLocation [grid_x [expr {round($x)}]] [grid_y [expr {round($y)}]]
     continue
   }
-
-  set axis [expr {$width >= $height ? 0 : 1}]
-  set keyed [lmap iterm $loads {list [lindex [center_of [list [$iterm getInst]]] $axis] $iterm}]
-  set ordered [lmap pair [lsort -real -index 0 $keyed] {lindex $pair 1}]
-  set half [expr {[llength $ordered] / 2}]
-  set near [lrange $ordered 0 [expr {$half - 1}]]
-  set far [lrange $ordered $half end]
-
-  set copy [add_buffer [$inst getName]_split_$splits [[$inst getMaster] getName] $far {*}[center_of $far]]
-  [$copy findITerm A] disconnect
-  [$copy findITerm A] connect [[$inst findITerm A] getNet]
-  lassign [center_of $near] x y
-  $inst setLocation [grid_x [expr {round($x)}]] [grid_y [expr {round($y)}]]
-  lappend leaves $inst $copy
+  lappend leaves $inst [split_in_two $inst [$inst getName]_split_$splits]
   incr splits
 }
 utl::info FLW 927 "leaf split: $splits leaf buffers added, every leaf within $leaf_span um and on one side of each macro"
+
+# LEVEL SPLIT
+# Only with far branches. Each leaf split puts one more load on the net above the leaf. On
+# route-11 the root nets of two tail bank 0 trees carried 17 and 22 loads over 106 and 126
+# um of routed wire, with 75 and 85 ps of slew, and their registers spread by 32 and 35 ps,
+# the most of any branch. A level buffer with more than level_loads loads is split the
+# same way, from the leaves up, so that every net above a leaf keeps its fanout and every
+# path its depth. A tree's root is not split, because its copy would hang on the branch:
+# a first trial put one trim stage in front of two roots 43 um apart (67 ps and 151 ps of
+# slew on a global route). A crowded root gets a new level below it instead, two buffers
+# that take the halves of its loads, which adds one stage to every path of that tree alike.
+if {$::far_branches} {
+  set level_loads 12
+  set level_splits 0
+  set root_levels 0
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set crowded {}
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf_* [$inst getName]]} continue
+      set loads [loads_of [[$inst findITerm Y] getNet]]
+      if {[llength $loads] <= $level_loads} continue
+      set registers [lmap iterm $loads {expr {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![[[$iterm getInst] getMaster] isBlock]}}]
+      if {[lsearch $registers 1] >= 0} continue
+      lappend crowded $inst
+    }
+    if {![llength $crowded]} break
+    foreach inst $crowded {
+      set parent [driver_of [[$inst findITerm A] getNet]]
+      if {$parent eq "NULL" || ![string match clkbuf_* [$parent getName]]} {
+        set loads [loads_of [[$inst findITerm Y] getNet]]
+        set level [add_buffer [$inst getName]_level_$level_splits [[$inst getMaster] getName] $loads \
+          {*}[center_of [lmap iterm $loads {$iterm getInst}]]]
+        split_in_two $level [$level getName]_split
+        incr root_levels
+      } else {
+        split_in_two $inst [$inst getName]_level_$level_splits
+      }
+      incr level_splits
+    }
+  }
+  utl::info FLW 934 "level split: $level_splits tree buffers split, $root_levels roots given a level below, no net above a leaf with more than $level_loads loads"
+}
 
 # LEAF SIZES AND LEVEL PLACES
 # The tree builder made every local tree buffer a BUFx16f, whose input takes 2.3 fF
