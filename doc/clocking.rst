@@ -454,7 +454,14 @@ y first, a level split (a tree buffer above the leaves with more than 12 loads i
 crowded root gets a level of two buffers below it), and SLVT root muxes. The balance stage's target fell from
 375.0 ps to 349.0 ps on its global route, but routed the far branches came out slower, not faster:
 ``tail_2_head_6_end`` took 22.3 and 24.9 ps of wire on two 66 um stages, whose routes ran 104 and 110 um with 22
-and 77 um on M2 to M4. Its floor set the routed trim's target at 377.6 ps. These changes are not in the flow.
+and 77 um on M2 to M4. Its floor set the routed trim's target at 377.6 ps.
+
+The four changes are in ``flow/clock_trunk.tcl`` and ``flow/cts_post.tcl`` behind ``CLOCK_TREE_FAR_BRANCHES=1``,
+so that they can be tried again together with clock nets routed first (below). The setting is off by default,
+and the tree step then builds route-11's tree exactly: from route-11's placement it wrote the same tree-step
+database, and with the setting on it rebuilt cts-19's, cell for cell (run record Clock 1.1, section Far branches
+on the main line). Note that make does not track the setting, so the tree step's database must be removed before
+the setting is changed in a build folder.
 
 The trial shows what limits the far branches: in the corner between the FIFO register files and the tail SRAMs
 the router takes clock wires down to M2 to M4 where the signal nets crowd M5 to M7. Route-11's tail corner

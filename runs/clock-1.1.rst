@@ -208,11 +208,13 @@ Setup after the repair is 7.4 ps on the ECO's view (route-11: 24.4 ps); sign-off
 Attempt 2 (cts-19): faster far branches, from route-11's placement
 ------------------------------------------------------------------
 
-Commit 46fd28f on branch ``a3`` of this repository (the tree changes are not on the main line; the tree step ran
-at a7a170f, whose tree scripts are the same): branch stages of 70 um, stage places along the line or along x or y first
-where the line puts a stage on a macro, the level split with the roots kept whole, and SLVT root muxes. It ran
-``make eco`` from route-11's placed database (``3_place.odb`` and what precedes it, copied), 8 threads. A first
-trial of the same changes (with the level split also splitting roots, review C4) was stopped at its global route.
+Commit 46fd28f on branch ``a3`` (the tree step ran at a7a170f, whose tree scripts are the same): branch stages of
+70 um, stage places along the line or along x or y first where the line puts a stage on a macro, the level split
+with the roots kept whole, and SLVT root muxes. It ran ``make eco`` from route-11's placed database
+(``3_place.odb`` and what precedes it, copied), 8 threads. A first trial of the same changes (with the level split
+also splitting roots, review C4) was stopped at its global route. Neither commit is in the repository now. The
+tree changes stand on the main line behind ``CLOCK_TREE_FAR_BRANCHES=1`` since commit MAINLINE-COMMIT (Far
+branches on the main line, below).
 
 .. code-block:: text
 
@@ -435,3 +437,91 @@ Eco-10, the default ECO through its repair: on a copy of route-11's base databas
 ECO of the final commit found 8 slew violations, inserted 9 buffers, needed no hold repair and left 42 nets to
 route again, none of them a branch wire, with setup +24.4 ps and hold +5.6 ps on its view: route-11's own ECO
 figures. It was not routed.
+
+Far branches on the main line
+-----------------------------
+
+Commit MAINLINE-COMMIT takes cts-19's tree changes into ``flow/clock_trunk.tcl`` and ``flow/cts_post.tcl`` behind
+``CLOCK_TREE_FAR_BRANCHES=1``, off by default. Without the setting the stage places come from the same expression
+as before, and the leaf split runs the same steps in the same order through a procedure that the level split
+shares.
+
+We ran ``make cts`` (tree step and balance stage) at that change twice from route-11's placement, with route-11's
+synthesis, floorplan and placement results copied into a fresh build folder, 4 threads: once without the setting
+and once with ``CLOCK_TREE_FAR_BRANCHES=1``. Each took 25 minutes, 10 and 12 of them in the tree step. A short
+``openroad`` script listed every ``clock_*`` and ``clkbuf_*`` cell of each database (name, master, place,
+orientation), and the lists were compared with those of the runs repeated, which ran on 8 threads. The tree
+step's database holds the trunk and tree after the trim and after the repair, so it also holds the repair's hold
+buffers.
+
+.. code-block:: text
+
+   setting off      [INFO FLW-0924] clock trunk: 118 cells, 77 trunk nets, 54 tree roots, 29 branch repeaters
+                    [INFO FLW-0927] leaf split: 85 leaf buffers added, ...
+                    [INFO FLW-0925] gclk branch middles at 364.7 to 389.2 ps against 376.3 ps at SS, ...
+                    [INFO RSZ-0032] Inserted 3523 hold buffers.
+     balance        [INFO FLW-0925] gclk branch middles at 364.6 to 386.5 ps against 375.0 ps at SS, ...
+
+   setting on       [INFO FLW-0935] far branches: branch stages of 70 um, 9 stage chains off the straight
+                                    line, root muxes AO22x2_ASAP7_75t_SL
+                    [INFO FLW-0924] clock trunk: 147 cells, 106 trunk nets, 54 tree roots, 53 branch repeaters
+                    [INFO FLW-0934] level split: 25 tree buffers split, 3 roots given a level below, ...
+                    [INFO FLW-0925] gclk branch middles at 366.3 to 386.5 ps against 376.5 ps at SS, ...
+                    [INFO RSZ-0032] Inserted 3601 hold buffers.
+     balance        [INFO FLW-0925] gclk branch middles at 332.8 to 357.3 ps against 349.0 ps at SS, ...
+
+Apart from run times, paths and the new ``FLW-0935`` line, the tree step's and the balance stage's logs of each
+repeat are line for line those of the run repeated.
+
+.. list-table:: clock trunk and tree cells against the runs repeated
+   :header-rows: 1
+
+   * - repeat
+     - against
+     - ``clock_*`` cells
+     - ``clkbuf_*`` cells
+     - same name, master and place
+     - database file
+   * - setting off, tree step
+     - route-11
+     - 361 / 361
+     - 1,301 / 1,301
+     - 1,662 of 1,662
+     - identical (SHA-1 f4cf0695)
+   * - setting off, balance
+     - route-11
+     - 417 / 417
+     - 1,301 / 1,301
+     - 1,718 of 1,718
+     - 64 bytes longer
+   * - setting on, tree step
+     - cts-19
+     - 379 / 379
+     - 1,328 / 1,328
+     - 1,707 of 1,707
+     - identical (SHA-1 849aebd8)
+   * - setting on, balance
+     - cts-19
+     - 358 / 358
+     - 1,328 / 1,328
+     - 1,686 of 1,686
+     - 16 bytes longer
+
+Both repeats therefore match. The tree step's databases are the same file as route-11's and cts-19's, so the
+repair placed the same 3,523 and 3,601 hold buffers on 4 threads as on 8. The balance databases differ in length,
+but a listing of every instance (name, master, place, status) and of every net with its global route guides is
+the same line for line (95,853 instances and 911,937 guides with the setting off, 95,900 and 915,093 with it on).
+What the extra bytes hold was not traced.
+
+The tree step's database kept from the first trial of the same changes (stopped at its global route, review C4)
+is not cts-19's: its log reads ``level split: 25 tree buffers added`` and its balance aimed at 375.7 ps. Against it
+the repeat with the setting on keeps 1,694 of the 1,704 cells that both have, and differs only at the three
+crowded roots (``tail_0_head_3_end``, ``tail_0_head_4_end``, ``tail_2_head_4_end``). The first trial split each
+root itself, while cts-19 and the repeat put a level below it (``_level_12`` to ``_level_14`` and their three
+``_split`` copies, which the first trial lacks). The trims in front of those branches follow: four stages stand
+or are sized differently, and ``clock_cg_tail_2_head_4_end_trim_0`` exists only in the first trial.
+
+Not run on the repeats: the flow's global route, detailed route, ECO, ``scripts/measure_clocks.tcl`` and
+sign-off. The databases that those stages would start from hold the same cells, nets and guides as route-11's and
+cts-19's.
+
