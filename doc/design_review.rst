@@ -272,8 +272,8 @@ the first trial's tree; it routed nothing.
        two roots 43 um apart (67 ps, 151 ps of slew on the global route), making ``tail_0_head_3_end`` the latest
        branch at 452.3 ps on the first trial's global route.
      - high
-     - Roots are not split; a crowded root gets a level of two buffers below it (run cts-19; the tree changes
-       of that run are not in the flow).
+     - Roots are not split; a crowded root gets a level of two buffers below it (run cts-19; its tree changes
+       stand in the flow behind ``CLOCK_TREE_FAR_BRANCHES=1``, off by default).
      - ``FLW-0934`` of the tree step; ``scripts/clock_paths.tcl`` on cts-19's routed base
 
 The reviewer found no fault in the enables (the gates' own clocks do not move; the worst enable setup goes from

@@ -213,7 +213,7 @@ Commit 46fd28f on branch ``a3`` (the tree step ran at a7a170f, whose tree script
 with the roots kept whole, and SLVT root muxes. It ran ``make eco`` from route-11's placed database
 (``3_place.odb`` and what precedes it, copied), 8 threads. A first trial of the same changes (with the level split
 also splitting roots, review C4) was stopped at its global route. Neither commit is in the repository now. The
-tree changes stand on the main line behind ``CLOCK_TREE_FAR_BRANCHES=1`` since commit MAINLINE-COMMIT (Far
+tree changes stand on the main line behind ``CLOCK_TREE_FAR_BRANCHES=1`` since commit ada6297 (Far
 branches on the main line, below).
 
 .. code-block:: text
@@ -441,7 +441,7 @@ figures. It was not routed.
 Far branches on the main line
 -----------------------------
 
-Commit MAINLINE-COMMIT takes cts-19's tree changes into ``flow/clock_trunk.tcl`` and ``flow/cts_post.tcl`` behind
+Commit ada6297 takes cts-19's tree changes into ``flow/clock_trunk.tcl`` and ``flow/cts_post.tcl`` behind
 ``CLOCK_TREE_FAR_BRANCHES=1``, off by default. Without the setting the stage places come from the same expression
 as before, and the leaf split runs the same steps in the same order through a procedure that the level split
 shares.

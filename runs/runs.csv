@@ -45,7 +45,7 @@ eco-5,dc3b748,1,post-route repair and routing,,,,,,,,,,,,,,"copy of route-10 bas
 eco-6,02a1f47,1,post-route repair and routing,,,,,,,,,,,,,,"copy of route-10 base with the shift budgets in the flow's constraints, 6 threads: 37 hold and 10 slew buffers, 186 nets; first pass left 5 violations after 60.8 min, second pass over 4 nets started and was killed for memory when route-11's detailed route began; sign-off not run"
 route-11,3b68366,1,sign-off,90000,14855,12662,58.0,6.6,25.3,0,133.8,0,,5.0,0,0,"make signoff on a clean clone of 02a1f47 (flow to the base GDS), continued at c66cd4e (ECO and checks) and 3b68366 (signoff run), 8 threads; SIGNOFF PASS, 27 groups; gclk 402.1 / 114.2 ps at SS, skew 85.6 at TT and 74.7 at FF, gate spread 13.4 ps, 0 clock pins over 60 ps; ECO route incremental, 42 nets, 0 violations; runs/route-11.rst"
 eco-7,099a444,1,post-route repair and routing,,,,,,7.4,0,,,,3.0,,0,"copy of route-11's base database and SPEF, 8 threads: branches trimmed again on the routed wires (target 351.0 ps, 41 stages out, 1 in), 9 slew and 3 hold buffers, 271 nets routed again, 0 violations after 35.5 min; setup and hold as the ECO read them; gclk 360.6 / 74.3 ps at SS, 62.2 ps skew at TT, 59.2 ps at FF, gate spread 13.4 ps; sign-off not run; runs/clock-1.1.rst"
-cts-19,46fd28f,1,post-route repair,,,,,,13.6,0,,,,3.0,0,0,"route-11's placement, 8 threads: 70 um branch stages along the line or round macros, level split with whole roots, SLVT root muxes; balance target 349.0 ps (route-11 375.0); flow's global route gclk 384.4 / 107.5 ps at SS; detailed route 48.6 min, 0 violations; routed base 383.3 / 111.2 ps; routed trim target 377.6 ps, 385 hold buffers; ECO route stopped; tree changes on the main line behind CLOCK_TREE_FAR_BRANCHES=1 since commit MAINLINE-COMMIT, whose make cts from route-11's placement (4 threads) matched: setting on, cts-19's tree step and balance (1,707 and 1,686 clock_* and clkbuf_* cells, same names, masters and places; tree step database identical), setting off, route-11's (1,662 and 1,718 cells; tree step database identical); runs/clock-1.1.rst"
+cts-19,46fd28f,1,post-route repair,,,,,,13.6,0,,,,3.0,0,0,"route-11's placement, 8 threads: 70 um branch stages along the line or round macros, level split with whole roots, SLVT root muxes; balance target 349.0 ps (route-11 375.0); flow's global route gclk 384.4 / 107.5 ps at SS; detailed route 48.6 min, 0 violations; routed base 383.3 / 111.2 ps; routed trim target 377.6 ps, 385 hold buffers; ECO route stopped; tree changes on the main line behind CLOCK_TREE_FAR_BRANCHES=1 since commit ada6297, whose make cts from route-11's placement (4 threads) matched: setting on, cts-19's tree step and balance (1,707 and 1,686 clock_* and clkbuf_* cells, same names, masters and places; tree step database identical), setting off, route-11's (1,662 and 1,718 cells; tree step database identical); runs/clock-1.1.rst"
 eco-8,34b41e9,1,post-route repair and routing,,,,,,5.4,0,,,,3.0,,0,"as eco-7 with every chain's first stage untouched and a new first stage timed with the wire's slew: target 366.8 ps, 15 stages in, 7 out, 13 hold buffers, 1 branch wire routed again, 0 violations after 33.5 min; gclk 376.4 / 68.3 ps at SS, 64.2 ps skew at TT, 62.6 ps at FF; sign-off timing groups: setup +3.3 ps, hold -1.6 ps at FF in shift on 1 scan input; runs/clock-1.1.rst"
 eco-9,3c79456,1,post-route repair and routing,,,,,,7.4,0,,,,3.6,,0,"the main line's ECO on a copy of route-11's base database, 8 threads: routed trim as eco-7 with new first stages timed at the wire's slew; 9 slew and 6 hold buffers, 275 nets routed again (64 branch wires), 0 violations after 31.9 min; gclk 360.6 / 74.3 ps at SS, 62.1 ps skew at TT, 59.1 ps at FF; sign-off timing groups: setup +6.8 ps, hold -7.9 ps at FF on 48 writes into tail bank 3's SRAM; runs/clock-1.1.rst"
 eco-10,8b4a302,1,post-route repair,,,,,,24.4,0,,,,5.6,,,"the default ECO (routed trim off) on a copy of route-11's base database, run through its repair only: 9 slew buffers in 8 nets, no hold repair, 42 nets to route again and 0 branch wires, setup +24.4 ps and hold +5.6 ps on the ECO's view, as route-11's own ECO; not routed"
