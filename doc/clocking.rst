@@ -508,10 +508,10 @@ floors within 13 ps of it (routed trim on route-11's database, run eco-11):
      - last branch wire routed 153.6 um for 87 um along the line, 36 um of it on M2 to M4
    * - ``tail_2_head_6_end``
      - 343.9
-     - last branch wire with over 60 ps of slew
+     - last branch wire routed 133.3 um for 98.8 um, 12.9 um of it on M2 to M4
    * - ``tail_2_head_4_end``
      - 338.1
-     - last branch wire with over 60 ps of slew
+     - last branch wire routed 145.9 um for 99.1 um, a detour on M5 to M7
    * - ``tail_3_head_3_end``, ``tail_0_head_3_end``
      - 326.8, 325.5
      - the next floors
@@ -519,32 +519,40 @@ floors within 13 ps of it (routed trim on route-11's database, run eco-11):
 The latest pin ends 8 to 10 ps above the target (eco-7: target 351.0 ps, latest pin 360.6 ps), so an insertion
 delay of 350 ps needs a target of about 340 ps, and the first three floors must each come down by 10 ps or more.
 The first wire of ``tail_3_head_5_end`` shows what a far branch wire costs when it stays on its line: 101 um on
-M5 to M7 in 14.4 ps, with 51 ps of slew at its end. The change is to route the far branch wires first:
+M5 to M7 in 14.4 ps, with 51 ps of slew at its end. The slow wires are already slow in the global route, so
+routing them first in detail on the same guides gives the same wires (review F2): ``tail_1_head_7_end_out`` has a
+153.3 um guide for 87.4 um of distance, and the clock-first probe laid 34,505 um of clock wire against 34,484 um
+routed with the signals. The change therefore has four parts:
 
-* **Which nets.** The 118 nets driven by trunk cells (root, gate row, heads, repeaters, branch ends, macro
-  branches; 7.7 mm of wire on route-11, 92 of them over 50 um) and the three clock port nets. The 1,301 tree nets
-  and the 299 trim nets stay with the signals: the trim nets are 2.6 um or less, and the tree nets in the tail corner
-  already run 91% on M5 and M6.
-* **Order.** After the global route, a session routes only those nets in detail on their global routes (M5 to
-  M7 by ``set_routing_layers -clock``), with every other net held back, and the flow's detailed route then routes
-  the rest around their kept wires, as the ECO route does. The probe on route-11 routed all 1,734 clock nets in
-  7.5 minutes and 20 GB, so the first session should cost a few minutes.
-* **Expected gain.** With the second wire of ``tail_3_head_5_end`` at the first wire's 14 to 15 ps and about
-  50 ps of slew, its floor falls by 18 ps of wire and 10 to 15 ps in the stage behind it, to about 320 ps. The
-  other three far floors lose the excess of their last wires, 10 to 15 ps each, to 328 to 335 ps. The target
-  would then be about 335 ps and the latest pin about 345 ps, so the margin against 350 ps is small, and the
-  attempt must be judged on the routed and extracted result after the ECO.
-* **Drivers.** The routed trim already sizes each chain's first stage for its routed wire (up to ``BUFx12f`` in
-  SLVT), so no new sizing step is planned. A branch end whose routed wire still ends above 60 ps of slew is the
-  case for a planned repeater, placed on the line.
-* **Crowded roots.** The level split of run cts-19 gives the two tail bank 0 roots with 17 and 22 loads a level
-  below them. It spreads their registers less (32 and 35 ps on route-11) but does not move a floor, so it is left
-  for skew.
+* **Global routes along the line.** The 118 nets driven by trunk cells (root, gate row, heads, repeaters, branch
+  ends, macro branches; 7.7 mm of wire on route-11, 92 of them over 50 um) and the three clock port nets get
+  guides written along their planned lines on M5 to M7 before the signals are routed globally. The 1,301 tree nets
+  and the 299 trim nets stay with the signals: the trim nets are 2.6 um or less, and the tree nets in the tail
+  corner already run 91% on M5 and M6. The first check is at global route: guide length at most 1.1 times the
+  distance on the six far wires.
+* **Those nets routed first.** A session routes only them in detail, with every other net held back, and the
+  flow's detailed route then routes the rest around their kept wires, as the ECO route does, with the signal
+  guides restored from the global route and the kept nets' guides cleared (review F5).
+* **First stages sized at the tree step.** The routed trim probes and resizes each chain's first stage inside the
+  ECO's incremental global route, which drops the wires of the swapped cell (review F1). The first stage of
+  each long branch is therefore sized at the tree step (``BUFx6f`` in SLVT is the fastest on all six far
+  branches), a long branch without a stage gets its first one there, and the trim leaves first stages alone.
+* **Hold before the full route.** The gain is wire delay and reaches FF almost whole, so 21 endpoints a clock
+  would fall below zero hold at FF on route-11's ECO database (review F4). Hold at FF is repaired on the
+  extracted clock-first wires before the full route, and the ECO's repair rounds follow as now.
 
-Risks: the detailed router may rip up a kept clock wire where a violation needs it, which puts that net back with
-the signals, so the attempt counts the kept nets whose wires changed; hold after the tree was repaired against
-estimated clock wires and can move where the far branches get faster; and every step of the ECO, with its repair
-rounds, then runs on top.
+Expected gain, per branch, is its floor less the excess of its last wire and about 4 ps of slew in the stage
+behind it (review F3): ``tail_3_head_5_end`` 327 to 330 ps, ``tail_1_head_7_end`` about 320 ps,
+``tail_2_head_6_end`` 330 to 332 ps. With all four far wires on their lines the target is about 331 ps and the
+latest pin 339 to 342 ps. If ``tail_2_head_6_end`` keeps its route, the latest pin stays at 352 to 354 ps, so the
+attempt is judged wire by wire as well as on the measured insertion delay. The level split of run cts-19
+(``CLOCK_TREE_FAR_BRANCHES``) would give the two crowded tail bank 0 roots a level below them; it spreads their
+registers less but moves no floor, so it is left for skew.
+
+Risks: the detailed router may rip up a kept clock wire where a violation needs it, so the attempt counts the kept
+nets whose wires changed; the ECO's fallback route (``ECO_ROUTE_ALL=1``) routes every wire again and must leave the
+kept clock nets out (review F6); and the first session's time and memory are not yet measured (the probe's first
+pass: 6.75 minutes, 20.9 GB).
 
 Open points
 -----------

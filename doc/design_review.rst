@@ -282,3 +282,90 @@ above the gates), scan shift (AO22x2_SL has the LVT cell's pins and function; sc
 ps at FF, alike on both trees), scan hold between regions (the ECO's repair sees both modes at FF; after the trim
 the worst hold was 5.6 ps), IR drop (no macro moves), or the density of the tail corner (43% of its row area is
 filler; legalising the trimmed database moved no register, tree buffer or macro).
+
+Review of the plan to route the far branch wires first
+------------------------------------------------------
+
+The plan in doc/clocking.rst (Far branch wires routed first) was read against the requirements and the clocking
+notes by a reviewer who had no part in it. The reviewer timed route-11's base and ECO databases and eco-9's result
+in OpenROAD at SS and FF, read the global route guides of route-11's ``5_1_grt.odb`` and the logs of the
+clock-first probe and of eco-9; it routed nothing. No attempt of the plan has run yet, so the last column names
+the check that the first attempt must carry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The routed trim probes every first stage through its sizes inside the ECO's incremental global route, which
+       drops the wires of each swapped cell, so the ECO routes all six far branch wires again among the finished
+       signals (``FLW-0964`` lists 64 branch wires in eco-9 and eco-11). Wires routed first would not ship.
+     - high
+     - Size the first stage of each long branch at the tree step (``BUFx6f`` in SLVT is the fastest first stage
+       on all six far branches), give a branch without a stage its first one there, and keep every first-stage
+       probe out of the incremental global route. Open.
+     - ``FLW-0964`` lists none of the routed-first nets; their wires equal between the clock-first database and
+       the ECO result
+   * - F2
+     - The detours and the M2 to M4 pieces are already in the global route: ``tail_1_head_7_end_out`` has a
+       153.3 um guide (35.9 um on M2 to M4) for 87.4 um of distance, ``tail_2_head_4_end_out`` 147.6 um on M5 to
+       M7 for 99.1 um. The clock-first probe laid 34,505 um of clock wire against 34,484 um routed with the signals,
+       so a detailed route that goes first on the same guides gives the same wires.
+     - high
+     - Change the global routes of the far branch nets (guides written along the line on M5 to M7, or the clock
+       nets routed globally alone before the signals), then route them in detail first. Open.
+     - Guide length at most 1.1 times the distance and no M2 to M4 guide past the pin stacks on the six far wires,
+       at global route
+   * - F3
+     - The expected gain counted the first stage of ``tail_3_head_5_end`` twice: its floor already has that stage
+       at its fastest size, which gains only 3.6 ps more at 51 ps of slew. With all four far wires on their lines
+       the target is about 331 ps and the latest pin 339 to 342 ps, set by ``tail_2_head_6_end``; if that wire
+       keeps its route the latest pin stays at 352 to 354 ps.
+     - medium
+     - The plan's figures are corrected (doc/clocking.rst), and each attempt reports which far wires came onto
+       their lines.
+     - ``routed trim`` floor lines of the attempt; ``scripts/measure_clocks.tcl`` on its ECO result
+   * - F4
+     - The gain is wire delay, so it reaches FF almost whole. With each far branch earlier by its wire excess, 21
+       endpoints a clock go below zero hold at FF on route-11's ECO database, 18 of them tail SRAM write-data pins
+       (worst ``g_bank[0].u_tail.entry_tail[0][29]`` to ``wd_in[29]``, +7.1 ps now, about -9.7 ps after).
+     - medium
+     - A hold repair at FF in both modes on the extracted clock-first wires before the full detailed route, and
+       the ECO's repair rounds on each routed result. Open.
+     - Sign-off's timing groups on the attempt's ECO result; the ECO's hold buffer count
+   * - F5
+     - The hand-over between the two routing sessions is undefined: the probe cleared the guides of every signal
+       net and made them special, and the full route needs those guides back, the special flags cleared and the
+       kept nets' own guides removed.
+     - medium
+     - Restore the signal guides from ``5_1_grt.odb`` (``copy_guides``), clear the flags and the kept nets' guides
+       in the detailed route's hook, and fail the run on an unguided signal net or a kept wire that changed. Open.
+     - The hook's counts in the run log
+   * - F6
+     - The ECO's fallback (``ECO_ROUTE_ALL=1``) destroys every wire, the kept clock wires too.
+     - low
+     - Leave the kept clock nets out of the fallback, or make it fail when it would route one. Open.
+     - A forced fallback on a copy of an ECO database
+   * - F7
+     - The cost of the first session was never measured: the probe's first pass took 6.75 minutes and 20.9 GB and
+       was stopped at 1,982 violations.
+     - low
+     - The attempt records the first session's time, peak memory and violation history.
+     - The attempt's run record
+   * - F8
+     - The plan cited a run without a record, and the README and a pending row still called the routed trim
+       optional after it became the default.
+     - low
+     - Eco-11 is recorded in runs/clock-1.1.rst, and the README and the pending rows follow the default.
+     - runs/clock-1.1.rst, README
+
+The reviewer found the plan sound on the enables (worst enable setup +89.4 ps at SS, hold +196.1 ps at FF, no worst
+enable path from a far branch), the gate output spread (13.4 ps, fed only by nets common to every gate), the net
+counts (118 trunk nets with 7,672.7 um of wire, 1,301 tree and 299 trim nets), scan shift through the root mux
+(scan_clk and gclk give the same hold slacks below it), pin access among kept wires, and memory (the sessions run
+one after the other, so the peak stays at the full route's 32.3 GB).
