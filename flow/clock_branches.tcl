@@ -322,13 +322,17 @@ proc routed_trim {stem} {
   set first_sizes [concat $load_sizes {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}]
   set added 0
   set removed 0
+  # The first stage of each chain keeps its cell unless ECO_TRIM_FIRST_STAGES is 1. A swap,
+  # even one undone at once, makes the incremental global route drop the wires of the
+  # cell's nets, so the ECO then routes the long branch wire into it again, away from the
+  # parasitics that the trim read: on route-11 that sent 64 branch wires back to the
+  # router, one branch landed 25 ps early (eco-9), and the repair round that followed put
+  # 100 hold buffers beside tail bank 3's SRAM, whose route did not converge (eco-11).
+  # Kept untouched, the target is 15.8 ps later (366.8 ps against 351.0 ps, eco-8).
+  set size_first [expr {[info exists ::env(ECO_TRIM_FIRST_STAGES)] && $::env(ECO_TRIM_FIRST_STAGES)}]
   dict for {clock trimmed} [branch_buffers] {
-    # The floor of each branch is its middle with every stage but the first taken out and
-    # the first at its fastest size. A swap makes the incremental global route drop the
-    # wires of the cell's nets, so the long wire before every first stage is routed again
-    # by the ECO. Kept untouched, those wires left the target 15.8 ps later on route-11
-    # (366.8 ps against 351.0 ps), because the slowest branch's one stage sits behind
-    # 99 ps of slew.
+    # The floor of each branch is its middle with every stage but the first taken out, and
+    # with ECO_TRIM_FIRST_STAGES the first at its fastest size.
     set floors [dict create]
     set steps {}
     dict for {inst pins} $trimmed {
@@ -342,14 +346,16 @@ proc routed_trim {stem} {
           set floor [expr {$floor - $delay}]
           lappend steps $delay
         }
-        set before [$first getMaster]
-        set best $middle
-        foreach size $first_sizes {
-          $first swapMaster [[ord::get_db] findMaster $size]
-          set best [expr {min($best, [branch_arrival $pins])}]
+        if {$size_first} {
+          set before [$first getMaster]
+          set best $middle
+          foreach size $first_sizes {
+            $first swapMaster [[ord::get_db] findMaster $size]
+            set best [expr {min($best, [branch_arrival $pins])}]
+          }
+          $first swapMaster $before
+          set floor [expr {$floor - ($middle - $best)}]
         }
-        $first swapMaster $before
-        set floor [expr {$floor - ($middle - $best)}]
       }
       dict set floors $inst $floor
     }
@@ -397,7 +403,7 @@ proc routed_trim {stem} {
       if {[llength $chain] > 1} {
         best_size [lindex $chain end] $load_sizes $pins [expr {$aim - $lost}]
       }
-      if {[llength $chain]} {
+      if {$size_first && [llength $chain]} {
         best_size [lindex $chain 0] $first_sizes $pins [expr {$aim - $lost}]
       }
       puts [format "routed trim %-36s floor %6.1f aim %6.1f middle %6.1f stages %d wire %4.1f" \

@@ -19,10 +19,9 @@ set signatures [net_signatures $block]
 # before the repair, so that setup and hold are repaired against the clock that ships.
 # The flavour trim that stood here until route-7 ran after the repair, and moved hold from
 # -6.2 to -27.7 ps there.
-# On route-11 it took gclk from 402.1 / 114.2 ps to 360.6 / 74.3 ps at SS (run eco-9).
-# The branch wires into resized first stages are routed again here, and land away from
-# the parasitics that this repair reads (48 paths into tail bank 3's SRAM then missed hold
-# at FF by 7.9 ps), so flow/eco_round.tcl repairs again on each routed result. With
+# With every first stage kept, on route-11 it took gclk from 402.1 / 114.2 ps to
+# 376.4 / 68.3 ps at SS (run eco-8). The repair below reads the parasitics from before
+# the trim, so flow/eco_round.tcl repairs again on each routed result. With
 # ECO_ROUTED_TRIM=0 the ECO keeps the clock as the base variant routed it.
 set routed_trim [expr {![info exists ::env(ECO_ROUTED_TRIM)] || $::env(ECO_ROUTED_TRIM)}]
 remove_fillers

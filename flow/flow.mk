@@ -60,7 +60,10 @@ finish: route
 # variant's filled database, which the flow's final report and GDS merge then take. When
 # the incremental route of the changed nets fails, every signal net is routed again.
 # After each route the result is extracted and repaired again, and the nets that the
-# repair changed are routed, until a round changes nothing or ECO_ROUNDS have run.
+# repair changed are routed, until a round changes nothing or ECO_ROUNDS have run. A
+# round's route is never done again from scratch, because that would move the clock wires
+# that the routed trim balanced: when it fails, the ECO keeps the last route and says so,
+# and sign-off judges it.
 ECO_ROUNDS ?= 3
 ECO_RUN = $(ORFS) FLOW_VARIANT=eco run
 ECO_ROUTE = $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl
@@ -75,10 +78,8 @@ eco: finish
 			$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=7_3_eco_extract_$$round || exit 1; \
 		ECO_ROUND=$$round $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=7_4_eco_round_$$round || exit 1; \
 		test "$$(cat $(FLOW_FINAL)/7_eco_round_$$round.nets)" -eq 0 && break; \
-		export ECO_ROUTE_ODB=7_3_eco_round_$$round.odb; \
-		$(ECO_ROUTE) RUN_LOG_NAME_STEM=7_5_eco_route_$$round || \
-			ECO_ROUTE_ALL=1 $(ECO_ROUTE) RUN_LOG_NAME_STEM=7_5_eco_route_all_$$round || exit 1; \
-		unset ECO_ROUTE_ODB; \
+		ECO_ROUTE_ODB=7_3_eco_round_$$round.odb $(ECO_ROUTE) RUN_LOG_NAME_STEM=7_5_eco_route_$$round || \
+			{ echo "eco: the route of repair round $$round failed, the ECO keeps the route before it"; break; }; \
 	done
 	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_FINAL)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
