@@ -422,22 +422,22 @@ stages, and two crowded trees. The first change therefore trims on the wires tha
 branch again on the extracted routed design, before its timing repair (``routed_trim`` in
 ``flow/clock_branches.tcl``, called from ``flow/eco.tcl``):
 
-* A branch's floor is its middle with every trim stage but the first taken out and the first at its fastest size.
-  The target is the latest floor, and every branch aims at it, but no branch's latest pin may pass the latest
-  floor's.
+* A branch's floor is its middle with every trim stage but the first taken out. The target is the latest floor,
+  and every branch aims at it, but no branch's latest pin may pass the latest floor's.
 * Stages are taken out or added only at the load end of the chain, beside the tree root or macro end buffer, so
-  the long branch wire keeps its load pin. The stage next to the load and the first stage are then sized for the
-  best match.
+  the long branch wire keeps its load pin. The stage next to the load is then sized for the best match. The first
+  stage keeps its cell (below).
 * A branch without a stage gets its first one on the wire's load pin. The timer then loses that wire's parasitics,
   so the trim adds its delay back and times the stage with the wire's slew.
 * A swap of the first stage makes the incremental global route drop the wires of that stage's nets, and the ECO
-  routes them again. ``FLW-0964`` names them. Keeping the first stages untouched keeps those wires, but on
-  route-11 it left the target 15.8 ps later (run eco-8), since the slowest branch's one stage stands behind 99 ps
-  of slew.
+  routes them again. ``FLW-0964`` names them. ``ECO_TRIM_FIRST_STAGES=1`` lets the trim size first stages too,
+  which puts the fastest first stage into each floor and lowers the target by 15.8 ps on route-11 (351.0 against
+  366.8 ps), but sends 64 branch wires back to the router.
 
-On route-11 the routed trim took the gclk insertion delay at SS from 402.1 ps to 360.6 ps and the skew from
-114.2 ps to 74.3 ps (runs eco-7 and eco-9). The skew then meets the limit at SS, TT and FF. The insertion delay
-does not. It is set by the slowest far tail branch as routed, ``tail_3_head_5_end``, whose floor was 351.0 ps.
+On route-11 the routed trim with first stages sized took the gclk insertion delay at SS from 402.1 ps to 360.6 ps
+and the skew from 114.2 ps to 74.3 ps (runs eco-7 and eco-9); with every first stage kept, to 376.4 ps and
+68.3 ps (eco-8). The skew then meets the limit at SS, TT and FF. The insertion delay does not. It is set by the
+slowest far tail branch as routed, ``tail_3_head_5_end``.
 
 Sign-off's timing groups then missed hold at FF: by 7.9 ps on 48 writes into tail bank 3's SRAM in eco-9, whose
 branch wire was routed again after the trim and landed 25 ps early, and by 1.6 ps on one scan input in shift in
@@ -446,10 +446,16 @@ come from a repair that never saw the wires that ship, so the ECO now repairs ag
 (``flow/eco_round.tcl``): the routed result is extracted, the constraints are read over that extraction, so that
 the port budgets choose their reference registers on the trimmed clock as routed, setup, hold and slew are
 repaired with the first repair's margins, and the nets that changed are routed among the kept wires. make repeats
-the round until one changes no net, at most three times (``ECO_ROUNDS``). The trim is part of the default ECO
-again, and ``ECO_ROUTED_TRIM=0`` leaves it out.
+the round until one changes no net, at most three times (``ECO_ROUNDS``). A round whose route fails leaves the
+route before it in place, because a route of every net would move the clock wires that the trim balanced. The
+trim is part of the default ECO again, and ``ECO_ROUTED_TRIM=0`` leaves it out.
 
-RESULTS_ROUNDS
+The first trial of the rounds (run eco-11, first stages sized) showed both why the rounds are needed and why the
+first stages are now kept. Its first repair round read exactly sign-off's hold of eco-9 on the routed wires
+(-7.9 ps at FF) and put 100 hold buffers on the write data of tail bank 3's SRAM, but the route of those changes
+among the kept wires west of that SRAM left 88 violations after two passes. With the first stages kept, no
+branch wire but one is routed again, and the round has only the port budget's reference register to answer
+(run eco-12, runs/clock-1.1.rst).
 
 Faster far branches: a trial
 ----------------------------

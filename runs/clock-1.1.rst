@@ -525,3 +525,39 @@ Not run on the repeats: the flow's global route, detailed route, ECO, ``scripts/
 sign-off. The databases that those stages would start from hold the same cells, nets and guides as route-11's and
 cts-19's.
 
+
+Repair rounds after the ECO route (eco-11)
+------------------------------------------
+
+Eco-11 is the ECO of commit 1934411 (routed trim with first stages sized, then repair rounds on each routed
+result) on a copy of route-11's base database and SPEF, 8 threads. The trim and the first repair repeated eco-9
+line for line (target 351.0 ps, 41 stages out and 1 in, 275 nets to route again, 64 of them branch wires), and
+the incremental route laid the 394 open nets among 91,068 kept ones with no violation in 34.0 minutes.
+
+The first repair round stopped at once: 48 nets had no global route (``FLW-0951``). The ECO route clears the
+guides of every kept net, so the routed database held guides for 394 of its 91,486 nets (route-11's base: 91,487),
+and the round's incremental global route did not route again the nets whose cells the legaliser had moved. The
+ECO route now gives the kept nets their global routes back after it routes (``FLW-0977``), and the trial applied
+the same step to its routed database (91,068 nets) before it ran the round again.
+
+.. code-block:: text
+
+   [INFO FLW-0940] round 1, routed: setup 6.8 ps (TNS 0.0 ps), hold -7.9 ps, 0 slew misses
+   [INFO RSZ-0046] Found 84 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 100 hold buffers.
+   [INFO FLW-0943] ECO: 254 nets to route again
+   [INFO FLW-0964] ECO: 0 branch wires to route again:
+   [INFO FLW-0956] ECO route: 88 violations after 42.78333333333333 min
+   [INFO FLW-0956] ECO route, second pass: 88 violations after 21.066666666666666 min
+   [ERROR FLW-0957] the incremental route left 88 violations
+
+The round's extraction read hold exactly as sign-off had on eco-9 (-7.9 ps at FF), so the round sees the wires
+that ship. Its 100 hold buffers went onto the write data of tail bank 3's SRAM, and the route of the 254 changed
+nets among the kept wires grew from a handful of violations at the tenth pass to 88 at the last (72 end-of-line
+keep-outs, 7 shorts, 4 spacing), all between x = 265 and 270 um, in the band of AND gates west of that SRAM
+(x = 271.2 um), and all between pairs of nets that both had kept wires. The second pass routed the 47 nets of those
+violations again from their global routes and came back to the same 88.
+
+So the first stages are now kept by default (``ECO_TRIM_FIRST_STAGES=0``): the branch wires then keep their
+routes, the round has no branch that landed away from its aim, and a round whose route fails keeps the route
+before it. Eco-11 was stopped there; no measurement or sign-off group ran on it.
