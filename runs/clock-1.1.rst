@@ -561,3 +561,27 @@ violations again from their global routes and came back to the same 88.
 So the first stages are now kept by default (``ECO_TRIM_FIRST_STAGES=0``): the branch wires then keep their
 routes, the round has no branch that landed away from its aim, and a round whose route fails keeps the route
 before it. Eco-11 was stopped there; no measurement or sign-off group ran on it.
+
+The first stages kept, with repair rounds (eco-12)
+--------------------------------------------------
+
+Eco-12 is the ECO of commit 67997a0, where the routed trim keeps every first stage, on a fresh copy of route-11's
+base database, 8 threads. The trim repeated eco-8 (target 366.8 ps, 15 stages in and 7 out, one branch wire routed
+again, ``clock_cg_tail_3_head_3_end_out``), and the route laid 361 nets among 91,156 kept ones with no violation in
+30.4 minutes. The first repair round then found the one miss that sign-off had found on eco-8, on the same
+endpoint, now that the shift budget of ``scan_in[4]`` takes its reference register on the trimmed clock:
+
+.. code-block:: text
+
+   [INFO FLW-0977] ECO route: global routes given back to 91156 kept nets
+   [INFO FLW-0940] round 1, routed: setup 3.3 ps (TNS 0.0 ps), hold -2.4 ps, 0 slew misses
+   0 | 0 | 0 | 0 | +0.0% | -2.436 | -2.436 | u_burst_builder.open_addr[33]$_DFFE_PP_/SI
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   [INFO FLW-0943] ECO: 16 nets to route again
+   [INFO FLW-0964] ECO: 0 branch wires to route again:
+   [INFO FLW-0940] round 1, after the repair, with the changed nets estimated: setup 3.3 ps (TNS 0.0 ps), hold 5.9 ps, 0 slew misses
+
+The round reads that endpoint 0.8 ps worse than sign-off did (-2.4 against -1.6 ps). With one slew buffer and one
+hold buffer it left 16 nets to route. Eco-12 was stopped there, before the round's route, so that it would not
+hold the detailed route of the release run that had started on the same commit; that run carries the rest of
+this ECO on its own database.

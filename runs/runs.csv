@@ -50,3 +50,4 @@ eco-8,34b41e9,1,post-route repair and routing,,,,,,5.4,0,,,,3.0,,0,"as eco-7 wit
 eco-9,3c79456,1,post-route repair and routing,,,,,,7.4,0,,,,3.6,,0,"the main line's ECO on a copy of route-11's base database, 8 threads: routed trim as eco-7 with new first stages timed at the wire's slew; 9 slew and 6 hold buffers, 275 nets routed again (64 branch wires), 0 violations after 31.9 min; gclk 360.6 / 74.3 ps at SS, 62.1 ps skew at TT, 59.1 ps at FF; sign-off timing groups: setup +6.8 ps, hold -7.9 ps at FF on 48 writes into tail bank 3's SRAM; runs/clock-1.1.rst"
 eco-10,8b4a302,1,post-route repair,,,,,,24.4,0,,,,5.6,,,"the default ECO (routed trim off) on a copy of route-11's base database, run through its repair only: 9 slew buffers in 8 nets, no hold repair, 42 nets to route again and 0 branch wires, setup +24.4 ps and hold +5.6 ps on the ECO's view, as route-11's own ECO; not routed"
 eco-11,1934411,1,post-route repair and routing,,,,,,6.8,0,,,,-7.9,,88,"main's ECO at 1934411 on a copy of route-11's base database, 8 threads: routed trim with first stages sized (as eco-9), first route 394 nets, 0 violations after 34.0 min; repair round 1 first stopped on 48 nets without a global route (kept nets' guides cleared by the ECO route, fixed by FLW-0977); again: routed view setup +6.8 ps hold -7.9 ps at FF, 100 hold buffers on tail bank 3's SRAM write data, 254 nets, 88 violations after 42.8 min and a second pass of 21.1 min west of that SRAM; stopped; runs/clock-1.1.rst"
+eco-12,67997a0,1,post-route repair and routing,,,,,,3.3,0,,,,-2.4,,0,"main's ECO at 67997a0 (routed trim keeping every first stage, repair rounds) on a copy of route-11's base database, 8 threads: trim as eco-8 (target 366.8 ps, 15 stages in, 7 out, 1 branch wire), 361 nets routed among 91,156 kept, 0 violations after 30.4 min; round 1 on its extraction: setup +3.3 ps, hold -2.4 ps at FF on scan_in[4] to u_burst_builder.open_addr[33] SI (eco-8's sign-off miss), 1 slew and 1 hold buffer, 16 nets; stopped before the round's route; runs/clock-1.1.rst"
