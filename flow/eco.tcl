@@ -54,7 +54,17 @@ if {$routed_trim} {
 
 # REPAIR
 repair_routed
-foreach inst $new_stages { $inst setPlacementStatus FIRM }
+
+# SUPPLIES
+# global_connect skips held cells, so the new stages are let go for it and held again.
+# Left out, the 15 new stages of route-12 had no supply nets, and sign-off's IR drop
+# group could not count their current.
+foreach inst $new_stages { $inst setDoNotTouch 0 }
+global_connect
+foreach inst $new_stages {
+  $inst setDoNotTouch 1
+  $inst setPlacementStatus FIRM
+}
 global_route -end_incremental
 utl::info FLW 963 "routed trim: [destroy_bypassed] stages taken out"
 
