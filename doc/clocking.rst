@@ -457,6 +457,11 @@ among the kept wires west of that SRAM left 88 violations after two passes. With
 branch wire but one is routed again, and the round has only the port budget's reference register to answer
 (run eco-12, runs/clock-1.1.rst).
 
+Route-12, a whole ``make signoff`` with this ECO, gave 376.4 ps of insertion delay and 68.6 ps of skew at SS,
+63.9 ps and 62.4 ps of skew at TT and FF, with a gate spread of 13.4 ps. Its first repair round mended the one
+hold miss with one buffer, the second found nothing, and every timing group of sign-off passed (setup +3.3 ps,
+hold +3.1 ps; runs/route-12.rst).
+
 Faster far branches: a trial
 ----------------------------
 
@@ -563,9 +568,9 @@ pass: 6.75 minutes, 20.9 GB).
 Open points
 -----------
 
-* gclk insertion delay at SS: 402.1 ps against 350 ps (route-11), 360.6 ps after the routed trim (eco-9). The
-  slowest far tail branch sets it, and its routed wire is the part that the flow does not control.
-* The routed trim is not in the default flow: sign-off's hold check misses after it (eco-8, eco-9).
-* The routed trim resizes first stages and so sends their wires back to the router, and a branch whose wire is
-  routed again can land away from its aim (``tail_3_head_5_end`` 25 ps early in eco-7).
+* gclk insertion delay at SS: 376.4 ps against 350 ps on route-12 (402.1 ps on route-11), 360.6 ps with first
+  stages sized (eco-9). The slowest far tail branches set it, and their wires are already long in the global route.
+  The plan above is the next change; no attempt of it has run.
+* The routed trim with first stages sized (``ECO_TRIM_FIRST_STAGES=1``) sends 64 branch wires back to the router,
+  and its repair round's route did not converge beside tail bank 3's SRAM (eco-11).
 * Hold repair after the tree adds about 3,400 buffers, most on scan paths between regions.

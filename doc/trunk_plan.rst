@@ -56,16 +56,16 @@ branch to each register file's ``rclk``. ``scan_clk`` enters on the west edge be
 Measured arrivals
 -----------------
 
-The figures below are from release 1.0 (run route-11). They are the late arrivals with the 5% derates at each corner, from
+The figures below are from run route-12 (``make signoff`` at commit 67997a0). They are the late arrivals with the 5% derates at each corner, from
 ``scripts/measure_clocks.tcl`` on the routed and extracted database, functional mode. The table is written by
 that script (``MEASURE_TABLE``) and is not edited by hand.
 
 .. include:: trunk_plan_table.rst
 
-The gate outputs meet their 30 ps spread at every corner, and fclk meets its limits. gclk misses its insertion
-delay at SS (402.1 against 350 ps) and its skew at SS and TT (114.2 and 85.6 against 80 ps), and meets skew at FF
-(74.7 ps). The latest registers are in the tail banks' local trees, whose branches run from the gate column over
-the tail SRAMs. These two figures stand open in the block's pending list.
+The gate outputs meet their 30 ps spread at every corner, and fclk meets its limits. gclk meets its skew limit at
+SS, TT and FF (68.6, 63.9 and 62.4 ps) and misses its insertion delay at SS (376.4 against 350 ps; 402.1 ps on
+route-11). The latest registers are in the context and tail banks' local trees, whose branches run from the gate
+column over the tail SRAMs. The insertion delay stands open in the block's pending list.
 
 The top must assume the insertion delays of the table at each corner; the Liberty views of the block carry the
 same arrivals as clock-tree-path arcs.

@@ -51,3 +51,4 @@ eco-9,3c79456,1,post-route repair and routing,,,,,,7.4,0,,,,3.6,,0,"the main lin
 eco-10,8b4a302,1,post-route repair,,,,,,24.4,0,,,,5.6,,,"the default ECO (routed trim off) on a copy of route-11's base database, run through its repair only: 9 slew buffers in 8 nets, no hold repair, 42 nets to route again and 0 branch wires, setup +24.4 ps and hold +5.6 ps on the ECO's view, as route-11's own ECO; not routed"
 eco-11,1934411,1,post-route repair and routing,,,,,,6.8,0,,,,-7.9,,88,"main's ECO at 1934411 on a copy of route-11's base database, 8 threads: routed trim with first stages sized (as eco-9), first route 394 nets, 0 violations after 34.0 min; repair round 1 first stopped on 48 nets without a global route (kept nets' guides cleared by the ECO route, fixed by FLW-0977); again: routed view setup +6.8 ps hold -7.9 ps at FF, 100 hold buffers on tail bank 3's SRAM write data, 254 nets, 88 violations after 42.8 min and a second pass of 21.1 min west of that SRAM; stopped; runs/clock-1.1.rst"
 eco-12,67997a0,1,post-route repair and routing,,,,,,3.3,0,,,,-2.4,,0,"main's ECO at 67997a0 (routed trim keeping every first stage, repair rounds) on a copy of route-11's base database, 8 threads: trim as eco-8 (target 366.8 ps, 15 stages in, 7 out, 1 branch wire), 361 nets routed among 91,156 kept, 0 violations after 30.4 min; round 1 on its extraction: setup +3.3 ps, hold -2.4 ps at FF on scan_in[4] to u_burst_builder.open_addr[33] SI (eco-8's sign-off miss), 1 slew and 1 hold buffer, 16 nets; stopped before the round's route; runs/clock-1.1.rst"
+route-12,67997a0,1,sign-off,90023,14855,12657,58.0,6.6,3.3,0,133.8,0,,3.1,0,0,"make signoff on a clean clone, 8 threads, about 3.5 h: base flow as route-11 (detailed route 35.1 min, 32.0 GB, 0 violations); ECO with the routed trim keeping first stages (target 366.8 ps, 15 stages in, 7 out), route 31.3 min, repair round 1 (hold -2.4 ps at FF on scan_in[4], 1 hold and 1 slew buffer, 16 nets, 24.2 min), round 2 clean; SIGNOFF FAIL, 26 of 28 groups: grid and ir on 30 supply pins of the 15 new trim stages (fixed at 23a8818; both pass on the database with the fix applied); gclk 376.4 / 68.6 ps at SS, skew 63.9 at TT and 62.4 at FF, gate spread 13.4 ps; scan 8 of 8 chains, four-state pass; runs/route-12.rst"

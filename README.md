@@ -14,35 +14,38 @@ gclk trunk in colour from the root mux on the west edge through the gate column 
 
 ## Targets
 
-Every figure is from run route-11, `make signoff` on a clean clone of commit 3b68366 (runs/route-11.rst), unless
-the row names another run. Sign-off figures are in runs/signoff.csv.
+Release 1.0 is run route-11, `make signoff` on a clean clone of commit 3b68366 (runs/route-11.rst). Run route-12
+is `make signoff` on a clean clone of commit 67997a0, the main line with the routed trim, its repair rounds and the
+min Liberty libraries (runs/route-12.rst). A row names the run of each figure. runs/signoff.csv holds route-11's
+sign-off figures.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off (`signoff run`, both modes, SS, TT and FF, extracted, 5% OCV) | SIGNOFF PASS | SIGNOFF PASS, 27 groups | route-11 |
-| setup slack, worst (func, SS) | no negative slack | +25.3 ps | route-11 |
-| hold slack, worst (shift output hold, FF) | no negative slack | +5.0 ps | route-11 |
-| port budgets: binner 450 / 500 ps, flush and status 390 ps, AXI 640 / 570 ps | met with 0 ps hold budgets | met (inside the slack above) | route-11 |
-| signal slew, capacitance, fanout | sign-off limits | met, worst slew 263 ps against 320 ps | route-11 |
-| clock slew at TT | 60 ps | 27.3 ps, 0 pins over | route-11 |
-| detailed routing violations, DRC, LVS | none | 0, pass, pass | route-11 |
-| gclk insertion delay at SS | 350 ps | **402.1 ps** (pending) | route-11 |
-| gclk skew at SS / TT / FF | 80 ps | **114.2 / 85.6 ps** (pending) / 74.7 ps | route-11 |
-| fclk insertion delay / skew at SS | 350 ps / 80 ps | 163.9 ps / 29.9 ps | route-11 |
-| regional gate output spread at SS | 30 ps | 13.4 ps | route-11 |
-| gclk flops behind regional gates | at least 85% | 97.5% | route-11 |
-| SLVT share of cells | at most 35% | 6.6% of 90,000 | route-11 |
-| starting utilisation of the L | 54% | 53.9% synthesised, 58.0% routed | place-7, route-11 |
-| outline (`die_area_um2`) | at most 52,447.5 um2 | 52,447.4 um2 | route-11 |
-| static IR drop per rail | 3% | 2.23% VDD, 1.65% VSS | route-11 |
-| `records_per_lane_cycle` on the workload | at least 1.0 | 1.0003 | route-11 |
-| power on the workload at TT | (reported) | 79.9 mW | route-11 |
+| sign-off (`signoff run`, both modes, SS, TT and FF, extracted, 5% OCV) | SIGNOFF PASS | **SIGNOFF FAIL**, 26 of 28 groups: `grid` and `ir` fail on 30 supply pins of 15 trim stages that the ECO added (fixed at 23a8818; with the fix applied to route-12's database both pass) | route-12 |
+| | | SIGNOFF PASS, 28 groups | route-11 |
+| setup slack, worst (SS) | no negative slack | +3.3 ps | route-12 |
+| hold slack, worst (FF) | no negative slack | +3.1 ps | route-12 |
+| port budgets: binner 450 / 500 ps, flush and status 390 ps, AXI 640 / 570 ps | met with 0 ps hold budgets | met (inside the slack above) | route-12 |
+| signal slew, capacitance, fanout | sign-off limits | met (`electrical` 13 of 13); worst slew 263 ps against 320 ps on route-11 | route-12, route-11 |
+| clock slew at TT | 60 ps | 27.3 ps, 0 pins over | route-12 |
+| detailed routing violations, DRC, LVS | none | 0, pass, pass | route-12 |
+| gclk insertion delay at SS | 350 ps | **376.4 ps** (pending; 402.1 ps on route-11) | route-12 |
+| gclk skew at SS / TT / FF | 80 ps | 68.6 / 63.9 / 62.4 ps (route-11: 114.2 / 85.6 / 74.7 ps) | route-12 |
+| fclk insertion delay / skew at SS | 350 ps / 80 ps | 163.9 ps / 29.9 ps | route-12 |
+| regional gate output spread at SS | 30 ps | 13.4 ps | route-12 |
+| gclk flops behind regional gates | at least 85% | 97.5% | route-12 |
+| SLVT share of cells | at most 35% | 6.6% of 90,023 | route-12 |
+| starting utilisation of the L | 54% | 53.9% synthesised, 58.0% routed | place-7, route-12 |
+| outline (`die_area_um2`) | at most 52,447.5 um2 | 52,447.4 um2 | route-12 |
+| static IR drop per rail | 3% | 2.23% VDD, 1.65% VSS (route-12's database with the supply fix; route-12 itself: not counted) | route-12, route-11 |
+| `records_per_lane_cycle` on the workload | at least 1.0 | 1.0003 | route-12 |
+| power on the workload at TT | (reported) | 79.9 mW | route-12 |
 | cells (buffers and ties aside) | 1.5 x 100,000 at most | 79,586 (planned 50,000, see below) | route-11 |
-| scan shift through every chain | all chains | 8 of 8, 14,851 flops | route-11, `make scan` |
-| four-state reset simulation | no unknown control output | pass | route-11, `make fourstate` |
-| hand-off views read back (LEF, GDS) | all items | 13 of 13 | route-11, `make views-check` |
-| Liberty views against flat timing at SS and FF (max library for setup, min library for hold) | within 5 ps | 46 of 46 at SS, 46 of 46 at FF; hold at the 13 outputs within 2.6 ps | route-11's ECO database, `make views-check` at c967c9d |
-| coverage, mutants | sign-off bars | 98.6% lines, 97.6% branches; 93.3% and 90.0% of mutants | route-11 |
+| scan shift through every chain | all chains | 8 of 8, 14,851 flops | route-12, `make scan` |
+| four-state reset simulation | no unknown control output | pass | route-12, `make fourstate` |
+| hand-off views read back (LEF, GDS) | all items | VIEWS_ROW | route-12, `make views-check` |
+| Liberty views against flat timing at SS and FF (max library for setup, min library for hold) | within 5 ps | LIBERTY_ROW | route-12, `make views-check` |
+| coverage, mutants | sign-off bars | 98.6% lines, 97.6% branches; 93.3% and 90.0% of mutants (both groups pass on route-12) | route-11 |
 
 The clock figures come from `scripts/measure_clocks.tcl` (late arrival with the 5% derates, common-path
 pessimism removed) on the routed and extracted database. The plan estimated about 50,000 instances; the frozen
@@ -51,26 +54,29 @@ RTL synthesises to 87,534 cells, 79,586 without buffers and ties, mostly registe
 
 ## State
 
-The `signoff` command passes on route-11 (SIGNOFF PASS), but the block is **not signed off**: the project's
-clock measurement misses the gclk insertion delay at SS and the gclk skew at SS and TT on route-11. These two
-stand in `signoff/pending` with their best figures and causes. The RTL is frozen at commit 4228c9e; the outline
-(die 289.062 x 181.440 um, north-east notch 114.750 x 80.730 um) is fixed with it.
+The block is **not signed off**. Release 1.0 (route-11) has SIGNOFF PASS but misses the gclk insertion delay and
+skew. Route-12, the main line's whole run, meets the gclk skew at SS, TT and FF and passes every timing group, but
+`signoff run` failed its `grid` and `ir` groups on a fault of the ECO that commit 23a8818 fixes (below), and the
+gclk insertion delay at SS still misses (376.4 against 350 ps), which stands in `signoff/pending`. The RTL is
+frozen at commit 4228c9e; the outline (die 289.062 x 181.440 um, north-east notch 114.750 x 80.730 um) is fixed
+with it.
 
-Since release 1.0 the main line has changed in three ways, none of them yet through a whole `make signoff`:
+Since release 1.0 the main line has changed in four ways:
 - The post-route ECO trims every clock branch again on the extracted routed wires, keeping each chain's first
-  stage (doc/clocking.rst, Trim on the routed wires). On route-11's database that gave 376.4 ps of insertion
-  delay and 68.3 ps of skew at SS, 64.2 and 62.6 ps of skew at TT and FF (run eco-8). After its route the ECO now
-  extracts the result, repairs it again and routes the changed nets, until a round changes nothing
-  (`flow/eco_round.tcl`). The rounds answer the hold misses that sign-off found after the trim (eco-8, eco-9): the
-  first round on eco-9's wires read sign-off's -7.9 ps exactly (run eco-11). `ECO_ROUTED_TRIM=0` leaves the trim
-  out, and `ECO_TRIM_FIRST_STAGES=1` sizes first stages too (eco-9: 360.6 ps, 74.3 ps, but 64 branch wires routed
-  again and a repair round whose route did not converge, eco-11).
+  stage (doc/clocking.rst, Trim on the routed wires), and after its route it extracts the result, repairs it again
+  and routes the changed nets, until a round changes nothing (`flow/eco_round.tcl`). On route-12 the first round
+  found the one hold miss that the trim leaves (-2.4 ps at FF on `scan_in[4]`, whose shift budget takes its
+  reference register on the trimmed clock), mended it with one buffer, and the second round found nothing.
+  `ECO_ROUTED_TRIM=0` leaves the trim out. `ECO_TRIM_FIRST_STAGES=1` sizes first stages too (360.6 ps and 74.3 ps
+  on route-11's database, eco-9), but that sends 64 branch wires back to the router, and the repair round after it
+  put 100 hold buffers beside tail bank 3's SRAM whose route did not converge (eco-11).
+- The trim's new stages get their supply nets in the ECO (commit 23a8818). Route-12 ran before that commit, and its
+  15 new stages had none, so `grid` and `ir` failed; with the same step applied to route-12's database both pass
+  (IR drop 2.23% VDD, 1.65% VSS). 23a8818 has not been through a whole `make signoff`.
 - Each Liberty view has a min library beside it with the early clock-to-output delays (`flow/views_min.py`), and
-  `make views-check` compares both with flat timing at SS and FF: 46 of 46 at each on route-11's ECO database.
+  `make views-check` compares both with flat timing at SS and FF.
 - Run cts-19's tree changes (70 um branch stages, stage places clear of macros, SLVT root muxes, level split)
   stand in the flow behind `CLOCK_TREE_FAR_BRANCHES=1`, off by default.
-
-The targets table keeps release 1.0's figures until release 1.1 is cut (below).
 
 Closed:
 - specification, interface, integration notes, trunk plan, floorplan, clocking and pipeline notes, and the
@@ -82,6 +88,10 @@ Closed:
   signal and clock slew, DRC, LVS, routing, grid and IR drop, power, equivalence, crossings and the bench;
 - the regional gate output spread (gates sized for their loads, 13.4 ps) and the clock slew (leaves split where
   they straddle a macro, 0 pins over 60 ps);
+- the gclk skew at SS, TT and FF on a whole run (route-12: 68.6, 63.9 and 62.4 ps), with every timing group of
+  sign-off passing after the ECO's repair rounds;
+- Liberty views that are safe for hold: a min library beside each max library, checked against flat timing at SS
+  and FF (`make views-check`), and seen to fail on a broken min library (`make views-case`);
 - the post-route ECO routes only its changed nets among the kept wires (route-11: 42 nets, 0 violations,
   28.9 minutes), with a second pass over the nets of any violation left and the whole re-route as make's
   fallback (runs/eco-route.rst);
@@ -93,20 +103,21 @@ Closed:
 - the layout picture and the trunk plan's table, both generated by `make signoff`.
 
 Open (each stands in `signoff/pending` where it is a limit):
-- gclk insertion delay at SS: 402.1 ps against 350 ps on route-11, 360.6 ps with the routed trim and its first
-  stages sized (eco-7). Three attempts at a redesign (runs/clock-1.1.rst: the routed trim, faster far branches from
-  route-11's placement in cts-19, and the routed trim that keeps every branch wire in eco-8) missed. The slowest far
-  tail branches set it: their wires are already long, and partly on M2 to M4, in the global route. The next change
-  (doc/clocking.rst, Far branch wires routed first: the plan) writes their global routes along the line and routes
-  them first; its review (doc/design_review.rst, F1 to F8) is in, no attempt has run;
-- gclk skew: 114.2 and 85.6 ps at SS and TT against 80 ps on route-11; 68.3, 64.2 and 62.6 ps at SS, TT and FF
-  with the routed trim (eco-8), which the repair rounds are to bring through sign-off's hold check;
+- gclk insertion delay at SS: 376.4 ps against 350 ps on route-12 (402.1 ps on route-11); 360.6 ps with the
+  first stages sized (eco-7, not accepted, above). Three attempts at a redesign (runs/clock-1.1.rst: the routed
+  trim, faster far branches from route-11's placement in cts-19, and the routed trim that keeps every branch wire
+  in eco-8) missed. The slowest far tail branches set it: their wires are long, and partly on M2 to M4, already in
+  the global route. The next change (doc/clocking.rst, Far branch wires routed first: the plan) writes their
+  global routes along the line and routes them first; its review (doc/design_review.rst, F1 to F8) is in, and no
+  attempt has run;
+- release 1.1 awaits one whole `make signoff` of commit 23a8818 or later (below);
 - the min Liberty libraries (`flow/views_min.py`) move each late clock-to-output table to the early arrival at
   the port's own load and keep the late path's load slope and transitions; they are checked against flat timing in
   `func` at SS and FF (route-11's ECO database, `make views-check` at c967c9d), not in `shift`, where OpenSTA
   stops the gated clocks once `scan_en` is constant, and not at TT;
-- the ECO route's second pass has been exercised only for its guide copy: it was not needed on route-11, and
-  its one trial run (eco-6) was killed for memory;
+- the ECO route's second pass has run once, in eco-11, where it did not clear the 88 violations west of tail bank
+  3's SRAM; a repair round whose route fails keeps the route before it, and the first route's fallback
+  (`ECO_ROUTE_ALL=1`) routes every wire again, the clock's too (review F6);
 - `flow/report_timing.tcl` in `shift` reads the kit's clock gate arcs without their conditions (hold -38.6 ps
   on 8 endpoints on route-11, where sign-off passes), so its shift figures are not sign-off figures;
 - with `scan_en` constant, plain OpenSTA stops every clock behind the regional gates (the kit's ICG gives
@@ -134,10 +145,13 @@ doc/trunk_plan.rst.
 
 ## Release 1.1
 
-Release 1.1 has not been cut. It is one `make signoff` of a clean clone of one commit, with the routed trim
-and its repair rounds in the ECO and the min Liberty libraries in the views; until it has run, the figures
-above are release 1.0's and the ECO's figures are from copies of route-11's database (runs/clock-1.1.rst).
-`v1.0` still builds release 1.0.
+Release 1.1 has not been cut. Its candidate, route-12 (`make signoff` on a clean clone of commit 67997a0, 8
+threads), ran the whole flow with the routed trim, the repair rounds and the min Liberty libraries: every timing,
+clock, electrical, routing, DRC and LVS group passed, the gclk skew met 80 ps at SS, TT and FF, and the scan
+shift and four-state simulations passed, but `grid` and `ir` failed on the 15 trim stages without supply nets
+(runs/route-12.rst). Commit 23a8818 fixes that; release 1.1 is the next whole `make signoff` from a clean clone
+once it passes. The gclk insertion delay at SS (376.4 ps) will stand in `signoff/pending` in it. `v1.0` still
+builds release 1.0.
 
 ## Tools
 
@@ -163,12 +177,13 @@ make views
 ```
 
 `make signoff` rebuilds everything from a clean checkout: the flow from synthesis to GDS, the post-route ECO
-(`flow/eco.tcl`, routed incrementally by `flow/eco_route.tcl`), the final report and GDS, `signoff run --record`
+(`flow/eco.tcl`, routed incrementally by `flow/eco_route.tcl`, then repair rounds by `flow/eco_round.tcl`), the
+final report and GDS, `signoff run --record`
 over every check, and the project's own checks: the clock measurement at SS, TT and FF
 (`scripts/measure_clocks.tcl`, which also writes the trunk plan's table), the timing report with the
 utilisation of the L and the SLVT share (`flow/report_timing.tcl`), the scan shift simulation through every
-chain, the four-state simulation, the hand-off views and their checks, and the layout picture. It took 3 hours 4 minutes in all (the flow to the base GDS 115 minutes, the ECO and every check 69)
-with 8 threads (run route-11). `make views` writes the hand-off views of the ECO variant into `build/views/`
+chain, the four-state simulation, the hand-off views and their checks, and the layout picture. It took about 3 hours 30 minutes with 8 threads on route-12 (the flow to the base
+GDS 88 minutes, the ECO with its two repair rounds 75 minutes, sign-off and the project's checks the rest). `make views` writes the hand-off views of the ECO variant into `build/views/`
 (about 8 minutes), and `make views-check` reads them back (doc/integration.rst, Hand-off views).
 `make place`, `make cts`, `make route`, `make finish` and `make eco` stop at each stage in `build/flow`.
 `scripts/clock_paths.tcl`, run like the clock measurement with `PATHS_ODB` naming a database, lists gclk stage by
