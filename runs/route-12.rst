@@ -125,4 +125,8 @@ as designed (``MISS SS gclk insertion 376.4 ps, limit 350.0``). The scan shift s
 chains (14,851 flops) and the four-state simulation passed (6,111 samples, no error). The timing report gives
 90,023 cells, 58.0% utilisation of the L and 6.6% SLVT.
 
-VIEWS_RESULT
+``make views`` wrote every hand-off view, with a min library beside each of the six timing models, and ``make
+views-check`` passed: the LEF and GDS read back 13 of 13, and the functional views against flat timing 46 of 46 at
+SS and 46 of 46 at FF, the outputs within 2.8 ps for setup (max library) and 2.6 ps for hold (min library).
+``make image`` drew the README's picture. ``make signoff`` ended with status 2, from ``signoff-run`` and
+``signoff-clocks`` above; every other step passed.

@@ -7,9 +7,9 @@ writes them to memory over a 128-bit AXI4 write port on `fclk` (700 MHz) behind 
 block in ASAP7 (an L-shaped outline with a notch for the binner's vertex cache), taken from SystemVerilog to GDS
 with OpenROAD-flow-scripts and the project's own floorplan, power grid, clock trunk, scan and repair scripts.
 
-![Routed layout of run route-11](doc/images/routed.png)
+![Routed layout of run route-12](doc/images/routed.png)
 
-Run route-11 (commit 3b68366), drawn by `make image`: cells grey, the ten macros outlined, supply layers hidden, the
+Run route-12 (commit 67997a0), drawn by `make image`: cells grey, the ten macros outlined, supply layers hidden, the
 gclk trunk in colour from the root mux on the west edge through the gate column to the heads and branches.
 
 ## Targets
@@ -43,8 +43,8 @@ sign-off figures.
 | cells (buffers and ties aside) | 1.5 x 100,000 at most | 79,586 (planned 50,000, see below) | route-11 |
 | scan shift through every chain | all chains | 8 of 8, 14,851 flops | route-12, `make scan` |
 | four-state reset simulation | no unknown control output | pass | route-12, `make fourstate` |
-| hand-off views read back (LEF, GDS) | all items | VIEWS_ROW | route-12, `make views-check` |
-| Liberty views against flat timing at SS and FF (max library for setup, min library for hold) | within 5 ps | LIBERTY_ROW | route-12, `make views-check` |
+| hand-off views read back (LEF, GDS) | all items | 13 of 13 | route-12, `make views-check` |
+| Liberty views against flat timing at SS and FF (max library for setup, min library for hold) | within 5 ps | 46 of 46 at SS, 46 of 46 at FF; outputs within 2.8 ps (setup) and 2.6 ps (hold) of flat timing | route-12, `make views-check` |
 | coverage, mutants | sign-off bars | 98.6% lines, 97.6% branches; 93.3% and 90.0% of mutants (both groups pass on route-12) | route-11 |
 
 The clock figures come from `scripts/measure_clocks.tcl` (late arrival with the 5% derates, common-path
