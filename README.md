@@ -113,13 +113,13 @@ Open (each stands in `signoff/pending` where it is a limit):
 - release 1.1 awaits one whole `make signoff` of commit 23a8818 or later (below);
 - the min Liberty libraries (`flow/views_min.py`) move each late clock-to-output table to the early arrival at
   the port's own load and keep the late path's load slope and transitions; they are checked against flat timing in
-  `func` at SS and FF (route-11's ECO database, `make views-check` at c967c9d), not in `shift`, where OpenSTA
+  `func` at SS and FF (route-11's ECO database at c967c9d, and route-12), not in `shift`, where OpenSTA
   stops the gated clocks once `scan_en` is constant, and not at TT;
 - the ECO route's second pass has run once, in eco-11, where it did not clear the 88 violations west of tail bank
   3's SRAM; a repair round whose route fails keeps the route before it, and the first route's fallback
   (`ECO_ROUTE_ALL=1`) routes every wire again, the clock's too (review F6);
 - `flow/report_timing.tcl` in `shift` reads the kit's clock gate arcs without their conditions (hold -38.6 ps
-  on 8 endpoints on route-11, where sign-off passes), so its shift figures are not sign-off figures;
+  on 8 endpoints on route-11 and route-12, where sign-off passes), so its shift figures are not sign-off figures;
 - with `scan_en` constant, plain OpenSTA stops every clock behind the regional gates (the kit's ICG gives
   `GCLK` the function `(!VDD) + (VSS)`); the shift views are written with `scan_en` free;
 - the four-state simulation runs on a rewritten copy of the RTL, because Icarus 13 cannot read some of it;
