@@ -5,6 +5,15 @@ proc driver_of {net} {
   return NULL
 }
 
+# A trunk net: a clock port's net, or the output of a trunk cell (root, gate row, head,
+# repeater, branch end or macro branch), not of a trim stage or a local tree buffer
+proc trunk_net {net} {
+  if {[$net getSigType] ne "CLOCK"} { return 0 }
+  if {[llength [$net getBTerms]]} { return 1 }
+  set driver [driver_of $net]
+  return [expr {$driver ne "NULL" && [string match clock_* [$driver getName]] && ![string match *trim_* [$driver getName]]}]
+}
+
 proc loads_of {net} {
   set loads {}
   foreach iterm [$net getITerms] {

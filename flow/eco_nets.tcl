@@ -84,8 +84,7 @@ proc unroute_changed {block signatures} {
   set branch_wires {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net getWire] ne "NULL"} continue
-    set driver [driver_of $net]
-    if {$driver eq "NULL" || ![string match clock_* [$driver getName]] || [string match *trim_* [$driver getName]]} continue
+    if {[llength [$net getBTerms]] || ![trunk_net $net]} continue
     lappend branch_wires [$net getName]
   }
   utl::info FLW 964 "ECO: [llength $branch_wires] branch wires to route again: $branch_wires"

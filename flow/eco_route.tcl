@@ -1,9 +1,10 @@
 # Second session of the post-route ECO: the nets that flow/eco.tcl changed are routed
 # among the kept wires of the others, and the fill goes back in, for the eco variant's
-# final report and GDS. With ECO_ROUTE_ALL=1 every signal net is routed again from its
-# global route instead; make falls back to that when this session fails.
+# final report and GDS. With ECO_ROUTE_ALL=1 every signal net but the trunk's is routed
+# again from its global route instead; make falls back to that when this session fails.
 # The repair rounds after the first route give their own database in ECO_ROUTE_ODB.
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] clock_branches.tcl]
 source [file join [file dirname [info script]] eco_nets.tcl]
 set repaired [expr {[info exists ::env(ECO_ROUTE_ODB)] ? $::env(ECO_ROUTE_ODB) : "7_1_eco_repair.odb"}]
 load_design $repaired ../base/6_final.sdc
@@ -24,12 +25,15 @@ if {$open == 0} {
   # Track assignment lays out every net that has guides, also over the wires that a kept
   # net already has, so in the incremental route only the changed nets keep theirs. The
   # router then takes the kept wires as they are in its first three passes.
+  # Routing every net again keeps the trunk's wires, which the routed trim balanced.
   set unguided {}
+  set kept_trunk 0
   foreach net $nets {
     if {[$net getWire] ne "NULL"} {
-      if {$route_all} {
+      if {$route_all && ![trunk_net $net]} {
         odb::dbWire_destroy [$net getWire]
       } else {
+        if {$route_all} { incr kept_trunk }
         $net clearGuides
         continue
       }
@@ -37,7 +41,7 @@ if {$open == 0} {
     if {[llength [$net getGuides]] == 0} { lappend unguided [$net getName] }
   }
   if {$route_all} {
-    utl::info FLW 950 "ECO route: $open nets changed, all [llength $nets] signal nets routed again"
+    utl::info FLW 950 "ECO route: $open nets changed, every signal net routed again but $kept_trunk trunk nets"
   } else {
     utl::info FLW 954 "ECO route: $open changed nets routed, [expr {[llength $nets] - $open}] nets keep their wires"
   }

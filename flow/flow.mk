@@ -50,7 +50,17 @@ cts: place
 	cmp -s $(FLOW_RESULTS)/4_2_clock_balance.odb $(FLOW_RESULTS)/4_cts.odb || \
 		cp $(FLOW_RESULTS)/4_2_clock_balance.odb $(FLOW_RESULTS)/4_cts.odb
 
+# With CLOCK_LINES=1 the trunk's nets get guides along their lines after the global route,
+# and its database takes the place of the global route's (flow/clock_lines.tcl).
+CLOCK_LINES ?= 0
+
 route: cts
+ifeq ($(CLOCK_LINES),1)
+	$(ORFS) grt
+	cmp -s $(FLOW_RESULTS)/5_1_grt_lines.odb $(FLOW_RESULTS)/5_1_grt.odb || { \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_lines.tcl RUN_LOG_NAME_STEM=5_1_clock_lines && \
+		cp $(FLOW_RESULTS)/5_1_grt_lines.odb $(FLOW_RESULTS)/5_1_grt.odb; }
+endif
 	$(ORFS) route
 
 finish: route
