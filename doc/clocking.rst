@@ -565,12 +565,34 @@ nets whose wires changed; the ECO's fallback route (``ECO_ROUTE_ALL=1``) routes 
 kept clock nets out (review F6); and the first session's time and memory are not yet measured (the probe's first
 pass: 6.75 minutes, 20.9 GB).
 
+Trunk wires along their lines: the attempts
+-------------------------------------------
+
+``CLOCK_LINES=1`` runs ``flow/clock_lines.tcl`` between the global and the detailed route. It sizes the first
+stage behind every branch wire of 70 um or more to ``BUFx6f`` in SLVT and writes each single-load trunk net's
+guides along its line: M6 along the driver's row of grid cells, M7 along the load's column, three cells wide,
+with a via stack at each pin. Those nets also get the trunk's double width and spacing rule back for the
+detailed route; the global router still routes without it (route-3). The setting is off by default, so
+``make signoff`` builds the routed trim of the default ECO.
+
+Two parts of the plan above changed on the way. Routing the trunk nets alone first reached 0 violations in
+7.3 minutes, but the router stopped with ``DRT-0300`` while it wrote back the access points of the nets held
+back as special nets, so the trunk nets are routed with every other net in the flow's one detailed route and
+follow their written guides there. Hold was not repaired before the full route: on lines-1 the ECO's repair met
+hold on its view of the routed wires with one buffer, but sign-off's slack group found an output budget in
+shift mode 3.7 ps short on eight AXI outputs (runs/clock-1.1.rst).
+
+On lines-1 every far branch wire ran along its line (``clock_cg_tail_1_head_7_end_out`` 154.7 um routed on
+route-11, 86.7 um now, for 87 um of distance) and the routed trim aimed at 347.7 ps with every first stage kept.
+But the signal wires routed beside the root wire took its coupling from 4.9 to 11.4 fF, so every gate output
+came 8.5 ps later, and the ECO's result read 357.0 / 71.0 ps at SS. Lines-2 gives the trunk nets their wire rule
+back for that reason, and leaves the nets with several loads on their global routes.
+
 Open points
 -----------
 
-* gclk insertion delay at SS: 376.4 ps against 350 ps on route-12 (402.1 ps on route-11), 360.6 ps with first
-  stages sized (eco-9). The slowest far tail branches set it, and their wires are already long in the global route.
-  The plan above is the next change; no attempt of it has run.
+* gclk insertion delay at SS: 376.4 ps against 350 ps on route-12 (402.1 ps on route-11), 357.0 ps with the
+  trunk wires along their lines (lines-1). The root wire's coupling to the signal wires beside it sets the rest.
 * The routed trim with first stages sized (``ECO_TRIM_FIRST_STAGES=1``) sends 64 branch wires back to the router,
   and its repair round's route did not converge beside tail bank 3's SRAM (eco-11).
 * Hold repair after the tree adds about 3,400 buffers, most on scan paths between regions.

@@ -289,8 +289,8 @@ Review of the plan to route the far branch wires first
 The plan in doc/clocking.rst (Far branch wires routed first) was read against the requirements and the clocking
 notes by a reviewer who had no part in it. The reviewer timed route-11's base and ECO databases and eco-9's result
 in OpenROAD at SS and FF, read the global route guides of route-11's ``5_1_grt.odb`` and the logs of the
-clock-first probe and of eco-9; it routed nothing. No attempt of the plan has run yet, so the last column names
-the check that the first attempt must carry.
+clock-first probe and of eco-9; it routed nothing. The last column names the check that each attempt carries and,
+where it has run, what lines-1 (runs/clock-1.1.rst) showed.
 
 .. list-table::
    :header-rows: 1
@@ -308,9 +308,10 @@ the check that the first attempt must carry.
      - high
      - Size the first stage of each long branch at the tree step (``BUFx6f`` in SLVT is the fastest first stage
        on all six far branches), give a branch without a stage its first one there, and keep every first-stage
-       probe out of the incremental global route. Open.
-     - ``FLW-0964`` lists none of the routed-first nets; their wires equal between the clock-first database and
-       the ECO result
+       probe out of the incremental global route. Done after the global route rather than at the tree step
+       (``flow/clock_lines.tcl``, 25 stages); a branch without a first stage still gets one in the ECO.
+     - ``FLW-0964``: lines-1 routed one branch wire again, ``clock_cg_tail_3_head_3_end_out``, the branch that
+       took a new first stage
    * - F2
      - The detours and the M2 to M4 pieces are already in the global route: ``tail_1_head_7_end_out`` has a
        153.3 um guide (35.9 um on M2 to M4) for 87.4 um of distance, ``tail_2_head_4_end_out`` 147.6 um on M5 to
@@ -318,9 +319,11 @@ the check that the first attempt must carry.
        so a detailed route that goes first on the same guides gives the same wires.
      - high
      - Change the global routes of the far branch nets (guides written along the line on M5 to M7, or the clock
-       nets routed globally alone before the signals), then route them in detail first. Open.
-     - Guide length at most 1.1 times the distance and no M2 to M4 guide past the pin stacks on the six far wires,
-       at global route
+       nets routed globally alone before the signals), then route them in detail first. Guides are written
+       along the line on M6 and M7 (``CLOCK_LINES=1``); the trunk nets are routed with the signals, since the
+       session that routed them alone stopped with ``DRT-0300``.
+     - Lines-1: guides 1.07 to 1.11 times the distance on the six far wires, no M2 to M4 guide outside the pin stacks; routed, at
+       most 1.1 um of each on M2 to M4
    * - F3
      - The expected gain counted the first stage of ``tail_3_head_5_end`` twice: its floor already has that stage
        at its fastest size, which gains only 3.6 ps more at 51 ps of slew. With all four far wires on their lines
@@ -336,27 +339,30 @@ the check that the first attempt must carry.
        (worst ``g_bank[0].u_tail.entry_tail[0][29]`` to ``wd_in[29]``, +7.1 ps now, about -9.7 ps after).
      - medium
      - A hold repair at FF in both modes on the extracted clock-first wires before the full detailed route, and
-       the ECO's repair rounds on each routed result. Open.
-     - Sign-off's timing groups on the attempt's ECO result; the ECO's hold buffer count
+       the ECO's repair rounds on each routed result. The repair before the full route is not done.
+     - Lines-1: hold -20.9 ps on the routed base before the trim, 1 hold buffer in the ECO and 3 in its round;
+       sign-off's slack group missed an output hold budget in shift by 3.7 ps on 8 AXI outputs
    * - F5
      - The hand-over between the two routing sessions is undefined: the probe cleared the guides of every signal
        net and made them special, and the full route needs those guides back, the special flags cleared and the
        kept nets' own guides removed.
      - medium
      - Restore the signal guides from ``5_1_grt.odb`` (``copy_guides``), clear the flags and the kept nets' guides
-       in the detailed route's hook, and fail the run on an unguided signal net or a kept wire that changed. Open.
-     - The hook's counts in the run log
+       in the detailed route's hook, and fail the run on an unguided signal net or a kept wire that changed. Not
+       needed while the trunk nets are routed with the signals in one detailed route.
+     - The probe session of lines-1 restored the guides (``copy_guides``) but never reached that step
    * - F6
      - The ECO's fallback (``ECO_ROUTE_ALL=1``) destroys every wire, the kept clock wires too.
      - low
-     - Leave the kept clock nets out of the fallback, or make it fail when it would route one. Open.
-     - A forced fallback on a copy of an ECO database
+     - Leave the kept clock nets out of the fallback, or make it fail when it would route one. Done at 2aac6c2:
+       the fallback keeps the 121 trunk nets' wires.
+     - A forced fallback on a copy of an ECO database; not run
    * - F7
      - The cost of the first session was never measured: the probe's first pass took 6.75 minutes and 20.9 GB and
        was stopped at 1,982 violations.
      - low
      - The attempt records the first session's time, peak memory and violation history.
-     - The attempt's run record
+     - Lines-1: 126, 1 and 0 violations in three passes, 7.3 minutes, 14.5 GB
    * - F8
      - The plan cited a run without a record, and the README and a pending row still called the routed trim
        optional after it became the default.

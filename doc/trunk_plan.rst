@@ -56,7 +56,7 @@ branch to each register file's ``rclk``. ``scan_clk`` enters on the west edge be
 Measured arrivals
 -----------------
 
-The figures below are from run route-12 (``make signoff`` at commit 67997a0). They are the late arrivals with the 5% derates at each corner, from
+The figures below are from run route-13, release 1.1 (``make signoff`` at commit 1acc7af). They are the late arrivals with the 5% derates at each corner, from
 ``scripts/measure_clocks.tcl`` on the routed and extracted database, functional mode. The table is written by
 that script (``MEASURE_TABLE``) and is not edited by hand.
 

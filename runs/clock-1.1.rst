@@ -585,3 +585,105 @@ The round reads that endpoint 0.8 ps worse than sign-off did (-2.4 against -1.6 
 hold buffer it left 16 nets to route. Eco-12 was stopped there, before the round's route, so that it would not
 hold the detailed route of the release run that had started on the same commit; that run carries the rest of
 this ECO on its own database.
+
+Trunk wires along their lines, attempt 1 (lines-1)
+--------------------------------------------------
+
+Lines-1 is the first attempt at the plan in doc/clocking.rst (Far branch wires routed first: the plan), with
+commit 2aac6c2 (``flow/clock_lines.tcl``) run by hand on a copy of route-11's global route (``5_1_grt.odb`` and
+what precedes it), 8 threads, then the flow's detailed route, fill and final report, and the ECO of that commit.
+The lines session sized the first stage behind every branch wire of 70 um or more to ``BUFx6f`` in SLVT (25
+stages, 8.0 um of displacement in all) and wrote guides along the line for the 121 trunk nets: M6 along the
+driver's row of grid cells, M7 along the load's column, three cells wide, with a via stack at each pin. On the
+six far branch wires the guides came to 1.07 to 1.11 times the distance (route-11's global route: 1.5 to 2.3
+times, partly on M2 to M4).
+
+.. code-block:: text
+
+   [INFO FLW-0980] clock lines: 25 first stages sized to BUFx6f_ASAP7_75t_SL: ...
+   [INFO FLW-0981] clock lines: guides along the line for 121 trunk nets
+
+Routing the trunk nets first, alone, with every other net made special for the session, reached 0 violations in
+three passes (7.3 min, 14.5 GB, 7,219 um of wire, 98% of it on M6 and M7), but the router then stopped while it
+wrote its access points back (``[ERROR DRT-0300] Preferred access point is not found``), so no wire was kept. That
+session's script was not kept. The attempt went on with the guides in the flow's one detailed route, where every
+net is routed together and the trunk nets follow their written guides.
+
+.. code-block:: text
+
+   detailed route   0 violations, 48.7 min, 32.1 GB, 617.2 mm       (route-11: 0, 45.2 min, 32.3 GB, 614.4 mm)
+   [INFO FLW-0940] routed: setup 15.4 ps (TNS 0.0 ps), hold -20.9 ps, 6 slew misses
+   [INFO FLW-0961] gclk routed trim: branch middles 308.6 to 397.3 ps before, 332.5 to 349.7 ps after,
+                   target 347.7 ps, latest pin 355.5 ps, stage 20.3 ps
+   [INFO FLW-0962] routed trim: 3 stages added, 66 removed
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   [INFO FLW-0964] ECO: 1 branch wires to route again: clock_cg_tail_3_head_3_end_out
+   [INFO FLW-0956] ECO route: 0 violations after 28.8 min                                   (31.2 GB)
+   [INFO FLW-0940] round 1, routed: setup 9.9 ps (TNS 0.0 ps), hold 2.3 ps, 0 slew misses
+
+Every far branch wire now runs along its line. Wire lengths below were read from the routed databases by a short
+OpenROAD script that is not kept (um, the part on M2 to M4 in brackets).
+
+.. list-table:: far branch wires, route-11 against lines-1 (routed base)
+   :header-rows: 1
+
+   * - net
+     - route-11
+     - lines-1
+   * - ``clock_cg_tail_1_head_7_end_out``
+     - 154.7 (36.8)
+     - 86.7 (0.1)
+   * - ``clock_cg_tail_0_head_3_end_out``
+     - 146.2 (19.9)
+     - 84.1 (0.2)
+   * - ``clock_cg_tail_2_head_4_end_out``
+     - 146.4 (0.6)
+     - 98.6 (0.1)
+   * - ``clock_cg_tail_3_head_5_end_out``
+     - 142.3 (11.7)
+     - 103.8 (0.4)
+   * - ``clock_cg_tail_1_head_5_end_out``
+     - 136.6 (3.8)
+     - 87.1 (0.2)
+   * - ``clock_cg_tail_2_head_6_end_out``
+     - 133.8 (13.1)
+     - 104.7 (1.1)
+
+The trim's target fell from route-11's 351.0 ps (eco-9, first stages sized in the ECO) to 347.7 ps with every
+first stage kept, and 66 trim stages came out. It did not fall further because every gate output came 8.5 ps
+later than on route-11 (``cg_ctx[0]`` 151.1 against 141.6 ps at SS): the root wire from ``clock_gclk_root`` to
+the gate row driver has the same 100 um on the same M6 track as on route-11, but the signal wires now routed
+beside it along its whole length took its coupling capacitance from 4.9 to 11.4 fF, its delay from 12.9 to
+19.1 ps and the slew at the driver from 42.8 to 61.6 ps (``scripts/clock_paths.tcl`` on the base with the ECO's
+extraction). Two macro heads with several loads were routed 30 um longer on the comb of guides
+(``clock_fclk_macro_head_out`` 59.3 to 90.9 um, ``clock_cg_wr_macro_head_out`` 67.7 to 97.3 um).
+
+The repair round found hold at +2.3 ps on the routed wires and put in 3 hold buffers to reach its 3 ps margin
+(7 nets); that round's route was not run, to leave the router to the release run. The figures below are the
+ECO's first routed result.
+
+.. code-block:: text
+
+   measure_clocks.tcl, ECO result (eco/6_final.odb, before the round's 3 hold buffers)
+   corner clock  parasitics   sinks   insertion_ps    skew_ps   spread_ps gated_pct
+   SS     gclk   extracted    14288          357.0       71.0        14.3      97.5 over the design target
+   SS     fclk   extracted      579          163.2       33.2           -         -
+   TT     gclk   extracted    14288          282.4       59.9         9.9      97.5
+   FF     gclk   extracted    14288          242.7       54.2         7.6      97.5
+   ENDS SS gclk latest g_bank[0].u_context.open_values[63]$_DFFE_PP_/CLK 357.0, ...
+   SLEW SS gclk worst 36.6 ps at g_bank[2].u_tail.entry_tail[1][70]$_DFFE_PP_/CLK, 0 of 14288 clock pins over 60 ps
+   MISS SS gclk insertion 357.0 ps, limit 350.0
+
+   signoff run --only corners,parasitics,slack,clocks,electrical (own --out)
+   FAIL  slack        38 of 39 items passed
+         fail output_hold/shift/FF: -0.003699 ns (at least 0), u_axi_writer.aw_addr[5]$_DFFE_PP_/QN to
+              axi_awaddr[9]; 8 of 206 endpoints miss, by 0.01685 ns in all
+   PASS  electrical 13 of 13, parasitics 3 of 3, corners 11 of 11, clocks 13 of 13
+   figures: period_ns=1.111 setup_slack_ns=0.009905 hold_slack_ns=-0.003699
+
+Insertion delay at SS is 357.0 ps, 7.0 ps over the limit and 3.6 ps under eco-9's, with every first stage and
+every branch wire but one kept; skew is 71.0, 59.9 and 54.2 ps at SS, TT and FF. The one sign-off miss is an
+output budget in shift mode: the AXI address registers hang on the fclk tree, whose clock arrives at FF 55.6 ps
+before that of the reference register that the shift budgets take from the gclk tree
+(``g_bank[1].u_context.entry_position[3][8]``), and the ECO's repair, which times the functional mode, does not
+see it.
