@@ -1,9 +1,9 @@
-# Runs as an ORFS run script on the global route, with CLOCK_LINES=1. The global router
-# laid the far branch wires of route-11 up to 1.9 times their length along the line,
-# partly on M2 to M4, because it weighs the few free tracks over the SRAMs like the signal
-# layers there. Here each trunk net with one load gets guides along its line on M6 and M7
-# and the trunk's wire rule back, and the first stage behind each long branch wire is
-# sized for that wire.
+# Runs as an ORFS run script on the global route, with CLOCK_FIRST_ROUTE=1. The global
+# router laid the far branch wires of route-11 up to 1.9 times their length along the
+# line, partly on M2 to M4, because it weighs the few free tracks over the SRAMs like the
+# signal layers there. Here the trunk's wires get guides along their lines on M6 and M7,
+# and the first stage behind each long branch wire is sized for that wire.
+# flow/clock_first_route.tcl then routes them in detail ahead of the other nets.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] clock_branches.tcl]
 load_design 5_1_grt.odb 5_1_grt.sdc
@@ -75,11 +75,10 @@ global_route -end_incremental
 utl::info FLW 980 "clock lines: [llength $resized] first stages sized to BUFx6f_ASAP7_75t_SL: [lmap stage $resized {$stage getName}]"
 
 # GUIDES ALONG THE LINE
-# Each trunk net with one load runs on M6 along the driver's row of grid cells to the
-# load's column, and on M7 along that column to the load. The wire guides are three cells
-# wide, so that the router can step round a power via or a pin. The stacks at the pins
-# are single cells, as the global router writes them. Nets with several loads keep their
-# global routes: a comb from the driver's row made two macro heads 30 um longer (lines-1).
+# Each trunk net runs on M6 along the driver's row of grid cells to the column of each
+# load, and on M7 along that column to the load. The wire guides are three cells wide, so
+# that the router can step round a power via or a pin. The stacks at the pins are single
+# cells, as the global router writes them.
 set grid [$block getGCellGrid]
 set grid_x [$grid getGridX]
 set grid_y [$grid getGridY]
@@ -130,21 +129,9 @@ proc pin_layer {iterm} {
   return M1
 }
 
-# WIRE RULE
-# Without it the routed wires along the line had signal wires on the next tracks: the
-# root wire's coupling rose from 4.9 to 11.4 fF against route-11's and its delay from
-# 12.9 to 19.1 ps (lines-1). The global router is not given the rule (route_setup.tcl),
-# but the detailed router follows it inside these guides.
-set rule [$block findNonDefaultRule clock_trunk]
-if {$rule eq "NULL"} {
-  utl::error FLW 985 "clock lines: the trunk's wire rule clock_trunk is missing"
-}
-
 set guided 0
 foreach net $trunk {
-  if {[llength [loads_of $net]] != 1} continue
   $net clearGuides
-  $net setNonDefaultRule $rule
   lassign [driver_point $net] x y
   set row [cell_index $grid_y $y $last_y]
   set column [cell_index $grid_x $x $last_x]
@@ -174,6 +161,6 @@ foreach net $trunk {
   }
   incr guided
 }
-utl::info FLW 981 "clock lines: guides along the line and the wire rule for $guided of [llength $trunk] trunk nets"
+utl::info FLW 981 "clock lines: guides along the line for $guided trunk nets"
 
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt_lines.odb
