@@ -569,11 +569,10 @@ Trunk wires along their lines: the attempts
 -------------------------------------------
 
 ``CLOCK_LINES=1`` runs ``flow/clock_lines.tcl`` between the global and the detailed route. It sizes the first
-stage behind every branch wire of 70 um or more to ``BUFx6f`` in SLVT and writes each single-load trunk net's
-guides along its line: M6 along the driver's row of grid cells, M7 along the load's column, three cells wide,
-with a via stack at each pin. Those nets also get the trunk's double width and spacing rule back for the
-detailed route; the global router still routes without it (route-3). The setting is off by default, so
-``make signoff`` builds the routed trim of the default ECO.
+stage behind every branch wire of 70 um or more to ``BUFx6f`` in SLVT and writes each trunk net's guides along
+its line: M6 along the driver's row of grid cells, M7 along each load's column, three cells wide, with a via
+stack at each pin. The setting is off by default, so ``make signoff`` builds the routed trim of the default
+ECO.
 
 Two parts of the plan above changed on the way. Routing the trunk nets alone first reached 0 violations in
 7.3 minutes, but the router stopped with ``DRT-0300`` while it wrote back the access points of the nets held
@@ -585,14 +584,18 @@ shift mode 3.7 ps short on eight AXI outputs (runs/clock-1.1.rst).
 On lines-1 every far branch wire ran along its line (``clock_cg_tail_1_head_7_end_out`` 154.7 um routed on
 route-11, 86.7 um now, for 87 um of distance) and the routed trim aimed at 347.7 ps with every first stage kept.
 But the signal wires routed beside the root wire took its coupling from 4.9 to 11.4 fF, so every gate output
-came 8.5 ps later, and the ECO's result read 357.0 / 71.0 ps at SS. Lines-2 gives the trunk nets their wire rule
-back for that reason, and leaves the nets with several loads on their global routes.
+came 8.5 ps later, and the ECO's result read 357.0 / 71.0 ps at SS. Lines-2 gave the single-load trunk nets the
+trunk's double width and spacing rule for the detailed route, and its route did not converge: 8,346 violations
+after two passes, 3,155 of them ``Rect Only`` on M5 where the rule's 48 nm wires meet the pin stacks. The next
+form keeps M5 at its minimum width and widens only the spacing; it has not run. Both attempts of the plan have
+now run.
 
 Open points
 -----------
 
-* gclk insertion delay at SS: 376.4 ps against 350 ps on route-12 (402.1 ps on route-11), 357.0 ps with the
-  trunk wires along their lines (lines-1). The root wire's coupling to the signal wires beside it sets the rest.
+* gclk insertion delay at SS: 376.4 ps against 350 ps on route-13, release 1.1 (402.1 ps on route-11), 357.0 ps
+  with the trunk wires along their lines (lines-1). The root wire's coupling to the signal wires beside it sets
+  the rest; the wire rule that would hold them off did not route in lines-2.
 * The routed trim with first stages sized (``ECO_TRIM_FIRST_STAGES=1``) sends 64 branch wires back to the router,
   and its repair round's route did not converge beside tail bank 3's SRAM (eco-11).
 * Hold repair after the tree adds about 3,400 buffers, most on scan paths between regions.

@@ -687,3 +687,104 @@ output budget in shift mode: the AXI address registers hang on the fclk tree, wh
 before that of the reference register that the shift budgets take from the gclk tree
 (``g_bank[1].u_context.entry_position[3][8]``), and the ECO's repair, which times the functional mode, does not
 see it.
+
+Trunk wires along their lines, attempt 2 (lines-2)
+--------------------------------------------------
+
+Lines-2 is commit 1acc7af's ``flow/clock_lines.tcl`` on another copy of route-11's global route, 8 threads. It
+answers lines-1's root wire: each of the 117 single-load trunk nets takes its guides along the line and the
+trunk's double width and spacing rule (``clock_trunk``: 48 nm on M5, 64 nm on M6 and M7, with the same spacing),
+so that no signal wire runs on the next track; the four nets with several loads keep their global routes.
+
+.. code-block:: text
+
+   [INFO FLW-0980] clock lines: 25 first stages sized to BUFx6f_ASAP7_75t_SL: ...
+   [INFO FLW-0981] clock lines: guides along the line and the wire rule for 117 of 121 trunk nets
+   detailed route, pass 1: 38,063 violations, 26.9 min      (lines-1: 26,431; route-11: 25,900)
+   detailed route, pass 2:  8,346 violations, 26.4 min      (lines-1:  3,085; route-11:  2,733), 35.1 GB
+   Viol/Layer     M1    M2    V2    M3    V3    M4    V4    M5    V5    M6    V6    M7
+   Rect Only       0     0     0     0     0     0     0  3155     0   156     0     0
+   eolKeepOut      0  1284     0   263     0   387     0   118     0    26     0     0
+   Metal Spacing  82    80     0   183     0    64     0   363     0   227     0     4
+
+The route was stopped in its third pass at 6,740 violations. Lines-1's route had come down to 3,085 at the same
+point and finished clean; here 3,155 of the violations are ``Rect Only`` on M5, where the rule's 48 nm wires meet
+the via stacks at the pins of the written guides, and the router did not reduce them between passes. The two
+first passes also ran beside the release run's sign-off steps, which is part of their time. Nothing after the
+route ran, so lines-2 has no clock measurement. The next form of the rule keeps M5 at its minimum width and
+widens only the spacing there; it has not run. Commit 428cbe6 takes ``flow/clock_lines.tcl`` back to lines-1's
+form, so ``CLOCK_LINES=1`` builds what lines-1 measured.
+
+Before and after
+----------------
+
+.. list-table:: gclk from ``scripts/measure_clocks.tcl`` on the ECO's routed and extracted result (ps), and the
+   cost of each run
+   :header-rows: 1
+
+   * - figure
+     - route-11
+     - eco-9
+     - lines-1
+     - lines-2
+   * - insertion / skew at SS
+     - 402.1 / 114.2
+     - 360.6 / 74.3
+     - 357.0 / 71.0
+     - not reached
+   * - insertion / skew at TT
+     - 311.2 / 85.6
+     - 287.6 / 62.1
+     - 282.4 / 59.9
+     - not reached
+   * - insertion / skew at FF
+     - 262.0 / 74.7
+     - 248.5 / 59.1
+     - 242.7 / 54.2
+     - not reached
+   * - gate output spread at SS
+     - 13.4
+     - 13.4
+     - 14.3
+     - not reached
+   * - worst clock pin slew at SS
+     - 35.6
+     - 35.6
+     - 36.6
+     - not reached
+   * - hold buffers: tree, global route, ECO
+     - 3,523, 695, 0
+     - 3,523, 695, 6
+     - 3,523, 695, 1 (and 3 in a round that was not routed)
+     - 3,523, 695, not reached
+   * - cells without fill, taps and decaps
+     - 90,164
+     - not kept
+     - 90,102
+     - not reached
+   * - trunk wire (um) and its part on M2 to M4
+     - 7,703 (9.9%)
+     - not kept
+     - 7,142 (1.4%)
+     - not reached
+   * - trunk wire by layer M4 / M5 / M6 / M7 (um)
+     - 612 / 2,197 / 4,138 / 603
+     - not kept
+     - 63 / 79 / 4,752 / 2,213
+     - not reached
+   * - detailed route: time, memory, result
+     - 45.2 min, 32.3 GB, 0 violations
+     - route-11's
+     - 48.7 min, 32.1 GB, 0 violations
+     - stopped after 55 min, 35.1 GB, 6,740 violations
+   * - ECO route: time, memory
+     - 28.9 min (release 1.0's ECO)
+     - 31.9 min
+     - 28.8 min, 31.2 GB
+     - not reached
+
+The cell counts and the wire by layer were read from the databases by short OpenROAD scripts that are not kept;
+eco-9's database was not kept, so its columns give only what its record holds. Both attempts at the lines have
+now run. The first put every far branch wire on its line and reached the lowest insertion delay so far, 7.0 ps
+over the limit; the second, aimed at the root wire's coupling that lines-1 exposed, did not route. The insertion
+delay stays in ``signoff/pending`` with lines-1's figure and that cause.

@@ -71,8 +71,9 @@ Since release 1.0 the main line has changed in these ways:
 - Each Liberty view has a min library beside it with the early clock-to-output delays (`flow/views_min.py`), and
   `make views-check` compares both with flat timing at SS and FF.
 - With `CLOCK_LINES=1`, `flow/clock_lines.tcl` writes the trunk nets' guides along their lines on M6 and M7 after
-  the global route and sizes the first stage behind each long branch wire there (doc/clocking.rst, Trunk wires
-  along their lines: the attempts). Off by default.
+  the global route and sizes the first stage behind each long branch wire there, as lines-1 ran it
+  (doc/clocking.rst, Trunk wires along their lines: the attempts). Off by default; the release commit 1acc7af
+  holds lines-2's form of the script, which main has taken back.
 - Run cts-19's tree changes (70 um branch stages, stage places clear of macros, SLVT root muxes, level split)
   stand in the flow behind `CLOCK_TREE_FAR_BRANCHES=1`, off by default.
 - The ECO's fallback route (`ECO_ROUTE_ALL=1`) keeps the trunk's wires (review F6). It was not needed on route-13
@@ -109,7 +110,9 @@ Open (each stands in `signoff/pending` where it is a limit):
   (lines-1, `CLOCK_LINES=1` on route-11's global route) put every far branch wire on its line and read
   357.0 / 71.0 ps at SS after the ECO, the best routed figure, but signal wires beside the root wire made every
   gate output 8.5 ps later, and sign-off's slack group found an output hold budget in shift mode 3.7 ps short.
-  The second attempt (lines-2, the trunk's wire rule back on those nets) is recorded in runs/clock-1.1.rst;
+  The second attempt (lines-2, the trunk's double width and spacing rule on those nets) did not route (8,346
+  violations after two passes, most of them `Rect Only` on M5 where the 48 nm wires meet the pin stacks) and was
+  stopped; a rule that keeps M5 at its minimum width has not run;
 - the min Liberty libraries (`flow/views_min.py`) move each late clock-to-output table to the early arrival at
   the port's own load and keep the late path's load slope and transitions; they are checked against flat timing in
   `func` at SS and FF (route-11's ECO database at c967c9d, route-12 and route-13), not in `shift`, where OpenSTA
@@ -153,10 +156,10 @@ with its repair rounds (gclk skew 68.6, 63.9 and 62.4 ps at SS, TT and FF, again
 release 1.0) and the min Liberty libraries that make the views safe for hold.
 
 The block is **not signed off**: the gclk insertion delay at SS is 376.4 ps against 350 ps, and that row stands
-in `signoff/pending`. The release run was started before the second attempt at the trunk wires along their lines
-had finished, so the release keeps `CLOCK_LINES` off; a first release run at 456d02d was lost to the kernel's
-out-of-memory killer in its detailed route and was started again at 1acc7af, which changes nothing that the
-default flow runs before the ECO. The views of the release are built by `make views` from the ECO variant's
+in `signoff/pending`, with the best routed figure, 357.0 ps, from the first of two attempts at the trunk wires
+along their lines (lines-1); the second (lines-2) did not route, so the release keeps `CLOCK_LINES` off. A first
+release run at 456d02d was lost to the kernel's out-of-memory killer in its detailed route and was started again
+at 1acc7af, which changes nothing that the default flow runs before the ECO. The views of the release are built by `make views` from the ECO variant's
 database (doc/integration.rst, Hand-off views); the trunk plan is doc/trunk_plan.rst.
 
 ## Tools
