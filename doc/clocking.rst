@@ -460,7 +460,8 @@ branch wire but one is routed again, and the round has only the port budget's re
 Route-12, a whole ``make signoff`` with this ECO, gave 376.4 ps of insertion delay and 68.6 ps of skew at SS,
 63.9 ps and 62.4 ps of skew at TT and FF, with a gate spread of 13.4 ps. Its first repair round mended the one
 hold miss with one buffer, the second found nothing, and every timing group of sign-off passed (setup +3.3 ps,
-hold +3.1 ps; runs/route-12.rst).
+hold +3.1 ps; runs/route-12.rst). Route-13, release 1.1, repeated those figures with the trim stages' supplies
+connected, and ``signoff run`` passed every group (runs/route-13.rst).
 
 Faster far branches: a trial
 ----------------------------

@@ -133,5 +133,8 @@ SS and 46 of 46 at FF, the outputs within 2.8 ps for setup (max library) and 2.6
 ``make image`` drew the README's picture (doc/images/routed.png). ``make signoff`` ended with status 2 after
 221 minutes, from ``signoff-clocks`` alone; every other step passed.
 
-Not run in this run: the floorplan check of CI (``make ci-place``, which runs in ``make test``), and the shift
-and TT pairs of the min Liberty libraries against flat timing.
+The floorplan check is not part of ``make signoff``; it runs in ``make test``, which passed on a clean clone of
+commit 428cbe6 with an empty HOME (``check_floorplan: 16 passed, 0 failed``, ``make test: 10 passed, 0 failed``,
+18 minutes). That commit changes only ``flow/clock_lines.tcl``, which runs after the global route with
+``CLOCK_LINES=1``, and documents, so its flow up to placement is 1acc7af's. Not run in this run: the shift and TT
+pairs of the min Liberty libraries against flat timing.

@@ -151,7 +151,8 @@ limit of the timing model writer). `v1.0` still builds it.
 Release 1.1 is commit 1acc7af, tagged `v1.1`, and its figures are run route-13: one uninterrupted `make signoff`
 on a clean clone of that commit with 8 threads and an empty HOME (runs/route-13.rst, 221 minutes). `signoff run`
 gave SIGNOFF PASS with 28 groups; the clock measurement, the scan shift through all eight chains, the four-state
-simulation and the view checks passed; the floorplan check runs in `make test` (below). It carries the routed trim
+simulation and the view checks passed, and the floorplan check passed 16 of 16 in `make test` on a clean clone of
+428cbe6, whose flow up to placement is that of 1acc7af. It carries the routed trim
 with its repair rounds (gclk skew 68.6, 63.9 and 62.4 ps at SS, TT and FF, against 114.2, 85.6 and 74.7 ps in
 release 1.0) and the min Liberty libraries that make the views safe for hold.
 
@@ -178,7 +179,7 @@ runs, three jobs at a time: the flow through placement with its checks (`make ci
 on the placed database, a lint of the RTL, the reference model's tests, `signoff run --only lock,design,bench`
 (which also compares the sign-off limits with their locked copy), the write-side unit bench, the assertion bench
 (Verilator with `--assert`), the four-state simulation, mutants and coverage. CI runs `.ci/run`, which installs
-pytest and calls `make test`; on a clean clone with an empty HOME it took 14 minutes at commit 93f41b1.
+pytest and calls `make test`; on a clean clone with an empty HOME it passed in 18 minutes at commit 428cbe6.
 
 ```
 make signoff
