@@ -111,7 +111,7 @@ Open (each stands in `signoff/pending` where it is a limit):
   357.0 / 71.0 ps at SS after the ECO, the best routed figure, but signal wires beside the root wire made every
   gate output 8.5 ps later, and sign-off's slack group found an output hold budget in shift mode 3.7 ps short.
   The second attempt (lines-2, the trunk's double width and spacing rule on those nets) did not route (8,346
-  violations after two passes, most of them `Rect Only` on M5 where the 48 nm wires meet the pin stacks) and was
+  violations after two passes, 3,155 of them `Rect Only` on M5 where the 48 nm wires meet the pin stacks) and was
   stopped; a rule that keeps M5 at its minimum width has not run;
 - the min Liberty libraries (`flow/views_min.py`) move each late clock-to-output table to the early arrival at
   the port's own load and keep the late path's load slope and transitions; they are checked against flat timing in
