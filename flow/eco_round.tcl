@@ -8,7 +8,10 @@ source [file join [file dirname [info script]] clock_branches.tcl]
 source [file join [file dirname [info script]] eco_nets.tcl]
 set round $::env(ECO_ROUND)
 # The port budgets choose their reference registers here, on the trimmed clock as routed.
-load_routed 6_1_fill.odb $::env(RESULTS_DIR)/7_eco_round_$round.spef
+# The database is the shift-mode session's (flow/eco_shift.tcl), whose changed nets have
+# lost their wires and are estimated here, on the same extraction.
+set database [expr {[info exists ::env(ECO_ROUND_ODB)] ? $::env(ECO_ROUND_ODB) : "6_1_fill.odb"}]
+load_routed $database $::env(RESULTS_DIR)/7_eco_round_$round.spef
 set block [ord::get_db_block]
 report_state "round $round, routed"
 
@@ -21,6 +24,12 @@ global_route -end_incremental
 
 set changed [unroute_changed $block $signatures]
 report_state "round $round, after the repair, with the changed nets estimated"
+set shift_nets $::env(RESULTS_DIR)/7_eco_shift_$round.nets
+if {$database eq "7_3_eco_shift_$round.odb"} {
+  set channel [open $shift_nets]
+  incr changed [string trim [read $channel]]
+  close $channel
+}
 set channel [open $::env(RESULTS_DIR)/7_eco_round_$round.nets w]
 puts $channel $changed
 close $channel

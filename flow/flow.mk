@@ -69,8 +69,10 @@ finish: route
 # The post-route ECO works on the base variant's final database and writes the eco
 # variant's filled database, which the flow's final report and GDS merge then take. When
 # the incremental route of the changed nets fails, every signal net is routed again.
-# After each route the result is extracted and repaired again, and the nets that the
-# repair changed are routed, until a round changes nothing or ECO_ROUNDS have run. A
+# After each route the result is extracted and repaired again, hold in shift mode at FF on
+# sign-off's shift constraints first (flow/eco_shift.tcl, one corner), then the functional
+# round, and the nets that the repairs changed are routed, until a round changes nothing
+# or ECO_ROUNDS have run. A
 # round's route is never done again from scratch, because that would move the clock wires
 # that the routed trim balanced: when it fails, the ECO keeps the last route and says so,
 # and sign-off judges it.
@@ -86,7 +88,9 @@ eco: finish
 	for round in $$(seq $(ECO_ROUNDS)); do \
 		ECO_EXTRACT_ODB=6_1_fill.odb ECO_EXTRACT_SPEF=7_eco_round_$$round.spef \
 			$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=7_3_eco_extract_$$round || exit 1; \
-		ECO_ROUND=$$round $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=7_4_eco_round_$$round || exit 1; \
+		ECO_ROUND=$$round $(ECO_RUN) CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=7_4_eco_shift_$$round || exit 1; \
+		ECO_ROUND=$$round ECO_ROUND_ODB=7_3_eco_shift_$$round.odb \
+			$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=7_4_eco_round_$$round || exit 1; \
 		test "$$(cat $(FLOW_FINAL)/7_eco_round_$$round.nets)" -eq 0 && break; \
 		ECO_ROUTE_ODB=7_3_eco_round_$$round.odb $(ECO_ROUTE) RUN_LOG_NAME_STEM=7_5_eco_route_$$round || \
 			{ echo "eco: the route of repair round $$round failed, the ECO keeps the route before it"; break; }; \
@@ -232,11 +236,12 @@ views:
 
 # HAND-OFF VIEW CHECKS
 # The LEF and GDS are read back against the floorplan, and the functional Liberty views
-# are timed in a wrapper against the routed database with its SPEF at SS and at FF, the
-# max library for setup and the min library for hold. Every check runs even when one
-# fails.
+# are timed in a wrapper against the routed database with its SPEF at SS, FF and TT, the
+# max library for setup and the min library for hold. The shift views are not timed this
+# way, because the wrapper's flat side reads the functional constraints only. Every check
+# runs even when one fails.
 VIEWS_CHECK_DIR ?= build/views_check
-VIEWS_CHECK_CORNERS = slow fast
+VIEWS_CHECK_CORNERS = slow fast typical
 CHECK_VIEWS = $(LAYOUT_PYTHON) scripts/check_views.py $(VIEWS_DIR) $(FLOW_WORK)/floorplan.mk
 CHECK_LIBERTY = $(PYTHON) scripts/check_liberty.py $(VIEWS_DIR)/bergamot_psw_func_$(1).lib \
 	$(VIEWS_DIR)/bergamot_psw_func_$(1)_min.lib $(VIEWS_DIR)/bergamot_psw_func_$(1).sdc \
