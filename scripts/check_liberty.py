@@ -24,7 +24,7 @@ FAULTS = {
     "scale": "the clock-to-output delays of bin_ready are scaled by 1.25",
     "late-hold": "the early clock-to-output delays of bin_ready are replaced by the late ones",
 }
-KIT_CORNERS = {"slow": "SS", "fast": "FF"}
+KIT_CORNERS = {"slow": "SS", "fast": "FF", "typical": "TT"}
 
 # Both sides take the port budgets of the hand-off constraints, where they are plain
 # numbers, and no derates, because write_timing_model leaves the derates out of the arcs.
