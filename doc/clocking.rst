@@ -591,6 +591,151 @@ after two passes, 3,155 of them ``Rect Only`` on M5 where the rule's 48 nm wires
 form keeps M5 at its minimum width and widens only the spacing; it has not run. Both attempts of the plan have
 now run.
 
+Release 1.2: the plan
+---------------------
+
+Release 1.2 starts from lines-1. Its ECO result (the measurement's 357.0 ps) was read stage by stage with
+``scripts/clock_paths.tcl`` at SS, and each change below was first tried as a cell swap on that database with its
+extracted wires, reading the routed trim's floors again (a floor is a branch's middle with every trim stage but the
+first taken out, and the trim aims every branch at the highest floor). The latest pin,
+``g_bank[0].u_context.open_values[63]`` at 357.0 ps, sits on ``cg_ctx_0_head_3``, whose local tree spreads over
+20.6 ps and whose middle the ECO route left 1.5 ps above its aim. The target itself is set by the floor branch
+``tail_3_head_5_end``:
+
+.. list-table:: the floor branch's latest pin at SS on lines-1's ECO result (ps)
+   :header-rows: 1
+
+   * - stage
+     - cell
+     - cell
+     - wire
+     - arrival
+   * - root mux ``u_gclk_mux.u_mux``
+     - AO22x2, LVT
+     - 29.8
+     - 0.1
+     - 30.6
+   * - root buffer ``clock_gclk_root``
+     - BUFx24, SLVT
+     - 26.5
+     - 19.1 (100 um)
+     - 76.2
+   * - gate row driver ``clock_gclk_driver``
+     - BUFx16f, SLVT
+     - 32.2
+     - 3.0
+     - 111.5
+   * - gate ``cg_tail[3]``
+     - ICGx2, SLVT
+     - 36.3
+     - 2.2
+     - 150.0
+   * - head ``clock_cg_tail_3_head_5``
+     - BUFx10, SLVT
+     - 31.3
+     - 19.6 (101 um)
+     - 200.9
+   * - branch end ``clock_cg_tail_3_head_5_end``
+     - BUFx16f, SLVT
+     - 27.8
+     - 17.7 (104 um)
+     - 246.5
+   * - first stage
+     - BUFx6f, SLVT
+     - 21.8
+     - 0.2
+     - 268.4
+   * - local tree, three levels
+     - BUFx16f, BUFx16f, BUFx8
+     - 78.2
+     - 9.8
+     - 356.3
+
+Two things stand out. The three long wires each take 18 to 20 ps, and signal wires routed beside them give them
+most of their capacitance: the root wire 11.4 of 20.9 fF, the branch wires 14.1 of 20.5 and 12.8 of 20.2 fF
+(route-11's root wire, with no signal wire beside it, had 4.9 fF). And the gate, an ICGx2 that drives every
+head of tail bank 3, takes 36.3 ps with 55 ps of slew at its output. The next floors are far tail branches too:
+
+.. list-table:: the highest floors at SS on lines-1's ECO result (ps)
+   :header-rows: 1
+
+   * - branch
+     - floor
+     - half spread
+     - latest pin
+     - branch end from the gate row
+   * - ``tail_3_head_5_end``
+     - 348.4
+     - 7.9
+     - 356.3
+     - 207 um
+   * - ``tail_3_head_3_end``
+     - 346.1
+     - 6.6
+     - 352.7
+     - 210 um
+   * - ``tail_2_head_6_end``
+     - 344.8
+     - 5.6
+     - 350.3
+     - 202 um
+   * - ``tail_2_head_4_end``
+     - 336.3
+     - 10.1
+     - 346.5
+     - 197 um
+   * - ``tail_0_head_4_end``, ``tail_1_head_7_end``
+     - 313.7, 325.1
+     - 15.1, 2.7
+     - 328.9, 327.9
+     - 111, 180 um
+
+The changes, and the latest pin that each gave in the swaps on lines-1's database:
+
+.. list-table:: expected effect at SS, from swaps on lines-1's ECO result (ps)
+   :header-rows: 1
+
+   * - change
+     - latest pin
+     - gain
+   * - none
+     - 356.3
+     -
+   * - root mux in SLVT (same footprint)
+     - 350.6
+     - 5.7
+   * - and root buffer BUFx12f in place of BUFx24, which loads the mux
+     - 345.8
+     - 10.5
+   * - and ICGx5 in SLVT for ``cg_tail[3]`` and ``cg_tail[2]``, the gates of the far branches
+     - 335.6
+     - 20.7
+   * - a free track beside the 16 pre-gate and far branch wires alone (coupling scaled by 0.43)
+     - 329.1
+     - 27.2
+   * - all of the above
+     - 309.6
+     - 46.7
+
+Larger heads, branch ends, first stages or gate row driver did not help: each loads the long wire or the gate
+ahead of it, and moved the latest pin by 0 to +6 ps. The far branches are the six whose end lies 170 um or more
+from the gate row (``tail_3_head_3``, ``tail_3_head_5``, ``tail_2_head_6``, ``tail_2_head_4``,
+``tail_1_head_7``, ``tail_1_head_5``); ``cg_tail[1]`` is already an ICGx5. The spacing figure is an estimate,
+since a swap cannot reroute a wire: the coupling of the spaced nets was scaled by 0.43, the ratio of the root
+wire's coupling on route-11 to that on lines-1. The rule keeps only the next track free on M6 and M7, at the
+minimum width, since the kit allows only the widths of its width table and rectangular shapes, which lines-2's
+double width broke on M5. The sizing alone reaches the aim of 340 ps with 4 ps to spare, the spacing alone with
+11 ps, so the plan does not rest on the estimate.
+
+The sizing and the spacing run in ``flow/clock_lines.tcl`` after the global route (``CLOCK_LINES=1``). The fourth
+change is the ECO's: each repair round now first repairs hold in shift mode at FF, in a session with the FF
+corner alone and sign-off's shift constraints (``flow/eco_shift.tcl``). OpenSTA passes no clock through an ICG
+whose SE pin is held at 1, so with the shift mode's case on ``scan_en`` that session chose its port budgets'
+reference register on the fclk tree, 50 ps early; ``scan_en`` is left free there, and both the D and the SI
+paths are timed. On lines-1's ECO result the session read output hold at -3.7 ps on eight AXI outputs, as
+sign-off did (and +21.6 ps from ``bin_valid[1]`` to the skid buffer, as sign-off did), where the functional
+round had read +2.3 ps; its repair put in 26 hold buffers and ended at +3.2 ps.
+
 Open points
 -----------
 

@@ -405,11 +405,13 @@ View checks
   empty above the abstract's edge.
 - ``scripts/check_liberty.py`` instances the functional model in a wrapper netlist and times it in OpenSTA, with
   the max library read for setup and the min library for hold. It times the routed database flat in OpenROAD with
-  the SPEF, both with the port budgets of ``bergamot_psw_func_<corner>.sdc`` and without derates, at SS and at FF.
+  the SPEF, both with the port budgets of ``bergamot_psw_func_<corner>.sdc`` and without derates, at SS, FF and TT.
   Each path's slack must agree within 5 ps. The flat run is repeated with the sign-off derates for reference.
 
 The shift models are not checked against flat timing, because OpenSTA stops the gated clocks once ``scan_en`` is
-constant (above), and the TT models are not checked either.
+constant (above). The TT pair was added after release 1.1; on route-13's views (``scripts/check_liberty.py`` at
+commit ea18b12, run by hand) it passed 46 of 46, the outputs within 2.4 ps (setup) and 2.3 ps (hold) of flat
+timing.
 
 ``make views-case`` runs each check on a broken input that it makes itself and expects its failing item and
 status 1: a LEF with ``gclk`` moved to the north edge, a LEF with an M3 obstruction in the notch, a max library

@@ -1,13 +1,14 @@
 # Hold in shift mode at FF for a repair round of the post-route ECO, on the routed result
-# and the round's extraction. It runs with CORNERS=fast and reads constraints/shift.sdc as
-# sign-off reads it, one corner alone, so that the port budgets take the reference register
-# and the port loads that sign-off's shift mode takes. The functional repair works on the
+# and the round's extraction. It runs with CORNERS=fast and reads constraints/shift.sdc
+# with that corner alone, as sign-off does, so that the port budgets take the reference
+# register and the port loads that sign-off's shift mode takes. The functional repair works on the
 # flow's constraints, which add the shift budgets to the functional ports with both corners
 # loaded and the functional port loads; on lines-1 it read the shift output hold at FF
 # 6 ps better than sign-off (+2.3 against -3.7 ps on 8 AXI outputs).
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] clock_branches.tcl]
 source [file join [file dirname [info script]] eco_nets.tcl]
+source [file join [file dirname [info script]] shift_constraints.tcl]
 set round $::env(ECO_ROUND)
 if {$::env(CORNERS) ne "fast"} {
   utl::error FLW 990 "ECO shift hold: runs with CORNERS=fast, not '$::env(CORNERS)'"
@@ -19,22 +20,7 @@ load_design 6_1_fill.odb [file tail $no_constraints]
 read_spef $::env(RESULTS_DIR)/7_eco_round_$round.spef
 set ::clock_tree_built 1
 
-# OpenSTA passes no clock through an ICG whose SE pin is held at 1, so with sign-off's case
-# on scan_en every gated register here had no clock, and the port budgets took their
-# reference register from the fclk tree, 50 ps before the one that sign-off takes (lines-1).
-# scan_en is left free instead, so that both the D and the SI paths are timed.
-set channel [open $::env(PROJECT_ROOT)/constraints/shift.sdc]
-set lines [split [read $channel] \n]
-close $channel
-set kept [lsearch -all -inline -not -regexp $lines {^set_case_analysis 1 \[get_ports scan_en\]$}]
-if {[llength $lines] - [llength $kept] != 1} {
-  utl::error FLW 992 "ECO shift hold: constraints/shift.sdc has no single case on scan_en"
-}
-set shift_sdc $::env(RESULTS_DIR)/7_eco_shift.sdc
-set channel [open $shift_sdc w]
-puts $channel [join $kept \n]
-close $channel
-read_sdc $shift_sdc
+read_shift_constraints $::env(RESULTS_DIR)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]

@@ -43,7 +43,12 @@ set ::SIGNOFF_MODE $mode
 if {$stage eq "final"} {
   set ::clock_tree_built 1
 }
-read_sdc $::env(PROJECT_ROOT)/constraints/[expr {$mode eq "func" ? "bergamot_psw" : "shift"}].sdc
+if {$mode eq "func"} {
+  read_sdc $::env(PROJECT_ROOT)/constraints/bergamot_psw.sdc
+} else {
+  source [file join [file dirname [info script]] shift_constraints.tcl]
+  read_shift_constraints $::env(OBJECTS_DIR)
+}
 if {$stage eq "final"} {
   set_propagated_clock [all_clocks]
 } else {

@@ -135,7 +135,7 @@ Open (each stands in `signoff/pending` where it is a limit):
 
 ## Release 1.0
 
-Release 1.0 is commit 3b68366, tagged `v1.0` in this repository (it has no remote to push the tag to). Its
+Release 1.0 is commit 3b68366. Its
 figures are run route-11 (runs/route-11.rst): `make signoff` on a clean clone of commit 02a1f47 built the flow to
 the base variant's GDS; the ECO session then stopped on an OpenSTA crash, and `make signoff` on the same clone at
 commit c66cd4e, whose flow inputs up to routing are those of 02a1f47, found those stages up to date and ran the
@@ -144,11 +144,11 @@ ECO and every check; the clock step was run again at 6fc2220 (a quoting fault in
 
 Release 1.0 is not signed off either. `signoff run` gives SIGNOFF PASS, and the pending rows of that release are
 the project's own checks: `gclk_insertion` and `gclk_skew` (402.1 and 114.2 ps at SS) and `views_liberty_hold` (a
-limit of the timing model writer). `v1.0` still builds it.
+limit of the timing model writer). Commit 3b68366 still builds it.
 
 ## Release 1.1
 
-Release 1.1 is commit 1acc7af, tagged `v1.1`, and its figures are run route-13: one uninterrupted `make signoff`
+Release 1.1 is commit 1acc7af, and its figures are run route-13: one uninterrupted `make signoff`
 on a clean clone of that commit with 8 threads and an empty HOME (runs/route-13.rst, 221 minutes). `signoff run`
 gave SIGNOFF PASS with 28 groups; the clock measurement, the scan shift through all eight chains, the four-state
 simulation and the view checks passed, and the floorplan check passed 16 of 16 in `make test` on a clean clone of
