@@ -572,8 +572,7 @@ Trunk wires along their lines: the attempts
 ``CLOCK_LINES=1`` runs ``flow/clock_lines.tcl`` between the global and the detailed route. It sizes the first
 stage behind every branch wire of 70 um or more to ``BUFx6f`` in SLVT and writes each trunk net's guides along
 its line: M6 along the driver's row of grid cells, M7 along each load's column, three cells wide, with a via
-stack at each pin. The setting is off by default, so ``make signoff`` builds the routed trim of the default
-ECO.
+stack at each pin. It was off by default until lines-3 (below), and release 1.1 was built without it.
 
 Two parts of the plan above changed on the way. Routing the trunk nets alone first reached 0 violations in
 7.3 minutes, but the router stopped with ``DRT-0300`` while it wrote back the access points of the nets held
@@ -736,12 +735,20 @@ paths are timed. On lines-1's ECO result the session read output hold at -3.7 ps
 sign-off did (and +21.6 ps from ``bin_valid[1]`` to the skid buffer, as sign-off did), where the functional
 round had read +2.3 ps; its repair put in 26 hold buffers and ended at +3.2 ps.
 
+Lines-3 ran the plan on a copy of route-13's global route (runs/clock-1.2.rst). The routed trim's target fell
+from lines-1's 347.7 ps to 314.6 ps, the ECO's result read 328.1 ps of insertion delay at SS and 72.5, 64.3 and
+59.8 ps of skew at SS, TT and FF, with the gate outputs within 14.1 ps, and the sign-off groups of slack, clocks,
+electrical, corners and parasitics passed, output hold in shift included. The measured latest pin came 8.1 ps
+above the trim's view, because the ECO's incremental route stopped with ``DRT-1231`` on a pin that the ECO had
+not touched and make's fallback routed every signal net again. ``CLOCK_LINES`` is on by default since then.
+
 Open points
 -----------
 
-* gclk insertion delay at SS: 376.4 ps against 350 ps on route-13, release 1.1 (402.1 ps on route-11), 357.0 ps
-  with the trunk wires along their lines (lines-1). The root wire's coupling to the signal wires beside it sets
-  the rest; the wire rule that would hold them off did not route in lines-2.
+* gclk insertion delay at SS: 376.4 ps against 350 ps in release 1.1 (route-13), 328.1 ps on lines-3 with the
+  default flow of this plan, which has not yet been released through one ``make signoff``.
+* The ECO's incremental route can stop with ``DRT-1231`` on a pin that the ECO did not touch (lines-3), and the
+  fallback that routes every signal net again then costs 15 more minutes and moves the wires that the trim read.
 * The routed trim with first stages sized (``ECO_TRIM_FIRST_STAGES=1``) sends 64 branch wires back to the router,
   and its repair round's route did not converge beside tail bank 3's SRAM (eco-11).
 * Hold repair after the tree adds about 3,400 buffers, most on scan paths between regions.

@@ -50,9 +50,12 @@ cts: place
 	cmp -s $(FLOW_RESULTS)/4_2_clock_balance.odb $(FLOW_RESULTS)/4_cts.odb || \
 		cp $(FLOW_RESULTS)/4_2_clock_balance.odb $(FLOW_RESULTS)/4_cts.odb
 
-# With CLOCK_LINES=1 the trunk's nets get guides along their lines after the global route,
-# and its database takes the place of the global route's (flow/clock_lines.tcl).
-CLOCK_LINES ?= 0
+# The trunk's nets get guides along their lines after the global route, with the pre-gate
+# stages and the far branches' gates sized and their wires spaced, and that database takes
+# the place of the global route's (flow/clock_lines.tcl). On route-13's global route this
+# took the gclk insertion delay at SS from 376.4 to 328.1 ps (run lines-3). CLOCK_LINES=0
+# builds release 1.1's flow.
+CLOCK_LINES ?= 1
 
 route: cts
 ifeq ($(CLOCK_LINES),1)
