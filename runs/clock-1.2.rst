@@ -167,5 +167,19 @@ Python script, and the coupling from the ECO's SPEF, neither of them kept; the c
 report's (90,023 for route-13), which counts only cells of type CORE. Hold buffers come from the flow's logs
 (``RSZ-0032``); lines-3's ECO and rounds put in 9 slew buffers and no hold buffer.
 
-Not run on lines-3: the rest of sign-off, the scan shift and four-state simulations and the views. It is not a
-release: release 1.2 is one ``make signoff`` on a clean clone with these settings as the default.
+The whole of sign-off then ran on lines-3's ECO result too, after its GDS merge (``signoff run`` at commit
+209f27a, own ``--out``, without ``--record``):
+
+.. code-block:: text
+
+   PASS  grid 7 of 7, ir 2 of 2 (2.23% VDD, 1.65% VSS), power 4 of 4 (79.84 mW), routing 6 of 6, drc 3 of 3,
+         lvs 7 of 7, slack 39 of 39, clocks 13 of 13, electrical 13 of 13, and the other groups
+   FAIL  record       15 of 16 items passed
+         fail setup_slack_ns: 0.028847, recorded as 0.003253 (within 0.0222)
+   SIGNOFF FAIL bergamot_psw (not signed off): 28 passed; failed: record
+
+Every group but ``record`` passed. ``record`` compares the run's figures with runs/signoff.csv, which holds
+route-13's, and lines-3's setup slack is 25.6 ps better than route-13's, beyond the group's tolerance; a release
+run with ``--record`` writes its own figures there. Not run on lines-3: the scan shift and four-state simulations
+and the views. It is not a release: release 1.2 is one ``make signoff`` on a clean clone with these settings as
+the default.

@@ -57,9 +57,9 @@ The block is **not signed off**. Release 1.1 (route-13) has SIGNOFF PASS with 28
 SS, TT and FF and passes the scan shift, four-state and view checks, but the gclk insertion delay at SS misses
 (376.4 against 350 ps), which stands in `signoff/pending`. The main line's default flow now carries release 1.2's
 clock changes; run by hand from route-13's global route (lines-3, runs/clock-1.2.rst) it read 328.1 ps of
-insertion delay and 72.5, 64.3 and 59.8 ps of skew at SS, TT and FF, with sign-off's slack, clocks, electrical,
-corners and parasitics groups passing. Release 1.2, one `make signoff` on a clean clone of the main line, has not
-run yet. The RTL is frozen at commit 4228c9e; the outline (die
+insertion delay and 72.5, 64.3 and 59.8 ps of skew at SS, TT and FF, and a whole `signoff run` on that result
+passed every group but `record`, which compares its figures with release 1.1's (setup slack 28.8 against
+3.3 ps). Release 1.2, one `make signoff` on a clean clone of the main line, has not run yet. The RTL is frozen at commit 4228c9e; the outline (die
 289.062 x 181.440 um, north-east notch 114.750 x 80.730 um) is fixed with it.
 
 Since release 1.0 the main line has changed in these ways:
