@@ -126,8 +126,9 @@ Open (each stands in `signoff/pending` where it is a limit):
   fallback that routes every signal net again moved the latest pin 8.1 ps above the trim's view;
 - the min Liberty libraries (`flow/views_min.py`) move each late clock-to-output table to the early arrival at
   the port's own load and keep the late path's load slope and transitions; they are checked against flat timing in
-  `func` at SS, FF and TT (TT on route-13's views only), not in `shift`, where OpenSTA stops the gated clocks once
-  `scan_en` is constant;
+  `func` at SS, FF and TT (TT on route-13's views only), not in `shift`: a trial of the check on route-13's shift
+  views at SS (run by hand) passed 39 of 46, and the flat side found no path from three record inputs and read
+  `bin_rec0[95]` hold 50 ps away from the view, which has not been traced;
 - the ECO route's second pass has run once, in eco-11, where it did not clear the 88 violations west of tail bank
   3's SRAM; a repair round whose route fails keeps the route before it;
 - with `scan_en` constant, plain OpenSTA stops every clock behind the regional gates (the kit's ICG gives
