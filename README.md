@@ -123,7 +123,9 @@ Open (each stands in `signoff/pending` where it is a limit):
   and the far branches' gates sized and their wires spaced, and is now the default flow. Release 1.2, one
   `make signoff` on a clean clone with it, has not run, so the row stays;
 - the ECO's incremental route stopped with `DRT-1231` on lines-3 on a pin that the ECO had not touched, and the
-  fallback that routes every signal net again moved the latest pin 8.1 ps above the trim's view;
+  fallback that routes every signal net again moved the latest pin 8.1 ps above the trim's view; a trial that
+  releases that pin's net and routes again got past the pin but kept one violation from its third pass on, and is
+  not in the flow (runs/clock-1.2.rst);
 - the min Liberty libraries (`flow/views_min.py`) move each late clock-to-output table to the early arrival at
   the port's own load and keep the late path's load slope and transitions; they are checked against flat timing in
   `func` at SS, FF and TT (TT on route-13's views only), not in `shift`: a trial of the check on route-13's shift
