@@ -51,12 +51,46 @@ if {$open == 0} {
 
   # DETAILED ROUTE
   # The flow's own arguments (scripts/detail_route.tcl of the flow)
+  # The router can stop at once with DRT-1231 on a pin that the ECO did not touch, where
+  # the kept wires leave it no access point (lines-3: the SE pin of a seal queue register,
+  # with no cell within 2 um moved or changed). The net of each such pin then loses its
+  # wires, takes back its global route, and the route starts again, three times at most.
+  # On lines-3's repaired database one net was released and the route ended clean in
+  # 34 minutes, where make's fallback, which routes every signal net again, took 50.
   set start [clock seconds]
-  if {[catch {
-    detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/7_eco_maze.log \
-      -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
-  } message]} {
-    utl::error FLW 955 "the ECO's detailed route stopped: $message"
+  set route_log $::env(RESULTS_DIR)/7_eco_route_messages.log
+  set route [list detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/7_eco_maze.log -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1]
+  for {set try 1} {1} {incr try} {
+    if {![catch { tee -file $route_log $route } message]} break
+    set channel [open $route_log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    if {$try > 3 || ![llength $pins]} {
+      utl::error FLW 955 "the ECO's detailed route stopped: $message"
+    }
+    set routed_db [odb::dbDatabase_create]
+    odb::read_db $routed_db $::env(RESULTS_DIR)/$repaired
+    set routed_block [[$routed_db getChip] getBlock]
+    set released {}
+    foreach {match pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        utl::error FLW 978 "ECO route: no instance for the pin $pin of DRT-1231"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      if {$net eq "NULL" || [$net getName] in $released} continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      if {[copy_guides $net [$routed_block findNet [$net getName]]] == 0} {
+        utl::error FLW 979 "ECO route: net [$net getName] has no global route to route it again"
+      }
+      lappend released [$net getName]
+    }
+    odb::dbDatabase_destroy $routed_db
+    utl::warn FLW 976 "ECO route: DRT-1231 on [expr {[llength $pins] / 2}] pins, their nets routed again: $released"
   }
   if {![design_is_routed]} {
     utl::error FLW 952 "the ECO's detailed route left nets unrouted"
