@@ -747,8 +747,9 @@ Open points
 
 * gclk insertion delay at SS: 376.4 ps against 350 ps in release 1.1 (route-13), 328.1 ps on lines-3 with the
   default flow of this plan, which has not yet been released through one ``make signoff``.
-* The ECO's incremental route can stop with ``DRT-1231`` on a pin that the ECO did not touch (lines-3), and the
-  fallback that routes every signal net again then costs 15 more minutes and moves the wires that the trim read.
+* The ECO's incremental route can stop with ``DRT-1231`` on a pin that the ECO did not touch (lines-3). The route
+  now releases that pin's net and starts again, which routed lines-3's repaired database clean in 34.2 minutes
+  (324.2 ps at SS); it has run once, by hand, and the repair rounds have not run after it.
 * The routed trim with first stages sized (``ECO_TRIM_FIRST_STAGES=1``) sends 64 branch wires back to the router,
   and its repair round's route did not converge beside tail bank 3's SRAM (eco-11).
 * Hold repair after the tree adds about 3,400 buffers, most on scan paths between regions.

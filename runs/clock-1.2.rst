@@ -98,27 +98,35 @@ the far branch wires carry 4 to 8 fF of coupling where lines-1's had 13 to 17 fF
 local tree of ``tail_2_head_4_end``, whose root drives a 69 um wire in 25.4 ps with 84 ps of slew at its end,
 and the 8 ps that the fallback route added after the trim.
 
-The ECO route past DRT-1231: a trial
-------------------------------------
+The ECO route past DRT-1231
+---------------------------
 
-A handler in the ECO route session was tried on lines-3's repaired database (``7_1_eco_repair.odb``, copied to a
-scratch folder), 8 threads, with nothing else running: on ``DRT-1231`` it reads the pin from the router's
-messages (OpenROAD's ``tee -file``), destroys that pin's net's wires, gives the net back its global route from
-the repaired database and starts the route again.
+A handler in the ECO route session was then tried on lines-3's repaired database (``7_1_eco_repair.odb``, copied
+to a scratch folder), 8 threads, with nothing else running: on ``DRT-1231`` it reads the pin from the router's
+messages (OpenROAD's ``tee -file``), destroys the wires of that pin's net, gives the net back its global route
+from the repaired database and starts the route again, three times at most.
 
 .. code-block:: text
 
    [ERROR DRT-1231] Pin u_burst_builder.u_seal_queue.bank0\[9\]\[70\]$_DFFE_PP_/SE does not have access point
    [WARNING FLW-0976] ECO route: DRT-1231 on 1 pins, their nets routed again: net11091
    [INFO DRT-0199]   Number of violations = 773.        (first pass, 22 min)
-   [INFO DRT-0199]   Number of violations = 1.          (passes 3 to 5)
+   [INFO DRT-0199]   Number of violations = 1.          (passes 3 to 14)
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0956] ECO route: 0 violations after 34.2 min                          (32.1 GB)
 
-The route went past the pin this time, so releasing the one net is enough to restore its access. But its first
-pass took 22 minutes, against 2 minutes in the route that stopped, and one violation stayed from the third pass
-on. The first test stopped at the fifth pass, because the DRC report path was not substituted in the command
-given to ``tee``; the second, with that fixed, had not finished when this record was written. The handler is
-not in the flow: without it the fallback route is 50 minutes with a known result, with it the ECO route could
-take an hour and then fall back all the same. Its cost and the clock it would give stay open.
+   measure_clocks.tcl on that route (before any repair round)
+   SS     gclk   extracted    14288          324.2       69.5        14.6      97.5
+   TT     gclk   extracted    14288          258.8       60.6        10.1      97.5
+   FF     gclk   extracted    14288          224.6       56.3         7.8      97.5
+   measure_clocks: limits 350 ps insertion, 80 ps skew, 30 ps gate spread, 85% gated; all met
+
+Releasing the one net restored the pin's access, and the incremental route kept every other wire, so the clock
+came 3.9 ps closer to the trim's view than after the fallback and the route took 16 minutes less. A first test
+had stopped at the fifth pass, because the DRC report path was not substituted in the command given to ``tee``;
+the figures above are from the second. The handler is in ``flow/eco_route.tcl`` since commit d839dfe; the
+repair rounds did not run on this route, and make still falls back to routing every signal net again when the
+handler's three tries fail.
 
 Before and after
 ----------------

@@ -90,7 +90,10 @@ Since release 1.0 the main line has changed in these ways:
   stand in the flow behind `CLOCK_TREE_FAR_BRANCHES=1`, off by default.
 - The ECO's fallback route (`ECO_ROUTE_ALL=1`) keeps the trunk's wires (review F6). Its first use was on lines-3,
   where the incremental route stopped with `DRT-1231` on a pin that the ECO had not touched: every signal net but
-  the trunk's 120 routed with 0 violations in 50.3 minutes.
+  the trunk's 120 routed with 0 violations in 50.3 minutes, and the latest pin came 8.1 ps above the trim's view.
+  Since d839dfe the ECO route releases the net of such a pin and routes again first; on lines-3's repaired
+  database that routed clean in 34.2 minutes and read 324.2 ps of gclk insertion delay at SS before the repair
+  rounds (runs/clock-1.2.rst).
 
 Closed:
 - specification, interface, integration notes, trunk plan, floorplan, clocking and pipeline notes, and the
@@ -122,10 +125,8 @@ Open (each stands in `signoff/pending` where it is a limit):
   the sixth, lines-3 (runs/clock-1.2.rst), read 328.1 ps on route-13's global route with the root mux and buffer
   and the far branches' gates sized and their wires spaced, and is now the default flow. Release 1.2, one
   `make signoff` on a clean clone with it, has not run, so the row stays;
-- the ECO's incremental route stopped with `DRT-1231` on lines-3 on a pin that the ECO had not touched, and the
-  fallback that routes every signal net again moved the latest pin 8.1 ps above the trim's view; a trial that
-  releases that pin's net and routes again got past the pin but kept one violation from its third pass on, and is
-  not in the flow (runs/clock-1.2.rst);
+- the ECO route's handler for `DRT-1231` (d839dfe) has run once, by hand on lines-3's repaired database, where
+  it routed clean in 34.2 minutes and read 324.2 ps; the repair rounds have not run after it;
 - the min Liberty libraries (`flow/views_min.py`) move each late clock-to-output table to the early arrival at
   the port's own load and keep the late path's load slope and transitions; they are checked against flat timing in
   `func` at SS, FF and TT (TT on route-13's views only), not in `shift`: a trial of the check on route-13's shift
