@@ -606,8 +606,8 @@ first taken out, and the trim aims every branch at the highest floor). The lates
 
    * - stage
      - cell
-     - cell
-     - wire
+     - cell delay
+     - wire delay
      - arrival
    * - root mux ``u_gclk_mux.u_mux``
      - AO22x2, LVT
