@@ -238,17 +238,17 @@ views:
 	done; test -z "$$missing"
 
 # HAND-OFF VIEW CHECKS
-# The LEF and GDS are read back against the floorplan, and the functional Liberty views
+# The LEF and GDS are read back against the floorplan, and the Liberty views of both modes
 # are timed in a wrapper against the routed database with its SPEF at SS, FF and TT, the
-# max library for setup and the min library for hold. The shift views are not timed this
-# way, because the wrapper's flat side reads the functional constraints only. Every check
-# runs even when one fails.
+# max library for setup and the min library for hold. In shift both sides leave scan_en
+# free, as the shift views are written, because OpenSTA passes no clock through the kit's
+# ICG with SE held at 1. Every check runs even when one fails.
 VIEWS_CHECK_DIR ?= build/views_check
 VIEWS_CHECK_CORNERS = slow fast typical
 CHECK_VIEWS = $(LAYOUT_PYTHON) scripts/check_views.py $(VIEWS_DIR) $(FLOW_WORK)/floorplan.mk
-CHECK_LIBERTY = $(PYTHON) scripts/check_liberty.py $(VIEWS_DIR)/bergamot_psw_func_$(1).lib \
-	$(VIEWS_DIR)/bergamot_psw_func_$(1)_min.lib $(VIEWS_DIR)/bergamot_psw_func_$(1).sdc \
-	$(VIEWS_ODB) $(VIEWS_DIR)/bergamot_psw.spef --corner $(1)
+CHECK_LIBERTY = $(PYTHON) scripts/check_liberty.py $(VIEWS_DIR)/bergamot_psw_$(2)_$(1).lib \
+	$(VIEWS_DIR)/bergamot_psw_$(2)_$(1)_min.lib $(VIEWS_DIR)/bergamot_psw_$(2)_$(1).sdc \
+	$(VIEWS_ODB) $(VIEWS_DIR)/bergamot_psw.spef --corner $(1) $(if $(filter shift,$(2)),--free scan_en)
 
 .PHONY: views-check views-case
 
@@ -256,17 +256,19 @@ views-check:
 	status=0; \
 	$(CHECK_VIEWS) --out $(VIEWS_CHECK_DIR)/views || status=1; \
 	for corner in $(VIEWS_CHECK_CORNERS); do \
-		$(call CHECK_LIBERTY,$${corner}) --out $(VIEWS_CHECK_DIR)/liberty_$$corner || status=1; \
+		$(call CHECK_LIBERTY,$${corner},func) --out $(VIEWS_CHECK_DIR)/liberty_$$corner || status=1; \
+		$(call CHECK_LIBERTY,$${corner},shift) --out $(VIEWS_CHECK_DIR)/liberty_shift_$$corner || status=1; \
 	done; \
 	exit $$status
 
 # Each check must fail on the bad input that it makes itself, at the item that the fault
-# breaks, with its own summary and status 1. The Liberty faults are timed at SS. The min
+# breaks, with its own summary and status 1. The Liberty faults are timed at SS, one of them
+# on the shift view as well (shift-late-hold). The min
 # library's generator must refuse arrivals that do not give the max library's tables,
 # here with bin_ready's late rise 10 ps after the SS session's.
 VIEWS_CASES = views:north-pin:'^FAIL lef pin sides' views:notch-obstruction:'^FAIL lef notch free' \
 	liberty:remove:'^FAIL +bin_valid\[0\] +setup' liberty:scale:'^FAIL +bin_ready +setup' \
-	liberty:late-hold:'^FAIL +bin_ready +hold'
+	liberty:late-hold:'^FAIL +bin_ready +hold' liberty:shift-late-hold:'^FAIL +bin_ready +hold'
 
 views-case:
 	mkdir -p $(VIEWS_CHECK_DIR)/case
@@ -275,8 +277,10 @@ views-case:
 		log=$(VIEWS_CHECK_DIR)/case/$$fault.log; \
 		if test $$check = views; then \
 			$(CHECK_VIEWS) --out $(VIEWS_CHECK_DIR)/case/$$fault --fault $$fault > $$log 2>&1; status=$$?; \
+		elif test $$fault = shift-late-hold; then \
+			$(call CHECK_LIBERTY,slow,shift) --out $(VIEWS_CHECK_DIR)/case/$$fault --fault late-hold > $$log 2>&1; status=$$?; \
 		else \
-			$(call CHECK_LIBERTY,slow) --out $(VIEWS_CHECK_DIR)/case/$$fault --fault $$fault > $$log 2>&1; status=$$?; \
+			$(call CHECK_LIBERTY,slow,func) --out $(VIEWS_CHECK_DIR)/case/$$fault --fault $$fault > $$log 2>&1; status=$$?; \
 		fi; \
 		cat $$log; \
 		grep -qE "$$expected" $$log && grep -qE "^check_$$check: [0-9]+ passed, [1-9][0-9]* failed" $$log \

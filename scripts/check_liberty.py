@@ -140,8 +140,9 @@ def wrapper(text):
 
 
 # SESSIONS
-def constraints(path):
-    lines = [line for line in Path(path).read_text().splitlines() if line.startswith(SDC_COMMANDS)]
+def constraints(path, free):
+    lines = [line for line in Path(path).read_text().splitlines() if line.startswith(SDC_COMMANDS)
+             and not any(line.startswith("set_case_analysis") and line.endswith(f"{{{port}}}]") for port in free)]
     if any("reference_pin" in line for line in lines) or not any(line.startswith("set_input_delay") for line in lines):
         raise Failure(f"{path} has no plain port budgets")
     return "\n".join(lines + [CLOCK_GROUPS])
@@ -176,6 +177,8 @@ def main():
     parser.add_argument("--corner", choices=sorted(KIT_CORNERS), required=True)
     parser.add_argument("--out", default="build/views_check/liberty")
     parser.add_argument("--fault", choices=sorted(FAULTS))
+    parser.add_argument("--free", action="append", default=[], metavar="PORT",
+                        help="a port whose case analysis both sides leave out, as the view was written")
     arguments = parser.parse_args()
     out = Path(arguments.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
@@ -195,7 +198,7 @@ def main():
         early_model.write_text(early)
         (out / "wrapper.v").write_text(wrapper(text))
 
-        budgets = constraints(arguments.sdc)
+        budgets = constraints(arguments.sdc, arguments.free)
         flat = run_session("flat", "openroad", "\n".join(
             ["set_thread_count 4"] + [f"read_liberty {path}" for path in kit_libraries(arguments.corner)]
             + [f"read_db {Path(arguments.database).resolve()}", f"read_spef {Path(arguments.spef).resolve()}",
