@@ -403,24 +403,33 @@ View checks
   notch free of shapes and the L obstructed on M1 to M8, the GDS top cell, outline, layers (all in the kit's layer
   table, and the metal, via, pin and label layers present), a label for every pin, the macro instances and the notch
   empty above the abstract's edge.
-- ``scripts/check_liberty.py`` instances the functional model in a wrapper netlist and times it in OpenSTA, with
-  the max library read for setup and the min library for hold. It times the routed database flat in OpenROAD with
-  the SPEF, both with the port budgets of ``bergamot_psw_func_<corner>.sdc`` and without derates, at SS, FF and TT.
-  Each path's slack must agree within 5 ps. The flat run is repeated with the sign-off derates for reference.
+- ``scripts/check_liberty.py`` instances a model in a wrapper netlist and times it in OpenSTA, with the max
+  library read for setup and the min library for hold. It times the routed database flat in OpenROAD with the
+  SPEF, both with the port budgets of ``bergamot_psw_<mode>_<corner>.sdc`` and without derates, in both modes at
+  SS, FF and TT. Each path's slack must agree within 5 ps. The flat run is repeated with the sign-off derates for
+  reference.
 
-The shift models are not checked against flat timing, because OpenSTA stops the gated clocks once ``scan_en`` is
-constant (above). The TT pair was added after release 1.1; on route-13's views (``scripts/check_liberty.py`` at
-commit ea18b12, run by hand) it passed 46 of 46, the outputs within 2.4 ps (setup) and 2.3 ps (hold) of flat
-timing.
+In shift both sides leave ``scan_en`` free, as the shift model is written (above), so the check compares the
+model with flat timing of the same paths. The shift model therefore also holds the ``scan_clk`` arcs of the
+functional D pins, which only makes it stricter than shift mode itself. With ``scan_en`` held at 1 on the flat
+side, a trial on route-13's shift views at SS found no flat path from ``bin_rec0[0]``, ``bin_rec1[93]`` and
+``bin_rec1[0]`` and read ``bin_rec0[95]`` hold 50.2 ps better than the model, as expected with the scan flops'
+D pins deselected and no clock passed behind the regional gates; the path it read was not traced. With ``scan_en`` free on both sides, route-13's shift views passed
+46 of 46 at SS, FF and TT (``make views-check`` at commit 2a7f0b2, run by hand on that release's build).
+The TT pair of the functional views was added after release 1.1; on route-13's views
+(``scripts/check_liberty.py`` at commit ea18b12, run by hand) it passed 46 of 46, the outputs within 2.4 ps
+(setup) and 2.3 ps (hold) of flat timing.
 
 ``make views-case`` runs each check on a broken input that it makes itself and expects its failing item and
 status 1: a LEF with ``gclk`` moved to the north edge, a LEF with an M3 obstruction in the notch, a max library
 with the setup arc of ``bin_valid[0]`` removed, one with the clock-to-output delays of ``bin_ready`` scaled by
-1.25, and a min library that holds the late clock-to-output delays of ``bin_ready``, all timed at SS. It also
+1.25, and a min library that holds the late clock-to-output delays of ``bin_ready``, in the functional model and again in
+the shift model, all timed at SS. It also
 gives ``flow/views_min.py`` arrivals with the late rise of ``bin_ready`` 10 ps after the session's, which the
-generator must refuse, because they no longer give the max library's table at the port's own load. All six
+generator must refuse, because they no longer give the max library's table at the port's own load. The first six
 failed as expected on route-11's ECO database (``make views-case`` at commit c967c9d), the min library with
-the late delays at ``bin_ready`` hold by +95.7 ps.
+the late delays at ``bin_ready`` hold by +95.7 ps, and the shift case failed at ``bin_ready`` hold by +95.8 ps on
+route-13's views (``make views-case`` at commit 2a7f0b2, run by hand).
 
 On route-11's ECO database (``make views`` and ``make views-check`` at commit c967c9d), the read-back passed
 all 13 items, and the Liberty check passed 46 of 46 at SS and 46 of 46 at FF. At the inputs, setup and hold

@@ -128,10 +128,10 @@ Open (each stands in `signoff/pending` where it is a limit):
 - the ECO route's handler for `DRT-1231` (d839dfe) has run once, by hand on lines-3's repaired database, where
   it routed clean in 34.2 minutes and read 324.2 ps; the repair rounds have not run after it;
 - the min Liberty libraries (`flow/views_min.py`) move each late clock-to-output table to the early arrival at
-  the port's own load and keep the late path's load slope and transitions; they are checked against flat timing in
-  `func` at SS, FF and TT (TT on route-13's views only), not in `shift`: a trial of the check on route-13's shift
-  views at SS (run by hand) passed 39 of 46, and the flat side found no path from three record inputs and read
-  `bin_rec0[95]` hold 50 ps away from the view, which has not been traced;
+  the port's own load and keep the late path's load slope and transitions; the shift views are written and
+  checked with `scan_en` free (since 2a7f0b2 `make views-check` times them too: route-13's passed 46 of 46 at SS,
+  FF and TT, run by hand), so they also carry the functional D pins' `scan_clk` arcs and are stricter than shift
+  mode itself;
 - the ECO route's second pass has run once, in eco-11, where it did not clear the 88 violations west of tail bank
   3's SRAM; a repair round whose route fails keeps the route before it;
 - with `scan_en` constant, plain OpenSTA stops every clock behind the regional gates (the kit's ICG gives
