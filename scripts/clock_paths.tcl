@@ -9,37 +9,18 @@
 #   PATHS_BOX       x0 y0 x1 y1 in microns, for the layer table (default: the tail corner,
 #                   from the FIFO register files to tail bank 1's SRAM)
 source [file join [file dirname [info script]] .. flow clock_branches.tcl]
+source [file join [file dirname [info script]] clock_session.tcl]
 
 set corner [expr {[info exists ::env(PATHS_CORNER)] ? $::env(PATHS_CORNER) : "SS"}]
 set library_set [dict get {SS WC TT TC FF BC} $corner]
-foreach lib [concat $::env(${library_set}_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
-  read_liberty $lib
-}
-read_db $::env(PATHS_ODB)
-set block [ord::get_db_block]
+set block [load_clock_session $::env(PATHS_ODB) $library_set]
+set routed [design_is_routed $block]
 
-set ::SIGNOFF_MODE func
-set ::clock_tree_built 1
-read_sdc $::env(PROJECT_ROOT)/constraints/bergamot_psw.sdc
-set_propagated_clock [all_clocks]
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
-
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { set routed 1; break }
-}
 if {[info exists ::env(PATHS_SPEF)]} {
   read_spef $::env(PATHS_SPEF)
   set parasitics "spef [file tail $::env(PATHS_SPEF)]"
 } elseif {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef [file tempfile spef_name clock_paths.spef]
-  close $spef
-  write_spef $spef_name
-  read_spef $spef_name
-  file delete $spef_name
+  extract_routed
   set parasitics extracted
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl

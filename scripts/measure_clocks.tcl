@@ -21,6 +21,7 @@ proc is_mux {master} {
 }
 
 source [file join [file dirname [info script]] .. flow clock_branches.tcl]
+source [file join [file dirname [info script]] clock_session.tcl]
 
 
 proc pin_of {iterm} {
@@ -80,34 +81,12 @@ proc common_point {port} {
 }
 
 proc measure_corner {corner library_set} {
-  foreach lib [concat $::env(${library_set}_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
-    read_liberty $lib
-  }
-  read_db $::env(MEASURE_ODB)
-  set block [ord::get_db_block]
-
-  # Functional mode with the tree built, and the 5% derates whatever the constraints say
-  set ::SIGNOFF_MODE func
-  set ::clock_tree_built 1
-  read_sdc $::env(PROJECT_ROOT)/constraints/bergamot_psw.sdc
-  set_propagated_clock [all_clocks]
-  set_timing_derate -early 0.95
-  set_timing_derate -late 1.05
+  set block [load_clock_session $::env(MEASURE_ODB) $library_set]
 
   # A routed database is extracted. Before routing, nets above the leaves of the clock
   # tree are estimated on M5 and M6, where the router is told to put them.
-  set routed 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { set routed 1; break }
-  }
-  if {$routed} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef [file tempfile spef_name measure_clocks.spef]
-    close $spef
-    write_spef $spef_name
-    read_spef $spef_name
-    file delete $spef_name
+  if {[design_is_routed $block]} {
+    extract_routed
     set parasitics extracted
   } elseif {[info exists ::env(MEASURE_PARASITICS)] && $::env(MEASURE_PARASITICS) eq "global_route"} {
     # A globally routed database, estimated on the layers of its global routes

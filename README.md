@@ -138,9 +138,7 @@ Open (each stands in `signoff/pending` where it is a limit):
   `GCLK` the function `(!VDD) + (VSS)`); the shift views are written with `scan_en` free;
 - the four-state simulation runs on a rewritten copy of the RTL, because Icarus 13 cannot read some of it;
 - mutant 23 survives as a listed miss (tb/README);
-- the packer's two slot paths (`rtl/psw_packer.sv`) repeat each other, and `scripts/clock_paths.tcl` loads and
-  extracts the design in the same lines as `scripts/measure_clocks.tcl`, which was kept unchanged as the judge of
-  the clock attempts.
+- the packer's two slot paths (`rtl/psw_packer.sv`) repeat each other (the RTL is frozen).
 
 ## Release 1.0
 
