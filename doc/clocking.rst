@@ -742,14 +742,18 @@ electrical, corners and parasitics passed, output hold in shift included. The me
 above the trim's view, because the ECO's incremental route stopped with ``DRT-1231`` on a pin that the ECO had
 not touched and make's fallback routed every signal net again. ``CLOCK_LINES`` is on by default since then.
 
+Release 1.2 (run route-14, ``make signoff`` on a clean clone of commit abe2364) built this flow from synthesis.
+Its routed trim gave lines-3's figures, its ECO route met the same ``DRT-1231`` and routed clean through the
+handler in 35.1 minutes, and the first repair round found nothing to change in either mode. It measured 324.2 ps
+of insertion delay at SS (258.8 at TT, 224.6 at FF), skew of 69.5, 60.6 and 56.3 ps, and gate outputs within
+14.6 ps, with SIGNOFF PASS (runs/route-14.rst).
+
 Open points
 -----------
 
-* gclk insertion delay at SS: 376.4 ps against 350 ps in release 1.1 (route-13), 328.1 ps on lines-3 with the
-  default flow of this plan, which has not yet been released through one ``make signoff``.
-* The ECO's incremental route can stop with ``DRT-1231`` on a pin that the ECO did not touch (lines-3). The route
-  now releases that pin's net and starts again, which routed lines-3's repaired database clean in 34.2 minutes
-  (324.2 ps at SS); it has run once, by hand, and the repair rounds have not run after it.
+* The ECO's incremental route can stop with ``DRT-1231`` on a pin that the ECO did not touch (lines-3 and
+  route-14, the same seal queue pin). The route then releases that pin's net and starts again; in route-14 that
+  routed clean in 35.1 minutes, and the repair round after it found nothing to change.
 * The routed trim with first stages sized (``ECO_TRIM_FIRST_STAGES=1``) sends 64 branch wires back to the router,
   and its repair round's route did not converge beside tail bank 3's SRAM (eco-11).
 * Hold repair after the tree adds about 3,400 buffers, most on scan paths between regions.

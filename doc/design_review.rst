@@ -98,7 +98,9 @@ First review
        420.3 ps and 154.3 ps with extracted parasitics, both over the limits; run cts-5 (regions cut to fit
        80 um): 368.3 ps and 103.2 ps, and routed in route-6: 417.7 ps and 145.2 ps, both over the limits
        (runs/route-6.rst); run cts-11 (split leaves): 341.3 ps and 70.5 ps on the tree, and routed after the
-       ECO in route-9: 391.8 ps and 130.5 ps, both over the limits (runs/route-9.rst); the finding stays open
+       ECO in route-9: 391.8 ps and 130.5 ps, both over the limits (runs/route-9.rst); release 1.2, run
+       route-14 (clock lines, routed trim): 324.2 ps and 69.5 ps at SS, extracted, within the limits
+       (runs/route-14.rst)
    * - R12
      - The input arrives at 725 ps, the gate's early clock at 57 ps and the ICG enable setup is 52 ps, leaving
        about 340 ps for the enable cone.
@@ -220,7 +222,7 @@ specification by a reviewer who had no part in them, and L3 to L6 are that revie
        the common point.
      - medium
      - Leaves sized for their loads and level buffers at the centre of theirs (cts-15: 379.8 ps and 108.7 ps);
-       R11 stays open.
+       R11 stayed open until release 1.2 (route-14).
      - ``scripts/measure_clocks.tcl`` with ``MEASURE_PARASITICS=global_route``
 
 Review of the release 1.1 distribution

@@ -414,8 +414,10 @@ model with flat timing of the same paths. The shift model therefore also holds t
 functional D pins, which only makes it stricter than shift mode itself. With ``scan_en`` held at 1 on the flat
 side, a trial on route-13's shift views at SS found no flat path from ``bin_rec0[0]``, ``bin_rec1[93]`` and
 ``bin_rec1[0]`` and read ``bin_rec0[95]`` hold 50.2 ps better than the model, as expected with the scan flops'
-D pins deselected and no clock passed behind the regional gates; the path it read was not traced. With ``scan_en`` free on both sides, route-13's shift views passed
-46 of 46 at SS, FF and TT (``make views-check`` at commit 2a7f0b2, run by hand on that release's build).
+D pins deselected and no clock passed behind the regional gates; the path it read was not traced. With
+``scan_en`` free on both sides, route-13's shift views passed 46 of 46 at SS, FF and TT (``make views-check`` at
+commit 2a7f0b2, run by hand on that release's build), and so did route-14's (release 1.2), the outputs within
+2.8 ps (setup) and 2.6 ps (hold) of flat timing, as its functional views.
 The TT pair of the functional views was added after release 1.1; on route-13's views
 (``scripts/check_liberty.py`` at commit ea18b12, run by hand) it passed 46 of 46, the outputs within 2.4 ps
 (setup) and 2.3 ps (hold) of flat timing.
@@ -429,7 +431,7 @@ gives ``flow/views_min.py`` arrivals with the late rise of ``bin_ready`` 10 ps a
 generator must refuse, because they no longer give the max library's table at the port's own load. The first six
 failed as expected on route-11's ECO database (``make views-case`` at commit c967c9d), the min library with
 the late delays at ``bin_ready`` hold by +95.7 ps, and the shift case failed at ``bin_ready`` hold by +95.8 ps on
-route-13's views (``make views-case`` at commit 2a7f0b2, run by hand).
+route-13's views (``make views-case`` at commit 2a7f0b2, run by hand) and by +92.2 ps on route-14's.
 
 On route-11's ECO database (``make views`` and ``make views-check`` at commit c967c9d), the read-back passed
 all 13 items, and the Liberty check passed 46 of 46 at SS and 46 of 46 at FF. At the inputs, setup and hold

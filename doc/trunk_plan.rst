@@ -8,8 +8,8 @@ reasons and the runs behind each choice.
 Distribution
 ------------
 
-``gclk`` enters at the middle of the west edge. Its root mux (an AO22x2, which selects ``scan_clk`` in shift
-mode) stands on the first free sites of the pin's row with a BUFx24 root buffer beside it. The root buffer drives
+``gclk`` enters at the middle of the west edge. Its root mux (an SLVT AO22x2, which selects ``scan_clk`` in shift
+mode) stands on the first free sites of the pin's row with a BUFx12f root buffer beside it. The root buffer drives
 about 100 um of trunk east to the gate column, where one BUFx16f drives the eleven regional gates and the two
 free-running heads. The gate column stands 101 um from the west edge, centred on the pin's row: the centroid of
 the L lies at 125 um, and ``cg_in`` must stay within about 100 um of the binner pins, because its enable comes
@@ -45,9 +45,12 @@ Each gate drives one head beside it for each part of its region (a region whose 
 registers. A branch longer than 100 um gets BUFx16f repeaters at most 100 um apart. Below each branch end the
 clock tree tool builds a local tree of BUFx16f levels and leaves of BUFx8 to BUFx16f, each leaf within 20 um of
 its registers and on one side of each macro. Each SRAM and register-file clock pin has a branch of its own ending in a buffer beside the pin.
-The gates are sized for their loads, so that their outputs arrive together, and every branch is trimmed twice,
-on placement estimates and again on a global route of the whole design, to the middle of the latest branch.
-Clock nets above the leaves route on M5 to M7 at the default width, the leaves on M2 and M3.
+The gates are sized for their loads, so that their outputs arrive together (ICGx5 for ``cg_tail[2]`` and
+``cg_tail[3]``, whose branches are the longest), and every branch is trimmed three times to the middle of the
+latest branch: on placement estimates, on a global route of the whole design, and on the extracted routed wires
+in the post-route ECO. The trunk nets are routed along their own lines on M6 and M7 at the default width, and the
+wires before the gates and those of the six far branches keep a free track on each side. The local trees route
+on M5 to M7 above the leaves, the leaves on M2 and M3.
 
 ``fclk`` enters on the south edge beside the FIFO, through its own root mux, and drives two register heads and a
 branch to each register file's ``rclk``. ``scan_clk`` enters on the west edge beside ``gclk`` and reaches the
@@ -56,16 +59,16 @@ branch to each register file's ``rclk``. ``scan_clk`` enters on the west edge be
 Measured arrivals
 -----------------
 
-The figures below are from run route-13, release 1.1 (``make signoff`` at commit 1acc7af). They are the late arrivals with the 5% derates at each corner, from
-``scripts/measure_clocks.tcl`` on the routed and extracted database, functional mode. The table is written by
-that script (``MEASURE_TABLE``) and is not edited by hand.
+The figures below are from run route-14, release 1.2 (``make signoff`` at commit abe2364). They are the late
+arrivals with the 5% derates at each corner, from ``scripts/measure_clocks.tcl`` on the routed and extracted
+database, functional mode. The table is written by that script (``MEASURE_TABLE``) and is not edited by hand.
 
 .. include:: trunk_plan_table.rst
 
-The gate outputs meet their 30 ps spread at every corner, and fclk meets its limits. gclk meets its skew limit at
-SS, TT and FF (68.6, 63.9 and 62.4 ps) and misses its insertion delay at SS (376.4 against 350 ps; 402.1 ps on
-route-11). The latest registers are in the context and tail banks' local trees, whose branches run from the gate
-column over the tail SRAMs. The insertion delay stands open in the block's pending list.
+The gate outputs meet their 30 ps spread at every corner (14.6 ps at SS), and fclk meets its limits (163.2 and
+32.9 ps at SS). gclk meets its insertion delay at SS (324.2 against 350 ps; 376.4 ps in release 1.1) and its
+skew at SS, TT and FF (69.5, 60.6 and 56.3 ps). The latest registers are in the tail banks' local trees, whose
+branches run from the gate column over the tail SRAMs.
 
 The top must assume the insertion delays of the table at each corner; the Liberty views of the block carry the
 same arrivals as clock-tree-path arcs.

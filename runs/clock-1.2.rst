@@ -212,4 +212,4 @@ Every group but ``record`` passed. ``record`` compares the run's figures with ru
 route-13's, and lines-3's setup slack is 25.6 ps better than route-13's, beyond the group's tolerance; a release
 run with ``--record`` writes its own figures there. Not run on lines-3: the scan shift and four-state simulations
 and the views. It is not a release: release 1.2 is one ``make signoff`` on a clean clone with these settings as
-the default.
+the default, run route-14 (runs/route-14.rst), which measured 324.2 ps at SS with SIGNOFF PASS.
