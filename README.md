@@ -135,6 +135,8 @@ release 1.2's plan (doc/clocking.rst), which take the gclk insertion delay at SS
 the skew at 69.5, 60.6 and 56.3 ps at SS, TT and FF, the shift hold repair in the ECO's rounds, and the ECO
 route's `DRT-1231` handler, which route-14 needed once. The views of the release are built by `make views` from
 the ECO variant's database (doc/integration.rst, Hand-off views); the trunk plan is doc/trunk_plan.rst.
+Commit abe2364 still lists `gclk_insertion` in `signoff/pending` with release 1.1's figure; the row was removed
+after the run (fe123fd), because the measurement passed.
 
 ## Release 1.1
 
