@@ -83,6 +83,15 @@ Sign-off
             hold_slack_ns=0.006106 timed_endpoints=62374 exceptions=12 excepted_endpoints=202 max_delays_ns=2.539
    SIGNOFF PASS bergamot_psw: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+After the ``gclk_insertion`` row was taken out of ``signoff/pending``, ``signoff run --release`` at commit
+965d6d0, whose sign-off configuration and limits are abe2364's, ran on this run's build with its own ``--out``
+(nothing may be open under ``--release``):
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS bergamot_psw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The static IR drop is 2.23% on VDD and 1.65% on VSS (``ir/VDD.log``, ``ir/VSS.log``), against 3%.
 ``runs/signoff.csv`` now holds this run's figures (written by ``--record``).
 
