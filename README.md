@@ -178,7 +178,7 @@ runs, three jobs at a time: the flow through placement with its checks (`make ci
 on the placed database, a lint of the RTL, the reference model's tests, `signoff run --only lock,design,bench`
 (which also compares the sign-off limits with their locked copy), the write-side unit bench, the assertion bench
 (Verilator with `--assert`), the four-state simulation, mutants and coverage. CI runs `.ci/run`, which installs
-pytest and calls `make test`; on a clean clone with an empty HOME it passed in 11 minutes at commit 9d335ef.
+pytest and calls `make test`; on a clean clone with an empty HOME it passed in 13 minutes at commit 96d0d7b.
 
 ```
 make signoff
