@@ -55,8 +55,9 @@ RTL synthesises to 87,534 cells, 79,586 without buffers and ties, mostly registe
 Release 1.2 (route-14) is **signed off**: one `make signoff` on a clean clone of commit abe2364 gave SIGNOFF PASS
 with 28 groups, and the clock measurement at SS, TT and FF, the scan shift simulation, the four-state simulation
 and the view checks passed. With the pending list empty, `signoff run --release` on the same build gave
-SIGNOFF PASS with 29 groups (at 965d6d0, runs/route-14.rst). The floorplan check passes in `make test` (16 of 16 on a clean clone of 9d335ef,
-whose flow up to placement is abe2364's). Nothing stands in `signoff/pending`, so the file has been removed. The
+SIGNOFF PASS with 29 groups (at 965d6d0, runs/route-14.rst). The floorplan check passes in `make test` (16 of
+16 on clean clones of 9d335ef and 96d0d7b, whose flow up to placement is abe2364's). Nothing stands in
+`signoff/pending`, so the file has been removed. The
 RTL is frozen at commit 4228c9e; the outline (die 289.062 x 181.440 um, north-east notch 114.750 x 80.730 um) is
 fixed with it. The commits after abe2364 add the shift pair to the view checks, load the design for the clock
 measurement and the clock path report through one shared file (both print what they printed before, run on
