@@ -780,6 +780,14 @@ def gen_config():
     case.check(idle=1)
     case.config(m.REG_STATUS_CLEAR, m.REG_ERROR | m.FLUSH_DONE, idle=8)
     case.check(idle=1)
+
+    # A reserved record in slot 0 and a STATUS_CLEAR of TYPE_ERROR in slot 1 of one beat, taken into an
+    # empty pipeline. Slot 0 is older (interface, Binner link) and the configuration record takes effect
+    # after it (interface, Configuration registers), so the clear leaves TYPE_ERROR at 0.
+    clear = m.make_config(m.REG_STATUS_CLEAR, m.TYPE_ERROR, junk=case.junk(54))
+    case.raw_beat(0b11, m.make_reserved(case.junk(94)), clear, idle=8)
+    case.check()
+    case.check(idle=200)
     case.finish()
     return case
 

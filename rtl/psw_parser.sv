@@ -131,7 +131,9 @@ module psw_parser
         end
       end
 
-      // slot 1 follows slot 0 and never shares a cycle with a configuration write
+      // Slot 1 follows slot 0 and never shares a cycle with a configuration write. A configuration
+      // record in slot 1 also waits a cycle after a reserved record of slot 0 is dropped, so that the
+      // older record's TYPE_ERROR is set before a STATUS_CLEAR behind it takes effect.
       slot0_clear = !c0_pending[0] || handled[0];
       same_bank = dispatched[0] && (slot_bank[1] == slot_bank[0]);
       if (same_bank) begin
@@ -148,7 +150,7 @@ module psw_parser
           handled[1] = 1'b1;
           drop_reserved = 1'b1;
         end else if (slot_type[1] == TYPE_CONFIG) begin
-          if (pipe_empty && !alloc_busy && !dispatched[0]) begin
+          if (pipe_empty && !alloc_busy && !dispatched[0] && !drop_reserved) begin
             handled[1] = 1'b1;
             config_issue = 1'b1;
             config_slot = 1'b1;
