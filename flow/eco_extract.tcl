@@ -8,11 +8,8 @@ set database [expr {[info exists ::env(ECO_EXTRACT_ODB)] ? $::env(ECO_EXTRACT_OD
 set spef [expr {[info exists ::env(ECO_EXTRACT_SPEF)] ? $::env(ECO_EXTRACT_SPEF) : "7_eco_before.spef"}]
 load_design $database ../base/6_final.sdc
 
-# The technology LEF gives the cuts no resistance, so they take the platform's estimate
-# values (V9 as V8). One set of rules serves both corners.
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
+source [file join [file dirname [info script]] cut_resistance.tcl]
+set_cut_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/$spef

@@ -10,13 +10,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # EXTRACTION
 # extract_parasitics alone leaves the timer without wires, so the SPEF is written and read
 # back. It is read before the constraints, because the port budgets pick their reference
-# register from the clock arrivals that the SDC sees. The cuts get the same resistance as
-# in the ECO's extraction, since the technology LEF gives them none.
+# register from the clock arrivals that the SDC sees. The cuts take their resistance from
+# flow/cut_resistance.tcl.
 if {$stage eq "final"} {
   source [file join [file dirname [info script]] final_setup.tcl]
-  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
+  source [file join [file dirname [info script]] cut_resistance.tcl]
+  set_cut_resistance
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   close [file tempfile spef final_timing.spef]

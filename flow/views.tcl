@@ -43,6 +43,8 @@ if {!$routed} {
 } elseif {[file exists $spef]} {
   read_spef $spef
 } else {
+  source [file join [file dirname [info script]] cut_resistance.tcl]
+  set_cut_resistance
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef

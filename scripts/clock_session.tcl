@@ -23,8 +23,12 @@ proc design_is_routed {block} {
   return 0
 }
 
-# The extraction goes through a SPEF file, so that the timer reads exactly what sign-off reads.
+# The cuts take the resistances that every extraction of the project gives them, and the
+# extraction goes through a SPEF file, as in the final timing report.
+source $::env(PROJECT_ROOT)/flow/cut_resistance.tcl
+
 proc extract_routed {} {
+  set_cut_resistance
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef [file tempfile spef_name clock_session.spef]
