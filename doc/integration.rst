@@ -9,7 +9,7 @@ Clocks and resets
 
 - ``gclk`` comes from the GPU clock controller at 900 MHz on the west edge, ``fclk`` from the memory fabric at
   700 MHz on the south edge, and ``scan_clk`` at 100 MHz on the west edge. ``gclk`` and ``fclk`` have no phase
-  relation; the block makes no assumption about their ratio beyond the periods it is signed off at.
+  relation. The limits on their frequencies are in the interface's port table.
 - Port budgets are measured from the mean clock arrival at the block's port registers. The Liberty view of the
   block carries the arrival of each clock, so the top balances its own tree against it.
 - ``g_rst_n`` and ``f_rst_n`` are asynchronous and active low, each at least four cycles of its own clock. The
@@ -34,12 +34,16 @@ Command processor
   an epoch. Leave room between the budget and the heap end for the records that arrive while the flush request
   travels to the binner: at two records a cycle and 2:1, about 12 bytes a cycle, and up to 256 bytes for
   every bin opened in that time.
-- On ``cp_flush_req`` send a ``FLUSH`` record on the binner link. Start the reader when ``FLUSH_DONE`` is set:
-  every write before it has then received its response. ``FLUSH_DONE`` clears at the next ``FLUSH``.
+- On ``cp_flush_req`` send a ``FLUSH`` record on the binner link. ``FLUSH_DONE`` of the previous flush stays set
+  until the new ``FLUSH`` record takes effect, which is only after every record ahead of it has been placed, and
+  that waits for the fabric. Clear ``FLUSH_DONE`` with ``STATUS_CLEAR`` when the reader of an epoch starts, and
+  take ``FLUSH_DONE`` as the next flush's only after it has read 0. Every write before the flush has then
+  received its response.
 - The next epoch reuses the heap from ``HEAP_BASE``. To read one epoch while the next one is written, point
   ``HEAP_BASE`` and ``HEAD_BASE`` at a second buffer with configuration records right after the flush.
-- ``OVERFLOW``, ``DATA_LOST`` and ``AXI_ERROR`` mean that an epoch is incomplete. The stream is still readable,
-  but records are missing. Clear them with ``STATUS_CLEAR``.
+- After ``OVERFLOW`` alone the epoch is readable, with the dropped records missing. After ``DATA_LOST`` or
+  ``AXI_ERROR`` a write may be missing and old memory contents may stand where a chunk or a link word belongs, so
+  the epoch must not be read. Clear the bits with ``STATUS_CLEAR``.
 
 Memory fabric
 -------------
@@ -106,8 +110,8 @@ Resets at the ports
 
 *Bergamot-PSW interface*, section Resets, gives the full behaviour. At the ports:
 
-- ``g_rst_n`` low: ``bin_ready`` falls at once, through the asynchronous first stage of the reset synchroniser,
-  and ``cp_flush_req`` and ``cp_status`` clear a few ``gclk`` cycles later with the synchronous resets.
+- ``g_rst_n`` low: ``bin_ready`` falls at once, through the asynchronous clear of the reset synchroniser, and
+  ``cp_flush_req`` and ``cp_status`` clear with the synchronous resets.
   ``bin_ready`` stays low through the 256-cycle clearing sweep after the release. Bursts already handed to the
   fclk side still complete on AXI.
 - ``f_rst_n`` low: ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` fall at once, and bursts in flight are

@@ -24,7 +24,8 @@ Ports
    * - ``fclk``
      - in
      -
-     - fabric clock, 700 MHz (1.428 ns), south edge, asynchronous to ``gclk``
+     - fabric clock, 700 MHz (1.428 ns), south edge, asynchronous to ``gclk``. Either clock may run below its
+       rated frequency, but ``gclk`` must always be faster than ``fclk``
    * - ``scan_clk``
      - in
      -
@@ -85,8 +86,9 @@ A slot transfers on a rising ``gclk`` edge when its ``bin_valid`` bit and ``bin_
 records of one beat are accepted together, and slot 0 is older than slot 1. ``bin_valid`` = ``2'b10`` is a
 malformed beat: it is dropped and sets ``TYPE_ERROR``. The binner holds a beat stable until it transfers.
 ``bin_ready`` is a register output, so the block keeps a two-beat skid buffer, and it is low while ``g_rst_n``
-is low, during the clearing sweep and while a flush or a configuration write is waiting for the pipeline to
-drain.
+is low and during the clearing sweep. It is also low from the edge that takes a beat holding a configuration
+record until the edge at which that record takes effect, and for a ``FLUSH`` record until the edge after the one
+that sets ``FLUSH_DONE``, so no beat is taken behind such a record.
 
 Record formats
 ~~~~~~~~~~~~~~
@@ -129,7 +131,7 @@ Configuration registers
 
 A configuration record waits until every earlier record has left the pipeline, then takes effect, and later
 records wait behind it. There is no read path: the registers are written only. A write to an address not listed
-is dropped and sets ``REG_ERROR``.
+is dropped and sets ``REG_ERROR``. Data bits outside a register's field are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -234,8 +236,11 @@ Reading a chain
 
 A reader starts at the head entry of a bin. In each block it reads codes from bit 0: it reads the type code at
 ``f``; when ``f + 2 > P`` or the type code is ``2'b00`` the block's records end, and the reader follows the link
-word. A flush guarantees that every chain reachable from the head table ends in this way and that no bit that a
-reader looks at is left from an earlier use of the memory.
+word. In an epoch without ``DATA_LOST`` and ``AXI_ERROR`` a flush guarantees that every chain reachable from the
+head table ends in this way and that no bit that a reader looks at is left from an earlier use of the memory.
+After either bit a write may be missing and old memory contents may stand where a chunk or a link word belongs,
+so such an epoch must not be read. After ``OVERFLOW`` alone the stream is readable, with the dropped records
+missing.
 
 Allocation
 ~~~~~~~~~~
@@ -256,10 +261,10 @@ Placing a record
 
 The records of a bin are placed in arrival order. For a record of bin ``b`` with a code of ``len`` bits:
 
-1. If ``b`` is marked full, the record is dropped.
+1. If ``b`` is marked full, the record is dropped. ``OVERFLOW`` is not set again.
 2. If ``b`` has no open block, a block is granted. If the grant is refused, ``b`` is marked full, the record is
-   dropped and ``OVERFLOW`` is set. Otherwise the head entry of ``b`` is written with the new block, which becomes
-   the open block with fill offset 0.
+   dropped and ``OVERFLOW`` is set. Otherwise the head entry of ``b`` is written with the new block, in a write
+   that carries that bin's entry alone, and the new block becomes the open block with fill offset 0.
 3. If ``b`` has an open block and ``f + len > P``, a new block is granted. If the grant is refused, ``b`` is
    marked full, the record is dropped and ``OVERFLOW`` is set, and the open block stays as it is. Otherwise the
    chunk that holds bit ``f`` is written with the open bits, zero padding and the link word to the new block
@@ -285,10 +290,10 @@ fill offset ``f`` in a block with last chunk ``n - 1``:
 
 For every group of four bins (``4g`` to ``4g + 3``) that holds a bin with no open block, one 16-byte write at
 ``HEAD_BASE + 16g`` writes zero head entries with the byte strobes of those bins only. Then every bin's state is
-cleared, the bump pointer returns to zero, ``cp_flush_req`` falls, ``FLUSH_BUSY`` falls and ``FLUSH_DONE`` is
-set. ``FLUSH_DONE`` is set only after every write of the flush and of the records before it has received its
-write response, so a reader can start when it sees the bit. Records after the flush record wait until the flush
-is done.
+cleared, the bump pointer returns to zero, and ``cp_flush_req`` falls, ``FLUSH_BUSY`` falls and ``FLUSH_DONE`` is
+set in the same cycle. ``FLUSH_DONE`` is set only after every write of the flush and of the records before it
+has received its write response, so a reader can start when it sees the bit. Records after the flush record wait
+until the flush is done.
 
 Order of the writes
 ~~~~~~~~~~~~~~~~~~~
@@ -320,16 +325,17 @@ AXI writes
    * - ``axi_awprot``
      - ``3'b000``, constant
    * - ``axi_wstrb``
-     - all ones, except a head-table write, which has the four byte strobes of each bin that it writes
+     - all ones, except a head-table write, which has the four byte strobes of each bin that it writes (one bin
+       for a grant, one to four bins for a flush)
    * - ``axi_bready``
-     - high whenever the fclk domain is out of reset
+     - high whenever the fclk domain is out of reset, from the fourth ``fclk`` edge after ``f_rst_n`` rises
 
 Every output is a register. A burst holds consecutive chunks of one block, so it never crosses a block or a 4 KiB
-boundary. There are no ID signals: the block uses one ID and expects in-order responses. An AW is issued only
-when all the beats of its burst are in the block, and the next AW can be issued while the beats of the current
-one are still going, so W beats leave in consecutive fclk cycles while ``axi_wready`` is high. W beats of a
-burst may be issued before its AW is accepted, as AXI4 allows, and they always follow the order of the AWs. A response other
-than OKAY sets ``AXI_ERROR``; the write is not repeated.
+boundary. Every head-table write is a burst of one beat. There are no ID signals: the block uses one ID and
+expects in-order responses. An AW is issued only when all the beats of its burst are in the block, and the next
+AW can be issued while the beats of the current one are still going, so W beats leave in consecutive fclk cycles
+while ``axi_wready`` is high. W beats of a burst may be issued before its AW is accepted, as AXI4 allows, and they
+always follow the order of the AWs. A response other than OKAY sets ``AXI_ERROR``, and the write is not repeated.
 
 Status
 ------
@@ -352,7 +358,7 @@ Status
      - the clearing sweep after a reset or a flush is running
    * - 3
      - ``OVERFLOW``
-     - a record was dropped at the heap end
+     - a grant was refused at the heap end
    * - 4
      - ``TYPE_ERROR``
      - a reserved-type record or a malformed beat was dropped
@@ -365,7 +371,7 @@ Status
        reset does not set it
    * - 7
      - ``AXI_ERROR``
-     - a write response was SLVERR or DECERR
+     - a write response was not OKAY
 
 Bits 0 and 3 to 7 are sticky and are cleared by ``STATUS_CLEAR`` or by ``g_rst_n``. ``cp_flush_req`` is set when
 projected use exceeds ``HEAP_BUDGET`` and is cleared when a flush completes. Projected use is ``B`` plus 4 for
@@ -388,16 +394,19 @@ falls no port of its domain accepts a transfer: ``bin_ready`` is low for ``g_rst
      - effect
    * - ``g_rst_n`` alone
      - The gclk logic is reset: the configuration registers return to their reset values, ``cp_status`` and
-       ``cp_flush_req`` are cleared, and the records in the pipeline and the open tails are lost. The beats of a
+       ``cp_flush_req`` are cleared at the second ``gclk`` edge after ``g_rst_n`` falls, and the records in the pipeline and the open tails are lost. The beats of a
        burst that was not yet handed to the fclk domain are dropped; bursts already handed over still drain to
        memory. After the release the clearing sweep runs for 256 cycles with ``bin_ready`` low, and the block
        starts a new epoch: every bin has no open block and the bump pointer is zero. Head entries written before
        the reset are not cleared, so software flushes or rewrites the head table before it reads.
    * - ``f_rst_n`` alone
      - The AXI state and the beats in the block are lost. Bursts in flight on AXI are abandoned, and the
-       fabric's side is expected to be reset with the same pin. The gclk side holds its pipeline while the fclk
-       domain is in reset and sets ``DATA_LOST``. After the release the fclk side catches up with the gclk side,
-       and later bursts are written whole.
+       fabric's side is expected to be reset with the same pin. The fclk domain enters reset at the second
+       ``fclk`` edge after the fall. The gclk side stops handing bursts to it at the second ``gclk`` edge after
+       that, and holds its pipeline and sets ``DATA_LOST`` at the fourth (each synchroniser can add one cycle).
+       Bursts handed over before that may be lost. While the pipeline holds, the binner link takes beats only
+       until the input register and the two-beat skid buffer are full (three beats at most). After the release
+       the fclk side catches up with the gclk side, and every later write is made whole after the catch-up.
    * - both
      - Full reset. Both pins low together for at least eight cycles of ``fclk`` also clears the pointers of the
        two-clock FIFO.
@@ -410,14 +419,17 @@ Throughput
 
 The block takes one record per lane per gclk cycle (two records a cycle with two lanes) under these conditions:
 
-- each context bank sees at most one new bin in a beat, and none in the beat after a beat with a new bin for
-  that bank (a new bin is a record whose bin differs from the last record dispatched to its bank);
+- each context bank sees at most one new bin in any two consecutive gclk cycles (a new bin is a record whose bin
+  differs from the last record dispatched to its bank, and with one lane the two records of a beat take two
+  cycles);
 - over every window of 64 gclk cycles, the W beats caused by the records accepted in the window carry at most
   half of their raw bits (96 bits a record), counting every beat as 128 bits whatever its strobes, so at most
   48 beats in a window with two records a cycle;
 - AXI accepts AW and W in every fclk cycle;
 - no configuration record, flush or reset falls in the window.
 
-A beat whose slot 0 is its bank's open bin and whose slot 1 is a new bin of the same bank issues in one cycle.
-Two new bins of one bank in one beat, or a new bin for a bank in the beat after one, cost one cycle. A record
-reaches its tail at most 12 gclk cycles after it is accepted, when there is no bank conflict.
+A new bin waits until the bank's last new bin was dispatched at least two gclk cycles before. Two new bins of one
+bank in one beat therefore cost one cycle with one lane and two cycles with two lanes, and with two lanes a new bin
+in the beat after a beat with a new bin of its bank costs one cycle. A beat whose slot 0 is its bank's open bin
+and whose slot 1 is a new bin of the same bank issues in one cycle. A record reaches its tail at most 12 gclk
+cycles after it is accepted, when there is no bank conflict.
