@@ -1,11 +1,13 @@
 # Runs as an ORFS run script with FLOW_VARIANT=eco, on the finished database of the base
-# variant and the SPEF that flow/eco_extract.tcl wrote from it. flow/eco_route.tcl routes
+# variant, or of the local tree split (ECO_SOURCE_ODB), and the SPEF that flow/eco_extract.tcl
+# wrote from it. flow/eco_route.tcl routes
 # the result in a session of its own, since the parasitics of both corners and the router
 # do not fit in memory together.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] clock_branches.tcl]
 source [file join [file dirname [info script]] eco_nets.tcl]
-load_routed ../base/6_final.odb $::env(RESULTS_DIR)/7_eco_before.spef
+set source [expr {[info exists ::env(ECO_SOURCE_ODB)] ? $::env(ECO_SOURCE_ODB) : "../base/6_final.odb"}]
+load_routed $source $::env(RESULTS_DIR)/7_eco_before.spef
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] plan.tcl]
 report_state "routed"

@@ -80,13 +80,25 @@ finish: route
 # that the routed trim balanced: when it fails, the ECO keeps the last route and says so,
 # and sign-off judges it.
 ECO_ROUNDS ?= 3
+# Before the routed trim, the local-tree nets with over 20 ps of wire at SS are split in two
+# and routed (flow/eco_split.tcl); ECO_CLOCK_SPLIT=0 leaves them as the base variant built them.
+ECO_CLOCK_SPLIT ?= 1
 ECO_RUN = $(ORFS) FLOW_VARIANT=eco run
 ECO_ROUTE = $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl
 
 eco: finish
 	mkdir -p $(FLOW_FINAL)
 	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=7_0_eco_extract
+ifeq ($(ECO_CLOCK_SPLIT),1)
+	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_split.tcl RUN_LOG_NAME_STEM=7_0_eco_split
+	ECO_ROUTE_ODB=7_0_eco_split.odb $(ECO_ROUTE) RUN_LOG_NAME_STEM=7_0_eco_split_route
+	mv $(FLOW_FINAL)/6_1_fill.odb $(FLOW_FINAL)/7_0_eco_split_routed.odb
+	ECO_EXTRACT_ODB=7_0_eco_split_routed.odb $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
+		RUN_LOG_NAME_STEM=7_0_eco_extract_split
+	ECO_SOURCE_ODB=7_0_eco_split_routed.odb $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_1_eco
+else
 	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_1_eco
+endif
 	$(ECO_ROUTE) RUN_LOG_NAME_STEM=7_2_eco_route || ECO_ROUTE_ALL=1 $(ECO_ROUTE) RUN_LOG_NAME_STEM=7_2_eco_route_all
 	for round in $$(seq $(ECO_ROUNDS)); do \
 		ECO_EXTRACT_ODB=6_1_fill.odb ECO_EXTRACT_SPEF=7_eco_round_$$round.spef \
