@@ -30,7 +30,7 @@ session (0.0 ps on every port path), which leaves sign-off pessimistic on these 
 Fix
 ---
 
-At the final stage the report now sets the cut resistances that the ECO's extraction and sign-off use, extracts,
+At the final stage the report now sets the cut resistances of ``flow/cut_resistance.tcl``, extracts,
 writes the SPEF, reads it back, and only then reads the SDC. It fails when a driver with a load is left without
 parasitics. Only the 24 unused record bits (``bin_rec0[83:72]``, ``bin_rec1[83:72]``, nets without a load) may
 stay unannotated, and these are also the 24 drivers that the views sessions report.
@@ -257,7 +257,9 @@ Open
   same SPEF and SDC, a session gave sign-off's figures (mean scan_clk arrival 308.8 ps against 262.1 ps with the
   kit's libraries, hold +25.0 ps, setup +5245.0 ps, sign-off's reference register). The report keeps the kit's
   libraries, so its ``shift`` figures are not sign-off figures. Every register is clocked in both sessions.
-- ``scripts/measure_clocks.tcl`` and ``flow/views.tcl`` extract without the cut resistances, so their wires are
-  slightly faster than sign-off's. How much this moves the clock figures or the hand-off SPEF was not measured.
-- The flow's own final report (``6_report``) extracts without them as well. Its figures are not used.
+- ``scripts/measure_clocks.tcl`` and ``flow/views.tcl`` set the cut resistances too since commit c8317bd. They make
+  no difference: on route-15's ECO result an extraction without them and one with them gave the same SPEF, and so
+  did sign-off's ``parasitics/FF.spef``, past the date line. OpenRCX takes no via resistance from the cut layers
+  with the kit's rules (runs/route-15.rst).
+- The flow's own final report (``6_report``) extracts without them. Its figures are not used.
 - Only SS was run. TT and FF are sign-off's alone.

@@ -125,7 +125,11 @@ Open (weaknesses that no limit covers):
 - the four-state simulation runs on a rewritten copy of the RTL, because Icarus 13 cannot read some of it;
 - mutant 23 survives as a listed miss (tb/README): it changes only the order and time of a flush's writes, which
   the interface leaves free;
-- the packer's two slot paths (`rtl/psw_packer.sv`) repeat each other (the RTL is frozen).
+- the packer's two slot paths (`rtl/psw_packer.sv`) repeat each other;
+- every extraction of the project, and sign-off's, carries no via resistance: OpenRCX takes none from the cut
+  layers with the kit's rules, which hold no via entries, so the resistances that `flow/cut_resistance.tcl` sets
+  change nothing (route-15: the same SPEF with and without them, and sign-off's the same past its date line).
+  How much delay the vias would add to the latest gclk path was not measured.
 
 ## Release 1.2
 
