@@ -748,6 +748,21 @@ handler in 35.1 minutes, and the first repair round found nothing to change in e
 of insertion delay at SS (258.8 at TT, 224.6 at FF), skew of 69.5, 60.6 and 56.3 ps, and gate outputs within
 14.6 ps, with SIGNOFF PASS (runs/route-14.rst).
 
+Local tree split
+----------------
+
+Route-15, the same flow on the mended RTL, read 355.4 ps and 100.9 ps of skew at SS (runs/route-15.rst). Its
+tree builder had made four local trees whose first net drives four to eight BUFx16f over about 60 um, with 30
+to 41 ps from the driver to the last load at SS and up to 124 ps of slew, so those branches spread by 52 to 68 ps.
+The routed trim centres a branch on its target, which put their latest pins 30 ps above it.
+
+The ECO now starts by splitting every clkbuf net with four or more loads and over 20 ps of wire at SS
+(``flow/eco_split.tcl``): a copy of the driver beside it takes the far half of the loads, split along the longer
+side of their box, and the changed nets are routed before the extraction that the routed trim reads. On
+route-15's base variant it split eight nets, the four branches then spread by 7.9 to 33.0 ps, and release 1.3
+(run route-16) measured 336.1 ps of insertion delay at SS and 78.6, 61.7 and 58.2 ps of skew at SS, TT and FF
+(runs/route-16.rst). The split costs one more incremental route, 26 minutes on route-16.
+
 Open points
 -----------
 

@@ -100,7 +100,9 @@ First review
        (runs/route-6.rst); run cts-11 (split leaves): 341.3 ps and 70.5 ps on the tree, and routed after the
        ECO in route-9: 391.8 ps and 130.5 ps, both over the limits (runs/route-9.rst); release 1.2, run
        route-14 (clock lines, routed trim): 324.2 ps and 69.5 ps at SS, extracted, within the limits
-       (runs/route-14.rst)
+       (runs/route-14.rst); run route-15 (the same flow on the mended parser): 355.4 ps and 100.9 ps, over
+       both, behind four slow local-tree nets (runs/route-15.rst); release 1.3, run route-16 (those nets split
+       in the ECO): 336.1 ps and 78.6 ps at SS, within the limits (runs/route-16.rst)
    * - R12
      - The input arrives at 725 ps, the gate's early clock at 57 ps and the ICG enable setup is 52 ps, leaving
        about 340 ps for the enable cone.

@@ -133,11 +133,11 @@ Power and IR drop
 -----------------
 
 On the sustained workload of the testbench (two records a cycle for 5.8 us, ``gclk`` at 900 MHz and ``fclk`` at
-700 MHz, TT) the block draws 79.9 mW, of which 50.2 mW are the macros and 11.0 mW the clock network (sign-off's
-``power`` on route-11). The activity comes from a simulation without cell delays, so glitch power is not in it.
+700 MHz, TT) the block draws 79.9 mW (sign-off's ``power`` on route-16, release 1.3). Of the same total on
+route-11, 50.2 mW were the macros and 11.0 mW the clock network. The activity comes from a simulation without cell delays, so glitch power is not in it.
 
 The static drop of the block's own grid is 2.23% on VDD and 1.65% on VSS of the 3% limit, fed at the block's M9
-pins (sign-off's ``ir`` on route-11, worst at the FIFO's register files). The top's grid may therefore add at
+pins (sign-off's ``ir`` on route-16; route-11 read the same, worst at the FIFO's register files). The top's grid may therefore add at
 most 0.77% on VDD and 1.35% on VSS at the block's pins, since the two drops add.
 
 The SRAM and register-file views are typical only, and their power comes from those views and from the 3 mW a
@@ -236,9 +236,9 @@ Some pins have no arcs, on purpose:
 - ``scan_clk``, ``scan_mode`` and ``scan_en`` are constant in the functional model, and ``scan_mode`` in the shift
   model.
 
-Clock insertion delay in the functional models of route-11 (clock-tree-path arcs, rising edge, without
-derates). The top must assume these at each corner. With the 5% derates the latest gclk register is at 402.1 ps
-at SS, 311.2 ps at TT and 262.0 ps at FF (*Bergamot-PSW trunk plan*, Measured arrivals).
+Clock insertion delay in the functional models of route-16, release 1.3 (clock-tree-path arcs, rising edge,
+without derates). The top must assume these at each corner. With the 5% derates the latest gclk register is at
+336.1 ps at SS, 264.8 ps at TT and 226.5 ps at FF (*Bergamot-PSW trunk plan*, Measured arrivals).
 
 .. list-table::
    :header-rows: 1
@@ -248,13 +248,13 @@ at SS, 311.2 ps at TT and 262.0 ps at FF (*Bergamot-PSW trunk plan*, Measured ar
      - TT min / max (ps)
      - FF min / max (ps)
    * - ``gclk``
-     - 283.1 / 380.2
-     - 222.8 / 294.7
-     - 185.5 / 248.5
+     - 253.7 / 318.0
+     - 201.2 / 250.9
+     - 166.9 / 214.9
    * - ``fclk``
-     - 131.8 / 153.3
-     - 99.5 / 116.2
-     - 82.1 / 97.8
+     - 124.2 / 146.6
+     - 95.6 / 111.5
+     - 77.9 / 92.6
 
 Notes on the models:
 
@@ -290,37 +290,39 @@ lines, so there is one file for each mode and corner.
      - late / early arrival (ps)
    * - func, SS
      - ``gclk``
-     - ``u_async_fifo.hdr_mem[1][3]``
-     - 359.139 / 303.346
+     - ``g_lane[0].u_lane.part12_7[32]``
+     - 314.428 / 266.326
    * - func, SS
      - ``fclk``
-     - ``u_axi_writer.prefetch_data[1][30]``
-     - 160.423 / 134.599
+     - ``u_axi_writer.axi_wdata[97]``
+     - 148.116 / 125.299
    * - func, FF
      - ``gclk``
-     - ``g_bank[2].u_context.entry_position[3][4]``
-     - 226.358 / 194.511
+     - ``g_lane[0].u_lane.fields[0][76]``
+     - 201.404 / 172.994
    * - func, FF
      - ``fclk``
-     - ``u_axi_writer.prefetch_data[1][65]``
-     - 100.506 / 85.374
+     - ``u_axi_writer.prefetch_data[0][26]``
+     - 94.926 / 81.868
    * - shift, SS
      - ``scan_clk``
-     - ``u_parser.skid_rec1[0][34]``
-     - 368.919 / 313.809
+     - ``u_parser.skid_rec0[0][62]``
+     - 325.014 / 276.474
    * - shift, FF
      - ``scan_clk``
-     - ``u_burst_builder.u_seal_queue.bank1[2][66]``
-     - 228.602 / 195.686
+     - ``u_burst_builder.u_seal_queue.bank1[1][11]``
+     - 204.198 / 174.458
 
-The registers and arrivals above are those of route-11's views. We checked the functional files against the project's constraints on route-9's ECO database: at SS and at FF the
+The registers and arrivals above are those of route-16's views (release 1.3). We checked the functional files against the project's constraints on route-9's ECO database: at SS and at FF the
 40 worst setup and hold paths of every path group, with their slacks, were identical. The shift files take their
 reference register with every clock running (above), so they differ from an OpenSTA run of the project's shift
 constraints, which sees only the ungated registers. Note that in shift at FF, the D pins of the skid buffer
 (``u_parser.skid_slot1``) miss hold by 4.7 ps from ``bin_valid[1]`` under the project's shift constraints in such a
 run. The D pins do not take data while ``scan_en`` is high.
 
-The SPEF holds one set of parasitics, because the kit's extraction rules hold one process corner.
+The SPEF holds one set of parasitics, because the kit's extraction rules hold one process corner. It carries no
+via resistance: OpenRCX takes none from the cut layers with the kit's rules, so the SPEF equals sign-off's
+(route-15), and the top should allow for the vias' delay on the block's clock and port paths.
 
 Scan chain list
 ~~~~~~~~~~~~~~~
@@ -436,6 +438,10 @@ generator must refuse, because they no longer give the max library's table at th
 failed as expected on route-11's ECO database (``make views-case`` at commit c967c9d), the min library with
 the late delays at ``bin_ready`` hold by +95.7 ps, and the shift case failed at ``bin_ready`` hold by +95.8 ps on
 route-13's views (``make views-case`` at commit 2a7f0b2, run by hand) and by +92.2 ps on route-14's.
+
+On route-16's ECO database (release 1.3, ``make signoff`` at commit 02eb15f), the read-back passed all 13 items
+and the Liberty check 46 of 46 in both modes at SS, FF and TT, the outputs within 2.3 ps (setup) and 2.0 ps
+(hold) of flat timing. The report below is route-11's.
 
 On route-11's ECO database (``make views`` and ``make views-check`` at commit c967c9d), the read-back passed
 all 13 items, and the Liberty check passed 46 of 46 at SS and 46 of 46 at FF. At the inputs, setup and hold

@@ -59,16 +59,17 @@ branch to each register file's ``rclk``. ``scan_clk`` enters on the west edge be
 Measured arrivals
 -----------------
 
-The figures below are from run route-14, release 1.2 (``make signoff`` at commit abe2364). They are the late
+The figures below are from run route-16, release 1.3 (``make signoff`` at commit 02eb15f). They are the late
 arrivals with the 5% derates at each corner, from ``scripts/measure_clocks.tcl`` on the routed and extracted
 database, functional mode. The table is written by that script (``MEASURE_TABLE``) and is not edited by hand.
 
 .. include:: trunk_plan_table.rst
 
-The gate outputs meet their 30 ps spread at every corner (14.6 ps at SS), and fclk meets its limits (163.2 and
-32.9 ps at SS). gclk meets its insertion delay at SS (324.2 against 350 ps; 376.4 ps in release 1.1) and its
-skew at SS, TT and FF (69.5, 60.6 and 56.3 ps). The latest registers are in the tail banks' local trees, whose
-branches run from the gate column over the tail SRAMs.
+The gate outputs meet their 30 ps spread at every corner (14.2 ps at SS), and fclk meets its limits (156.8 and
+30.1 ps at SS). gclk meets its insertion delay at SS (336.1 against 350 ps) and its skew at SS, TT and FF (78.6,
+61.7 and 58.2 ps). The latest registers are in the tail banks' local trees, whose branches run from the gate
+column over the tail SRAMs, and the skew at SS is 1.4 ps inside its limit. The arrivals come from an extraction
+without via resistance, as sign-off's.
 
 The top must assume the insertion delays of the table at each corner; the Liberty views of the block carry the
 same arrivals as clock-tree-path arcs.

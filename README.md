@@ -7,61 +7,68 @@ writes them to memory over a 128-bit AXI4 write port on `fclk` (700 MHz) behind 
 block in ASAP7 (an L-shaped outline with a notch for the binner's vertex cache), taken from SystemVerilog to GDS
 with OpenROAD-flow-scripts and the project's own floorplan, power grid, clock trunk, scan and repair scripts.
 
-![Routed layout of run route-14](doc/images/routed.png)
+![Routed layout of run route-16](doc/images/routed.png)
 
-Run route-14, release 1.2 (commit abe2364), drawn by `make image`: cells grey, the ten macros outlined, supply
+Run route-16, release 1.3 (commit 02eb15f), drawn by `make image`: cells grey, the ten macros outlined, supply
 layers hidden, the gclk trunk in colour from the root mux on the west edge through the gate column to the heads
 and branches.
 
 ## Targets
 
-Release 1.2 is run route-14, `make signoff` on a clean clone of commit abe2364 (runs/route-14.rst). A row names
-the run of each figure. runs/signoff.csv holds route-14's sign-off figures.
+Release 1.3 is run route-16 (runs/route-16.rst): `make signoff` at commit 02eb15f on the clone and build of
+run route-15, a clean clone of commit c8317bd (runs/route-15.rst), whose flow up to the base variant's GDS is
+02eb15f's. A row names the run of each figure. runs/signoff.csv holds route-16's sign-off figures.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off (`signoff run`, both modes, SS, TT and FF, extracted, 5% OCV) | SIGNOFF PASS | SIGNOFF PASS, 28 groups | route-14 |
-| setup slack, worst (SS) | no negative slack | +9.3 ps | route-14 |
-| hold slack, worst (FF) | no negative slack | +6.1 ps | route-14 |
-| port budgets: binner 450 / 500 ps, flush and status 390 ps, AXI 640 / 570 ps | met with 0 ps hold budgets | met (inside the slack above) | route-14 |
-| signal slew, capacitance, fanout | sign-off limits | met (`electrical` 13 of 13) | route-14 |
-| clock slew at TT | 60 ps | 28.4 ps, 0 pins over | route-14 |
-| detailed routing violations, DRC, LVS | none | 0, pass, pass | route-14 |
-| gclk insertion delay at SS | 350 ps | 324.2 ps (release 1.1: 376.4 ps) | route-14 |
-| gclk skew at SS / TT / FF | 80 ps | 69.5 / 60.6 / 56.3 ps | route-14 |
-| fclk insertion delay / skew at SS | 350 ps / 80 ps | 163.2 ps / 32.9 ps | route-14 |
-| regional gate output spread at SS | 30 ps | 14.6 ps | route-14 |
-| gclk flops behind regional gates | at least 85% | 97.5% | route-14 |
-| SLVT share of cells | at most 35% | 6.7% of 89,896 | route-14 |
-| starting utilisation of the L | 54% | 53.9% synthesised, 58.0% routed | place-7, route-14 |
-| outline (`die_area_um2`) | at most 52,447.5 um2 | 52,447.4 um2 | route-14 |
-| static IR drop per rail | 3% | 2.23% VDD, 1.65% VSS | route-14 |
-| `records_per_lane_cycle` on the workload | at least 1.0 | 1.0003 | route-14 |
-| power on the workload at TT | (reported) | 79.9 mW | route-14 |
+| sign-off (`signoff run`, both modes, SS, TT and FF, extracted, 5% OCV) | SIGNOFF PASS | SIGNOFF PASS, 28 groups | route-16 |
+| setup slack, worst (SS) | no negative slack | +24.0 ps | route-16 |
+| hold slack, worst (FF) | no negative slack | +4.5 ps | route-16 |
+| port budgets: binner 450 / 500 ps, flush and status 390 ps, AXI 640 / 570 ps | met with 0 ps hold budgets | met (inside the slack above) | route-16 |
+| signal slew, capacitance, fanout | sign-off limits | met (`electrical` 13 of 13) | route-16 |
+| clock slew at TT | 60 ps | 26.2 ps, 0 pins over | route-16 |
+| detailed routing violations, DRC, LVS | none | 0, pass, pass | route-16 |
+| gclk insertion delay at SS | 350 ps | 336.1 ps (route-15: 355.4 ps) | route-16 |
+| gclk skew at SS / TT / FF | 80 ps | 78.6 / 61.7 / 58.2 ps (route-15: 100.9 / 88.8 / 82.4 ps) | route-16 |
+| fclk insertion delay / skew at SS | 350 ps / 80 ps | 156.8 ps / 30.1 ps | route-16 |
+| regional gate output spread at SS | 30 ps | 14.2 ps | route-16 |
+| gclk flops behind regional gates | at least 85% | 97.5% | route-16 |
+| SLVT share of cells | at most 35% | 5.9% of 90,354 | route-16 |
+| starting utilisation of the L | 54% | 53.9% synthesised, 58.1% routed | place-7, route-16 |
+| outline (`die_area_um2`) | at most 52,447.5 um2 | 52,447.4 um2 | route-16 |
+| static IR drop per rail | 3% | 2.23% VDD, 1.65% VSS | route-16 |
+| `records_per_lane_cycle` on the workload | at least 1.0 | 1.0003 | route-16 |
+| power on the workload at TT | (reported) | 79.9 mW | route-16 |
 | cells (buffers and ties aside) | 1.5 x 100,000 at most | 79,586 (planned 50,000, see below) | route-11 |
-| scan shift through every chain | all chains | 8 of 8, 14,851 flops | route-14, `make scan` |
-| four-state reset simulation | no unknown control output | pass | route-14, `make fourstate` |
-| hand-off views read back (LEF, GDS) | all items | 13 of 13 | route-14, `make views-check` |
-| Liberty views against flat timing at SS, FF and TT (max library for setup, min library for hold) | within 5 ps | functional 46 of 46 at each corner, shift 46 of 46 at each corner (2a7f0b2, by hand); outputs within 2.8 ps (setup) and 2.6 ps (hold) | route-14, `make views-check` |
-| coverage, mutants | sign-off bars | 98.6% lines, 97.6% branches; 93.3% and 90.0% of mutants (both groups pass on route-14) | route-11 |
+| scan shift through every chain | all chains | 8 of 8, 14,851 flops | route-16, `make scan` |
+| four-state reset simulation | no unknown control output | pass | route-16, `make fourstate` |
+| hand-off views read back (LEF, GDS) | all items | 13 of 13 | route-16, `make views-check` |
+| Liberty views against flat timing at SS, FF and TT (max library for setup, min library for hold) | within 5 ps | 46 of 46 in both modes at each corner; outputs within 2.3 ps (setup) and 2.0 ps (hold) | route-16, `make views-check` |
+| coverage, mutants | sign-off bars | 98.6% lines, 97.6% branches; 93.3% and 90.0% of mutants (both groups pass on route-16) | route-11 |
 
 The clock figures come from `scripts/measure_clocks.tcl` (late arrival with the 5% derates, common-path
-pessimism removed) on the routed and extracted database. The plan estimated about 50,000 instances; the frozen
-RTL synthesises to 87,534 cells, 79,586 without buffers and ties, mostly registers (the eviction buffers, the
+pessimism removed) on the routed and extracted database, whose SPEF equals sign-off's (neither carries via
+resistance, see Open). The plan estimated about 50,000 instances; the RTL of
+commit 4228c9e synthesised to 87,534 cells, 79,586 without buffers and ties, mostly registers (the eviction buffers, the
 26-entry seal queue, the header FIFO and the pipeline registers), as the specification's size section counts.
 
 ## State
 
-Release 1.2 (route-14) is **signed off**: one `make signoff` on a clean clone of commit abe2364 gave SIGNOFF PASS
-with 28 groups, and the clock measurement at SS, TT and FF, the scan shift simulation, the four-state simulation
-and the view checks passed. With the pending list empty, `signoff run --release` on the same build gave
-SIGNOFF PASS with 29 groups (at 965d6d0, runs/route-14.rst). The floorplan check passes in `make test` (16 of
-16 on clean clones of 9d335ef and 96d0d7b, whose flow up to placement is abe2364's). Nothing stands in
-`signoff/pending`, so the file has been removed. The
-RTL is frozen at commit 4228c9e; the outline (die 289.062 x 181.440 um, north-east notch 114.750 x 80.730 um) is
-fixed with it. The commits after abe2364 add the shift pair to the view checks, load the design for the clock
-measurement and the clock path report through one shared file (both print what they printed before, run on
-route-13's database), and change documents and records; the flow's databases are those of abe2364.
+Release 1.3 (route-16) is **signed off**: `make signoff` gave SIGNOFF PASS with 28 groups, and the clock
+measurement at SS, TT and FF, the scan shift simulation, the four-state simulation and the view checks passed
+(runs/route-16.rst). With the pending list empty, `signoff run --release` at 50aad78 on the same build gave SIGNOFF PASS with 29 groups. The floorplan check passes in `make test` (CI_LINE). Nothing stands in
+`signoff/pending`.
+
+Release 1.3 carries two changes to a design that had been laid out. The parser now holds a configuration record
+of slot 1 for one cycle when slot 0 of the same beat drops a reserved record, so that a `STATUS_CLEAR` behind a
+reserved record clears its `TYPE_ERROR` (commit 62dd1c8, the only RTL change since 4228c9e; the config run of the
+testbench fails on the RTL before it at the two checks after that beat, and a hand run with `LANES = 2` did the
+same). The clock measurement and the hand-off SPEF set the cut resistances as the other extractions do
+(`flow/cut_resistance.tcl`, c8317bd), which changed no figure (see Open). Route-15, the first layout of that
+commit, missed the gclk insertion delay and skew (355.4 ps and 100.9 ps at SS), because four local trees had slow
+first nets; the ECO now splits such nets before it trims the branches (`flow/eco_split.tcl`, 02eb15f), and
+route-16 met both. The outline (die 289.062 x 181.440 um, north-east notch 114.750 x 80.730 um) is unchanged.
+The commits after 02eb15f change comments, documents and records only.
 
 Since release 1.0 the main line has changed in these ways:
 - The post-route ECO trims every clock branch again on the extracted routed wires, keeping each chain's first
@@ -88,6 +95,10 @@ Since release 1.0 the main line has changed in these ways:
   not touch), `flow/eco_route.tcl` releases that pin's net, gives it back its global route and routes again, up to
   three times, before make's fallback (`ECO_ROUTE_ALL=1`), which routes every signal net again and keeps the
   trunk's wires (review F6). Route-14 met it on one seal queue pin and routed clean in 35.1 minutes.
+- The ECO starts by splitting each local-tree net with four or more loads and over 20 ps from its driver to its
+  latest load at SS: a copy of the driver beside it takes the far half of the loads, the changed nets are routed,
+  and the result is extracted again for the routed trim (`flow/eco_split.tcl`, on by default;
+  `ECO_CLOCK_SPLIT=0` leaves it out).
 - Run cts-19's tree changes (70 um branch stages, stage places clear of macros, SLVT root muxes, level split)
   stand in the flow behind `CLOCK_TREE_FAR_BRANCHES=1`, off by default.
 
@@ -97,11 +108,11 @@ Closed:
 - RTL of every unit at full size, the Python reference model, the twelve-run self-checking testbench, the
   write-side unit bench and the assertion bench (each assertion group seen to fire on a bad input), all in
   `make test`; mutants (survivors argued equivalent in tb/README, one listed miss) and coverage;
-- every sign-off group on route-14: setup and hold in both modes at SS, TT and FF, port budgets and port skew,
+- every sign-off group on route-16: setup and hold in both modes at SS, TT and FF, port budgets and port skew,
   signal and clock slew, DRC, LVS, routing, grid and IR drop, power, equivalence, crossings and the bench;
-- the gclk insertion delay at SS (324.2 ps against 350 ps on route-14, after five attempts in runs/clock-1.1.rst
-  and the sixth, lines-3, in runs/clock-1.2.rst), the gclk skew at SS, TT and FF, the regional gate output spread
-  and the clock slew;
+- the gclk insertion delay at SS (336.1 ps against 350 ps on route-16, with the local tree split; route-14 read
+  324.2 ps on release 1.2's layout), the gclk skew at SS, TT and FF, the regional gate output spread and the clock
+  slew;
 - Liberty views that are safe for hold: a min library beside each max library, checked against flat timing in
   both modes at SS, FF and TT (`make views-check`), and seen to fail on a broken min library in both modes
   (`make views-case`);
@@ -112,7 +123,8 @@ Closed:
 - the hand-off views (`make views`): GDS, LEF, scan-inserted netlist with the chain list, SPEF, and Liberty and
   constraints of both modes at SS, TT and FF, each from a single-corner session; the LEF and GDS read back clean
   and both view checks fail on their own broken inputs (`make views-case`);
-- the layout picture and the trunk plan's table, both generated by `make signoff` (route-14).
+- the layout picture and the trunk plan's table, both generated by `make signoff` (route-16);
+- the parser's slot order for a status set and clear in one beat, with its testbench case.
 
 Open (weaknesses that no limit covers):
 - the shift views are written and checked with `scan_en` free, so they also carry the functional D pins'
@@ -130,6 +142,16 @@ Open (weaknesses that no limit covers):
   layers with the kit's rules, which hold no via entries, so the resistances that `flow/cut_resistance.tcl` sets
   change nothing (route-15: the same SPEF with and without them, and sign-off's the same past its date line).
   How much delay the vias would add to the latest gclk path was not measured.
+
+## Release 1.3
+
+Release 1.3 is commit 02eb15f, and its figures are run route-16 (runs/route-16.rst): `make signoff` with 8 threads
+and an empty HOME on route-15's clone, checked out at 02eb15f with its files dated before route-15's results, so
+that make found synthesis to the base variant's GDS up to date and ran the ECO with the local tree split and every
+check. Route-15 (runs/route-15.rst) is one uninterrupted `make signoff` on a clean clone of c8317bd, whose flow up
+to the base variant is 02eb15f's; it took 198 minutes and gave SIGNOFF PASS, but its clock measurement failed.
+The views of the release are built by `make views` from the ECO variant's database (doc/integration.rst, Hand-off
+views); the trunk plan is doc/trunk_plan.rst.
 
 ## Release 1.2
 
@@ -191,17 +213,19 @@ make views
 ```
 
 `make signoff` rebuilds everything from a clean checkout: the flow from synthesis to GDS, the post-route ECO
-(`flow/eco.tcl`, routed incrementally by `flow/eco_route.tcl`, then repair rounds by `flow/eco_round.tcl`), the
-final report and GDS, `signoff run --record`
+(the local tree split of `flow/eco_split.tcl` and its route, then `flow/eco.tcl`, routed incrementally by
+`flow/eco_route.tcl`, then repair rounds by `flow/eco_round.tcl`), the final report and GDS, `signoff run --record`
 over every check, and the project's own checks: the clock measurement at SS, TT and FF
 (`scripts/measure_clocks.tcl`, which also writes the trunk plan's table), the timing report with the
 utilisation of the L and the SLVT share (`flow/report_timing.tcl`), the scan shift simulation through every
-chain, the four-state simulation, the hand-off views and their checks, and the layout picture. It took 186 minutes with 8 threads on route-14, alone on the machine: the flow to the base GDS 101 minutes, the
-ECO with its one repair round 45 minutes, sign-off and the project's checks the rest. `make views` writes the hand-off views of the ECO variant into `build/views/`
+chain, the four-state simulation, the hand-off views and their checks, and the layout picture. With 8 threads, alone on the machine, the flow to the base GDS took about 115 minutes on route-15, the
+ECO with the split and one repair round 79 minutes on route-16, and sign-off and the project's checks 37. `make views` writes the hand-off views of the ECO variant into `build/views/`
 (about 8 minutes), and `make views-check` reads them back (doc/integration.rst, Hand-off views).
 `make place`, `make cts`, `make route`, `make finish` and `make eco` stop at each stage in `build/flow`.
 `scripts/clock_paths.tcl`, run like the clock measurement with `PATHS_ODB` naming a database, lists gclk stage by
 stage for the latest and earliest pins, every region and every branch (runs/clock-1.1.rst).
+`flow/eco_macro_rise.tcl` is not part of the build: it is the one-off stage that moved route-4's macros onto the
+M4 tracks, and it runs at commit 8a66012.
 
 ## Layout of the repository
 
