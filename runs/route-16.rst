@@ -128,5 +128,7 @@ GDS read back 13 of 13, and the Liberty views of both modes against flat timing 
 outputs within 2.3 ps for setup and 2.0 ps for hold. ``make image`` drew the README's picture. The trunk plan's
 table (doc/trunk_plan_table.rst) is this run's.
 
-Not run here: ``make views-case`` (run on route-14's views), and the floorplan check, which runs in ``make test``.
+After the run, ``make views-case`` at commit 954d8f8 ran by hand on this run's views: every fault case failed as
+expected, the min libraries with ``bin_ready``'s late delays at hold by +64.2 ps (functional) and +63.5 ps
+(shift). Not run here: the floorplan check, which runs in ``make test``.
 The clock figures are read on an extraction without via resistance, as sign-off's (runs/route-15.rst).
