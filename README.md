@@ -56,7 +56,7 @@ commit 4228c9e synthesised to 87,534 cells, 79,586 without buffers and ties, mos
 
 Release 1.3 (route-16) is **signed off**: `make signoff` gave SIGNOFF PASS with 28 groups, and the clock
 measurement at SS, TT and FF, the scan shift simulation, the four-state simulation and the view checks passed
-(runs/route-16.rst). With the pending list empty, `signoff run --release` at 50aad78 on the same build gave SIGNOFF PASS with 29 groups. The floorplan check passes in `make test` (CI_LINE). Nothing stands in
+(runs/route-16.rst). With the pending list empty, `signoff run --release` at 50aad78 on the same build gave SIGNOFF PASS with 29 groups. The floorplan check passes in `make test` (16 of 16 on a clean clone of 954d8f8, whose flow up to placement is 02eb15f's). Nothing stands in
 `signoff/pending`.
 
 Release 1.3 carries two changes to a design that had been laid out. The parser now holds a configuration record
@@ -127,6 +127,10 @@ Closed:
 - the parser's slot order for a status set and clear in one beat, with its testbench case.
 
 Open (weaknesses that no limit covers):
+- the gclk skew at SS is 78.6 ps, 1.4 ps inside its limit; the earliest pin is in a split branch whose middle the
+  routed trim left 13 ps under its target;
+- route-16 took route-15's base variant, so no single `make signoff` has yet run commit 02eb15f from synthesis
+  (route-15 ran that flow up to the base variant's GDS);
 - the shift views are written and checked with `scan_en` free, so they also carry the functional D pins'
   `scan_clk` arcs and are stricter than shift mode itself; with `scan_en` constant, plain OpenSTA stops every
   clock behind the regional gates (the kit's ICG gives `GCLK` the function `(!VDD) + (VSS)`);
@@ -205,7 +209,7 @@ runs, three jobs at a time: the flow through placement with its checks (`make ci
 on the placed database, a lint of the RTL, the reference model's tests, `signoff run --only lock,design,bench`
 (which also compares the sign-off limits with their locked copy), the write-side unit bench, the assertion bench
 (Verilator with `--assert`), the four-state simulation, mutants and coverage. CI runs `.ci/run`, which installs
-pytest and calls `make test`; on a clean clone with an empty HOME it passed in 13 minutes at commit 96d0d7b.
+pytest and calls `make test`; on a clean clone with an empty HOME it passed in 17 minutes at commit 954d8f8 (10 of 10).
 
 ```
 make signoff
