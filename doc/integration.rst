@@ -320,9 +320,8 @@ constraints, which sees only the ungated registers. Note that in shift at FF, th
 (``u_parser.skid_slot1``) miss hold by 4.7 ps from ``bin_valid[1]`` under the project's shift constraints in such a
 run. The D pins do not take data while ``scan_en`` is high.
 
-The SPEF holds one set of parasitics, because the kit's extraction rules hold one process corner. It carries no
-via resistance: OpenRCX takes none from the cut layers with the kit's rules, so the SPEF equals sign-off's
-(route-15), and the top should allow for the vias' delay on the block's clock and port paths.
+The SPEF holds one set of parasitics, because the kit's extraction rules hold one process corner. It carries the
+platform's via resistances, as sign-off's extraction does.
 
 Scan chain list
 ~~~~~~~~~~~~~~~

@@ -68,8 +68,8 @@ database, functional mode. The table is written by that script (``MEASURE_TABLE`
 The gate outputs meet their 30 ps spread at every corner (14.2 ps at SS), and fclk meets its limits (156.8 and
 30.1 ps at SS). gclk meets its insertion delay at SS (336.1 against 350 ps) and its skew at SS, TT and FF (78.6,
 61.7 and 58.2 ps). The latest registers are in the tail banks' local trees, whose branches run from the gate
-column over the tail SRAMs, and the skew at SS is 1.4 ps inside its limit. The arrivals come from an extraction
-without via resistance, as sign-off's.
+column over the tail SRAMs, and the skew at SS is 1.4 ps inside its limit. The arrivals come from the same
+extraction as sign-off's.
 
 The top must assume the insertion delays of the table at each corner; the Liberty views of the block carry the
 same arrivals as clock-tree-path arcs.

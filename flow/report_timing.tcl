@@ -10,8 +10,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # EXTRACTION
 # extract_parasitics alone leaves the timer without wires, so the SPEF is written and read
 # back. It is read before the constraints, because the port budgets pick their reference
-# register from the clock arrivals that the SDC sees. The cuts take their resistance from
-# flow/cut_resistance.tcl.
+# register from the clock arrivals that the SDC sees. The cuts keep the resistances that the
+# database holds from the platform's RC script; flow/cut_resistance.tcl sets the same again.
 if {$stage eq "final"} {
   source [file join [file dirname [info script]] final_setup.tcl]
   source [file join [file dirname [info script]] cut_resistance.tcl]

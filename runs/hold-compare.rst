@@ -30,7 +30,8 @@ session (0.0 ps on every port path), which leaves sign-off pessimistic on these 
 Fix
 ---
 
-At the final stage the report now sets the cut resistances of ``flow/cut_resistance.tcl``, extracts,
+At the final stage the report now sets the cut resistances of ``flow/cut_resistance.tcl`` (the values that the
+database already holds from the platform's RC script), extracts,
 writes the SPEF, reads it back, and only then reads the SDC. It fails when a driver with a load is left without
 parasitics. Only the 24 unused record bits (``bin_rec0[83:72]``, ``bin_rec1[83:72]``, nets without a load) may
 stay unannotated, and these are also the 24 drivers that the views sessions report.
@@ -259,7 +260,9 @@ Open
   libraries, so its ``shift`` figures are not sign-off figures. Every register is clocked in both sessions.
 - ``scripts/measure_clocks.tcl`` and ``flow/views.tcl`` set the cut resistances too since commit c8317bd. They make
   no difference: on route-15's ECO result an extraction without them and one with them gave the same SPEF, and so
-  did sign-off's ``parasitics/FF.spef``, past the date line. OpenRCX takes no via resistance from the cut layers
-  with the kit's rules (runs/route-15.rst).
-- The flow's own final report (``6_report``) extracts without them. Its figures are not used.
+  did sign-off's ``parasitics/FF.spef``, past the date line. The cause: the database already holds the same cut
+  resistances, which the platform's RC script sets, so every one of these extractions, as sign-off's, carries the
+  platform's via resistances (runs/route-15.rst). An earlier version of this record gave the cause as OpenRCX
+  taking no via resistance from the cut layers; that was wrong.
+- The flow's own final report (``6_report``) extracts on the same database values. Its figures are not used.
 - Only SS was run. TT and FF are sign-off's alone.

@@ -3,8 +3,9 @@ Run route-15: the parser mend and the cut resistances
 
 Route-15 is one uninterrupted ``make signoff`` on a clean clone of commit c8317bd with 8 threads and an empty HOME
 (started 13:43). The commit carries the parser's mend (a configuration record in slot 1 waits a cycle behind a
-reserved record dropped from slot 0) and gives the clock measurement and the hand-off SPEF the cut resistances
-that the ECO's extraction and the final timing report already set (``flow/cut_resistance.tcl``). The flow is
+reserved record dropped from slot 0) and sets, in the clock measurement and the hand-off SPEF, the cut resistances
+that the ECO's extraction and the final timing report already set (``flow/cut_resistance.tcl``; the database held
+the same values already, see below). The flow is
 release 1.2's otherwise. Nothing else routed on the machine during its detailed route.
 
 Sign-off gave **SIGNOFF PASS** with 28 groups, but ``scripts/measure_clocks.tcl`` read the gclk insertion delay at
@@ -104,11 +105,15 @@ latest pin (349.9 ps) in its own line, so the miss was visible before the route.
 
 The cut resistances made no difference. ``scripts/measure_clocks.tcl`` of commit 62dd1c8, which sets none, read
 route-15's ECO result at exactly the figures above at SS, TT and FF. Two extractions of that database in one
-session, the first with the cut layers at the technology LEF's zero and the second after
-``flow/cut_resistance.tcl``, wrote SPEF files that differ only in their date line. OpenRCX takes wire resistance
-from the kit's extraction rules, which hold no via entries, and does not read the cut layers' resistance, so every
-extraction of the project (the ECO's, the final timing report's, the clock measurement's and the views') carries
-no via resistance. The missing delay on the latest gclk path was not measured.
+session, the first before and the second after ``flow/cut_resistance.tcl``, wrote SPEF files that differ only in
+their date line. The cause: the database already holds the cut layers' resistances (V1 to V3 17.2, V4 and V5 11.8,
+V6 and V7 8.2, V8 6.3 ohm a cut), because the platform's RC script sets them whenever a stage loads the design,
+and the file sets the same values again. OpenRCX writes each via as a resistor of its cut layer's value (the SPEF
+of route-16's ECO result holds resistors of 17.2 and 34.4 ohm from the driver pins), so every extraction of the
+project (the ECO's, the final timing report's, the clock measurement's and the views') carries the platform's via
+resistances, as sign-off's does. An earlier version of this record gave the cause as OpenRCX not reading the cut
+layers' resistance with the kit's rules, so that no extraction carried via resistance; that was wrong, and the
+clock figures and views of releases 1.2 and 1.3 were measured on the same parasitics as sign-off.
 
 The miss therefore comes from this run's tree, not from the extraction: route-14's trim reported a floor of
 320.0 ps for its latest pin, route-15's 349.9 ps.

@@ -131,4 +131,6 @@ table (doc/trunk_plan_table.rst) is this run's.
 After the run, ``make views-case`` at commit 954d8f8 ran by hand on this run's views: every fault case failed as
 expected, the min libraries with ``bin_ready``'s late delays at hold by +64.2 ps (functional) and +63.5 ps
 (shift). Not run here: the floorplan check, which runs in ``make test``.
-The clock figures are read on an extraction without via resistance, as sign-off's (runs/route-15.rst).
+The clock figures are read on the same extraction as sign-off's, with the platform's via resistances
+(runs/route-15.rst). An earlier version of this record called it an extraction without via resistance; that was
+wrong.

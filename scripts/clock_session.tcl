@@ -23,9 +23,9 @@ proc design_is_routed {block} {
   return 0
 }
 
-# The cuts take the resistances that every extraction of the project gives them
-# (flow/cut_resistance.tcl), and the extraction goes through a SPEF file, as in the final
-# timing report.
+# The cuts keep the resistances that the database holds from the platform's RC script
+# (flow/cut_resistance.tcl sets the same again, as in every extraction of the project), and
+# the extraction goes through a SPEF file, as in the final timing report.
 source $::env(PROJECT_ROOT)/flow/cut_resistance.tcl
 
 proc extract_routed {} {

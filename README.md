@@ -47,8 +47,8 @@ run route-15, a clean clone of commit c8317bd (runs/route-15.rst), whose flow up
 | coverage, mutants | sign-off bars | 98.6% lines, 97.6% branches; 93.3% and 90.0% of mutants (both groups pass on route-16) | route-11 |
 
 The clock figures come from `scripts/measure_clocks.tcl` (late arrival with the 5% derates, common-path
-pessimism removed) on the routed and extracted database, whose SPEF equals sign-off's (neither carries via
-resistance, see Open). The plan estimated about 50,000 instances; the RTL of
+pessimism removed) on the routed and extracted database, whose SPEF equals sign-off's (both carry the
+platform's via resistances). The plan estimated about 50,000 instances; the RTL of
 commit 4228c9e synthesised to 87,534 cells, 79,586 without buffers and ties, mostly registers (the eviction buffers, the
 26-entry seal queue, the header FIFO and the pipeline registers), as the specification's size section counts.
 
@@ -64,10 +64,11 @@ of slot 1 for one cycle when slot 0 of the same beat drops a reserved record, so
 reserved record clears its `TYPE_ERROR` (commit 62dd1c8, the only RTL change since 4228c9e; the config run of the
 testbench fails on the RTL before it at the two checks after that beat, and a hand run with `LANES = 2` did the
 same). The clock measurement and the hand-off SPEF set the cut resistances as the other extractions do
-(`flow/cut_resistance.tcl`, c8317bd), which changed no figure (see Open). Route-15, the first layout of that
-commit, missed the gclk insertion delay and skew (355.4 ps and 100.9 ps at SS), because four local trees had slow
-first nets; the ECO now splits such nets before it trims the branches (`flow/eco_split.tcl`, 02eb15f), and
-route-16 met both. The outline (die 289.062 x 181.440 um, north-east notch 114.750 x 80.730 um) is unchanged.
+(`flow/cut_resistance.tcl`, c8317bd). That changes nothing: the database already holds the same values from the
+platform's RC script, so every extraction of the project, as sign-off's, carries the platform's via resistances.
+Route-15, the first layout of that commit, missed the gclk insertion delay and skew (355.4 ps and 100.9 ps at
+SS), because four local trees had slow first nets; the ECO now splits such nets before it trims the branches
+(`flow/eco_split.tcl`, 02eb15f), and route-16 met both. The outline (die 289.062 x 181.440 um, north-east notch 114.750 x 80.730 um) is unchanged.
 The commits after 02eb15f change comments, documents and records only.
 
 Since release 1.0 the main line has changed in these ways:
@@ -142,10 +143,6 @@ Open (weaknesses that no limit covers):
 - mutant 23 survives as a listed miss (tb/README): it changes only the order and time of a flush's writes, which
   the interface leaves free;
 - the packer's two slot paths (`rtl/psw_packer.sv`) repeat each other;
-- every extraction of the project, and sign-off's, carries no via resistance: OpenRCX takes none from the cut
-  layers with the kit's rules, which hold no via entries, so the resistances that `flow/cut_resistance.tcl` sets
-  change nothing (route-15: the same SPEF with and without them, and sign-off's the same past its date line).
-  How much delay the vias would add to the latest gclk path was not measured.
 
 ## Release 1.3
 
