@@ -60,3 +60,4 @@ lines-3b,d839dfe,1,post-route routing,,,,,,,,,,,,0,0,"the ECO route with the DRT
 route-14,abe2364,1,sign-off,89896,14855,12649,58.0,6.7,9.3,0,131.2,0,,6.1,0,0,"release 1.2: make signoff on a clean clone, 8 threads, 186 min, nothing else routing: release 1.1's flow with the clock lines on (root mux AO22x2 SLVT, root buffer BUFx12f, ICGx5 for cg_tail[2] and cg_tail[3], guides along the line for 121 trunk nets, a free track beside 16 wires); detailed route 0 violations, 45.1 min, 32.3 GB; ECO trim target 314.6 ps, 107 stages out, 4 in; ECO route stopped with DRT-1231 on the seal queue pin of lines-3, the handler routed that net again, 0 violations after 35.1 min (32.1 GB); round 1 shift hold +6.1 ps at FF, nothing to change; SIGNOFF PASS, 28 groups; power 79.9 mW; gclk 324.2 / 69.5 ps at SS, 258.8 / 60.6 at TT, 224.6 / 56.3 at FF, gate spread 14.6 ps; fclk 163.2 / 32.9 ps; scan 8 of 8 chains, four-state pass, views-check 13 of 13, Liberty 46 of 46 at SS, FF and TT (shift pair 46 of 46 by hand at 2a7f0b2); runs/route-14.rst"
 route-15,c8317bd,1,sign-off,90343,,12707,58.1,5.9,17.7,0,113.1,0,,4.0,0,0,"make signoff on a clean clone, 8 threads, 198 min: the parser mend and the cut resistances in the clock measurement and the views (no change to any extraction); detailed route 0 violations, 48.8 min, 32.4 GB; ECO trim target 317.5 ps with the latest pin's floor at 349.9 ps, 7 stages in, 70 out; ECO route 0 violations after 30.0 min; round 1 nothing to change; SIGNOFF PASS, 28 groups, IR 2.24% / 1.65%, power 79.9 mW; gclk 355.4 / 100.9 ps at SS, 285.7 / 88.8 at TT, 248.5 / 82.4 at FF (insertion and skew missed), four branches spread by 52 to 68 ps behind slow local-tree nets; scan 8 of 8, four-state pass, views-check 13 of 13, Liberty 46 of 46 in both modes at SS, FF and TT; runs/route-15.rst"
 route-16,02eb15f,1,sign-off,90354,,12710,58.1,5.9,24.0,0,113.1,0,,4.5,0,0,"release 1.3: make signoff at 02eb15f on route-15's clone and build (base up to date), 8 threads: the ECO splits 8 local-tree nets (over 20 ps of wire at SS), route of 107 nets 0 violations in 25.7 min; trim target 317.5 ps, latest pin's floor 323.0 ps, 7 stages in, 67 out; ECO route 0 violations after 30.6 min; round 1 nothing to change; SIGNOFF PASS, 28 groups, IR 2.23% / 1.65%, power 79.9 mW; gclk 336.1 / 78.6 ps at SS, 264.8 / 61.7 at TT, 226.5 / 58.2 at FF, gate spread 14.2 ps; fclk 156.8 / 30.1 ps; runs/route-16.rst"
+route-17,2851eb8,1,sign-off,90354,,12710,58.1,5.9,24.0,0,113.1,0,,4.5,0,0,"make signoff on a clean clone, 8 threads, empty HOME, 234 min: release 1.3's flow from synthesis in one run; detailed route 0 violations, 52.8 min, 32.3 GB; 8 local-tree nets split, split route 0 violations; trim target 317.5 ps, latest pin's floor 323.0 ps, 7 stages in, 67 out; ECO route 0 violations after 30.5 min; round 1 nothing to change; SIGNOFF PASS, 28 groups, IR 2.23% / 1.65%, power 79.9 mW; gclk 336.1 / 78.6 ps at SS, 264.8 / 61.7 at TT, 226.5 / 58.2 at FF; runs/signoff.csv and the GDS layout equal to route-16's; runs/route-17.rst"
