@@ -6,11 +6,13 @@ SIGNOFF_CONFIG := signoff/bergamot_psw.toml
 RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 CELL_MODELS := $(wildcard models/*.sv)
 
-.PHONY: test lock lint model-test bench mutants coverage fourstate scan scan-case early cases write-side assertions
+.PHONY: test lock lint model-test bench mutants coverage fourstate scan scan-case early cases write-side assertions \
+	two-lanes two-lanes-case
 
 # CI TEST
 # The flow through placement runs beside the simulation checks.
-TEST_STEPS := ci-place early lint model-test bench fourstate mutants coverage write-side assertions
+TEST_STEPS := ci-place early lint model-test bench fourstate mutants coverage write-side assertions two-lanes \
+	two-lanes-case
 TEST_JOBS ?= 3
 
 test:
@@ -45,6 +47,22 @@ coverage:
 # whose internal state the bench forces to break its rule (tests/assert/run.sh).
 assertions:
 	OUT=$(BUILD)/assertions sh tests/assert/run.sh
+
+# TESTBENCH AT LANES = 2
+# The sign-off bench may not override a parameter of dut, so it runs the design at its default of one lane.
+# This step runs the twelve runs on a copy of the bench that sets LANES = 2 on dut.
+two-lanes:
+	$(PYTHON) tests/two_lanes/run.py --out $(BUILD)/two_lanes
+
+# Each change of tests/cases/two_lanes.mutants, made in a copy of the RTL, must fail a run (status 1).
+two-lanes-case:
+	mutants=$$(grep -v '^#' tests/cases/two_lanes.mutants | cut -f1); \
+	test -n "$$mutants" || { echo "two-lanes-case: no mutants listed"; exit 1; }; \
+	for mutant in $$mutants; do \
+		$(PYTHON) tests/two_lanes/run.py --out $(BUILD)/two_lanes_case/$$mutant --mutant $$mutant; status=$$?; \
+		test $$status -eq 1 || { echo "two-lanes-case: mutant $$mutant not caught (status $$status)"; exit 1; }; \
+		echo "two-lanes-case: mutant $$mutant caught"; \
+	done
 
 # WRITE-SIDE UNIT BENCH (Verilator): burst builder, two-clock FIFO and AXI writer against a random AXI slave
 write-side:
