@@ -130,8 +130,8 @@ Closed:
 - the parser's slot order for a status set and clear in one beat, with its testbench case;
 - the testbench's twelve runs with the design at `LANES` = 2 (`make two-lanes`, 12 of 12, workload 1.0000
   records per lane cycle), which the sign-off's bench cannot run, and two one-line faults of the packer's
-  two-lane C8 terms (slot 1's fill sum, the 64-byte size bound) that passed every earlier test and now fail
-  10 and 2 of its runs (`make two-lanes-case`, tb/README.rst, Two lanes);
+  two-lane C8 terms (slot 1's fill sum, the 64-byte size bound), which the one-lane bench cannot see and which
+  fail 10 and 2 of its runs (`make two-lanes-case`, tb/README.rst, Two lanes);
 - release 1.3 rebuilds from a clean checkout in one `make signoff` (route-17: the same GDS layout and sign-off
   figures as route-16).
 
